@@ -186,7 +186,7 @@ Clocks and resets
 The four clocks are asynchronous to each other. Each domain has its own
 active-low reset, which is asserted asynchronously and released
 synchronously inside the block. Every reset must be held low for at least
-320 ns (eight apb_clk cycles) with all four functional clocks running. This
+320 ns (eight apb_clk cycles) with seq_clk, adc_clk and apb_clk running. This
 is long enough for the APB slave to see a reset of either register domain,
 for a pending request to fall in the target domain, and for the flag FIFO to
 clear both of its sides. A shorter pulse leaves the block in an undefined

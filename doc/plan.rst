@@ -6,7 +6,12 @@ at one vector per seq_clk cycle and changes the stream on conditions computed
 from 12 digitized analog channels and 32 captured pin states. It is one flat
 block, ``cbu``, on sky130_fd_sc_hd with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros. What is seen at its ports and registers is defined in the interface
-specification. This document gives the structure that implements it.
+specification. This document gives the structure that implements it, with
+its floorplan, clocking and budgets.
+
+Figures marked as estimates come from the plan's own arithmetic. The trial
+netlist and the routed block replace them, and the runs record the measured
+values.
 
 Units
 -----
@@ -66,8 +71,64 @@ Units
      - on-chip clock controller
    * - cbu_sram, cbu_clock_gate, cbu_clock_mux, cbu_sync, cbu_reset_sync
      - any
-     - wrappers of the SRAM macro, sky130_fd_sc_hd__sdlclkp,
-       sky130_fd_sc_hd__mux2 and synchronizers
+     - wrappers of the SRAM macro, the clock gates
+       (sky130_fd_sc_hd__sdlclkp, and sky130_fd_sc_hd__dlclkp in the OCCs),
+       sky130_fd_sc_hd__mux2 and the synchronizers
+
+Size
+----
+
+The size is counted in logic cells as sign-off counts them, which are all
+synthesized cells, flops included, with buffers and ties left out. The
+estimate below is for 16 conditions. Each condition holds 224 configuration
+bits (two terms of 56 care and 56 value bits) and adds about 224 flops and
+570 cells.
+
+.. list-table:: Cell estimate
+   :header-rows: 1
+
+   * - Unit group
+     - Flops
+     - Cells, flops included
+   * - Condition tree with its configuration
+     - 3,600
+     - 7,000
+   * - Register files, readback and bridge
+     - 800
+     - 6,000
+   * - Sequencer control, prefetch, output, pin match, loader
+     - 3,400
+     - 8,900
+   * - Analog front and flag crossing
+     - 2,400
+     - 5,500
+   * - OCCs, synchronizers, events
+     - 50
+     - 350
+   * - Total at 16 conditions
+     - 10,250
+     - 27,750
+   * - Total at 24 conditions
+     - 12,040
+     - 32,310
+
+The sequencer row is counted from the structure described below. The two stream
+buffers hold six vectors each (1,536 bits) with their tags (about 180), the
+capture registers take 256, the output register 129, the response delay line up
+to nine stages of expect, mask and valid (585), pin capture and match 64, the
+loader's skid and write registers 278, and the sequencer control with its
+successor tables and loop counters about 350.
+
+NUM_CONDITIONS may be set from 12 to 24. It is fixed at the trial netlist to
+the value whose measured cell count comes nearest 34,000. The estimate puts
+that value at 24, about 5% short of 34,000. If the measured count is still
+off at the end of the range, the planned size is corrected in this plan, and
+the design is neither padded nor cut. The
+condition index in the branch table is five bits wide for every legal value.
+
+The locked cell figure (68,000) is twice the planned size and serves as a
+ceiling, because synthesis settings alone move the count by half. The planned
+size is held through NUM_CONDITIONS, not through the lock.
 
 Sequencer
 ---------
@@ -77,10 +138,11 @@ Vector memory
 
 Bank b (b = 0, 1) holds the vectors whose address bit 0 is b, at row
 address[9:1]. Each bank has four macros, one for each 32-bit field. Port 1 of
-all four macros of a bank shares one chip select and one row register, so a
-bank reads one whole vector a cycle. Port 0 is used only to write (web0 and
-the byte masks are tied active), with one chip select register for each bank
-and one row and data register set shared by both banks.
+the four macros of a bank shares one chip select and one row register, so
+the bank reads one whole vector a cycle. Port 0 is used only to write (web0
+and the byte masks are tied active) and its read data is not used. Port 0
+has one chip-select register for each bank and one row and data register
+set shared by both banks.
 
 A row register loaded at edge e is sampled by the macro at edge e+1. Read
 data is valid after the falling edge in that cycle and is loaded into the
@@ -90,60 +152,71 @@ the capture register.
 Stream buffers and bank schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-There are two stream buffers, A and B, each a FIFO of six vectors with a
-fetch engine. A free-running phase bit toggles every cycle. Buffer A may read
-bank ``phase`` and buffer B bank ``~phase`` in each cycle, so the two buffers
-never want the same bank in the same cycle. A buffer issues a read for its
-next address only when the address's bank is the one it owns in that cycle
-and the FIFO has room for the read, counting the reads in flight. A stream
-that starts on the wrong bank waits one cycle. Once a buffer streams one
-vector a cycle it stays in step with the schedule.
+There are two stream buffers, A and B, each a FIFO of six vectors with its
+own fetch engine. A free-running phase bit toggles every cycle. Buffer A may
+read bank ``phase`` and buffer B bank ``~phase`` in each cycle, so the two
+buffers never want the same bank in the same cycle. A buffer issues a read
+for its next address only when that address lies in the bank it owns in the
+cycle and the FIFO has room for the read, counting the reads in flight. A
+stream that starts on the wrong bank waits one cycle. Once a buffer streams
+one vector a cycle it stays in step with the schedule.
 
-Each fetched vector carries a tag: whether it is the source of the next entry
-along the buffer's stream, and that entry's index, kind, polarity, counter
-and condition index. The fetch engine keeps the index of the next entry along
-its stream. It starts at the entry that the successor table gives for the
-stream's first address and moves to that entry's fall-through successor when
-the fetch address passes the entry's source.
+Each fetched vector carries a tag. The tag tells whether the vector is the
+source of the next entry along the buffer's stream and gives that entry's
+index, kind, polarity, counter and condition index. The fetch engine keeps
+the index of the next entry along its stream. It starts at the entry that
+the successor table gives for the stream's first address and moves to that
+entry's fall-through successor when the fetch address passes the entry's
+source.
 
-One buffer is active and feeds vout. The other holds the target stream of the
-next branch along the active stream. Each buffer has an epoch bit that
-toggles when it is flushed. Reads carry the epoch, and a read whose epoch is
-stale when it reaches the FIFO is dropped.
+One buffer is active and feeds vout. The other holds the target stream of
+the next branch along the active stream. Each buffer has an epoch bit that
+toggles when the buffer is flushed. Reads carry the epoch, and a read whose
+epoch is stale when it reaches the FIFO is dropped.
 
 Branch decision
 ~~~~~~~~~~~~~~~
 
-When the active buffer's head carries a source tag and is loaded into
+When the head of the active buffer carries a source tag and is loaded into
 vout_data at edge d, the decision register is loaded at the same edge from
 the head's tag, the condition register and the loop counters. From edge d+1
 vout loads from the buffer that the decision selects. The buffer that is not
 chosen is flushed and then fetches the target stream of the entry that
 follows the decision (the successor of S after an untaken branch, the
-successor of T after a taken one). With a 4-cycle fetch latency the target is
-ready 6 or 7 cycles after the decision, so a segment of 8 vectors leaves one
-cycle of margin. The decision register is replicated so that each copy drives
-at most 16 select bits of the 128-bit output multiplexer.
+successor of T after a taken one). With a fetch latency of 4 cycles the
+target is ready 6 or 7 cycles after the decision, so a segment of 8 vectors
+leaves one cycle of margin. The decision register is replicated so that each
+copy drives at most 16 select bits of the 128-bit output multiplexer.
 
 Successor tables
 ~~~~~~~~~~~~~~~~
 
 At start the sequencer walks the 16 entries, one a cycle, and computes for
-each its fall-through successor (smallest valid source greater than S) and
-target successor (smallest valid source at or after T), together with the
-start successor and the error checks of the interface specification.
+each entry its fall-through successor (the smallest valid source greater
+than S) and its target successor (the smallest valid source at or after T).
+The same walk finds the start successor and makes the error checks of the
+interface specification.
 
 Loader
 ~~~~~~
 
-vload is accepted into a skid register when vload_ready is high. The write
-registers that drive the macros' port 0 take the skid register's contents
-when the row differs from the row that the bank is read at in the same cycle,
-and hold it otherwise. The row, data and port 1 registers have no reset, and
-the chip-select registers are loaded from reset-cleared control registers.
-An asynchronous seq_rst_n therefore can only cancel a whole write, never move
-its address or change its data. One chip-select register drives all four
+A vload transfer is accepted into a skid register when vload_ready is high.
+The write registers that drive port 0 of the macros take the skid register's
+contents when its row differs from the row that the bank is read at in the
+same cycle, and hold otherwise. One chip-select register drives all four
 macros of a bank.
+
+The row and data registers of port 0 and the port 1 row registers have no
+reset. The chip-select registers have no reset either and are loaded at
+clock edges from control registers that seq_rst_n clears. Every register
+that drives a port 0 pin therefore changes only at a clock edge, whatever the
+timing of the reset. A reset that clears the control before the edge that
+would load the chip select cancels the write. A reset after that edge lets
+the write complete with its own row and data. Because a single flop per
+bank decides the write, an asynchronous seq_rst_n cancels a whole write or
+none, and it never moves the address or changes the data. A simulation
+cannot show a partial write at an asynchronous edge, so this argument is the
+check for that case.
 
 Register access
 ---------------
@@ -152,38 +225,590 @@ The APB bridge registers every APB output. A transfer to a register domain
 raises a level request that the target synchronizes. The bridge holds the
 address, write data and direction of the access in registers without reset,
 which change only when a new request is prepared with the acknowledge low.
-After its reset, a target accepts a request only after it has seen the
+After its reset, a target accepts a request only once it has seen the
 request low. It performs the access once, holds the read data and the error
 flag in registers and raises the acknowledge, which the bridge synchronizes.
 The bridge ends the access with apb_pready and drops the request, and the
 target drops the acknowledge when it sees the request low. The bridge also
-synchronizes each target's reset and ends an access with pslverr when the
-target is or goes into reset.
+synchronizes the reset of each target and ends an access with pslverr when
+the target is in reset or enters it.
 
 Flag crossing
 -------------
 
-The writer pushes the OR of two cycles' flags every second adc_clk cycle. The
-reader pops one entry a seq_clk cycle while the FIFO is not empty and holds
-its output register otherwise. Both sides take seq_rst_n and adc_rst_n
-through their own synchronizers, whose assertion is synchronous too. While
-the reader sees either reset, it pops nothing, keeps its read pointer and
-write-pointer synchronizer cleared, and loads zero flags. While the writer
-sees either reset, it stops pushing and holds its write pointer until it sees
-that the reader is in reset, and only then clears it. The write pointer
-therefore never changes by more than one Gray step while the reader samples
-it, and the flags at the condition tree change only at clock edges.
+The writer pushes the OR of two cycles' flags every second adc_clk cycle, so
+it writes at 50 MHz into a reader that pops at up to 83.3 MHz. The reader pops
+one entry a seq_clk cycle while the FIFO is not empty and holds its output
+register otherwise. Both sides take seq_rst_n and adc_rst_n through their own
+synchronizers, which assert synchronously as well. While the reader sees
+either reset, it pops nothing, keeps its read pointer and its write-pointer
+synchronizer cleared, and loads zero flags. While the writer sees either
+reset, it stops pushing and holds its write pointer until it sees that the
+reader is in reset, and only then clears it. The write pointer therefore
+never changes by more than one Gray step while the reader samples it, and
+the flags at the condition tree change only at clock edges.
+
+Resets
+------
+
+Each domain has its own active-low reset (seq_rst_n, adc_rst_n, apb_rst_n).
+It is asserted asynchronously at the registers of its domain and released
+through a reset synchronizer. The exceptions are the registers without reset
+on the write paths (see Loader and Register access) and the flag FIFO, whose
+sides take both resets through synchronizers that assert synchronously. The
+resets may be asserted and released in any order and may overlap.
+
+The minimum length of 320 ns (eight apb_clk cycles) is set by the longest
+sequence that must finish while a reset is low. It assumes seq_clk, adc_clk
+and apb_clk running at their nominal periods, and each synchronizer taking up
+to three edges of its clock.
+
+.. list-table:: Sequences that a reset must cover
+   :header-rows: 1
+
+   * - Reset
+     - Sequence
+     - Worst time
+   * - seq_rst_n or adc_rst_n
+     - the bridge's synchronizer sees the target's reset (3 apb_clk edges),
+       the bridge ends the access and drops the request (1 edge), and the
+       target sees the request low (3 seq_clk edges)
+     - 120 + 40 + 36 = 196 ns
+   * - seq_rst_n or adc_rst_n
+     - the FIFO reader sees the reset (3 seq_clk edges), and the writer sees
+       the reader in reset and clears its pointer (4 adc_clk edges)
+     - 36 + 40 = 76 ns
+   * - apb_rst_n
+     - each target sees the request low (3 seq_clk edges) and drops its
+       acknowledge (1 edge) before the bridge's acknowledge synchronizers
+       are released
+     - 48 ns
+
+The longest sequence takes 196 ns. The 320 ns minimum covers it with 124 ns
+to spare, and it spans at least 26 cycles of seq_clk and 32 of adc_clk, so
+every synchronizer and pipeline of the other domains sees it.
+
+What each reset alone does is defined in the interface specification. The
+table below gives how the structure achieves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect inside the block
+   * - seq_rst_n
+     - The sequencer stops and vout_valid falls. The seq register file, the
+       loop counters and every other seq_clk register with a reset are
+       cleared. vload_ready is
+       held low and a pending transfer is dropped, while a write already
+       loaded into the chip-select register completes (see Loader). Both
+       sides of the flag FIFO are cleared. The bridge ends an access to the
+       seq domain with pslverr. The vector memory keeps its contents.
+   * - adc_rst_n
+     - The sample registers, fill counts, running sums, thresholds and the
+       sample counter are cleared, and the average flags stay low until
+       eight valid samples have entered. Both sides of the flag FIFO are
+       cleared, so a running sequence goes on with zero analog flags until
+       the first pair after the release arrives. The bridge ends an access
+       to the adc domain with pslverr.
+   * - apb_rst_n
+     - The bridge and its request are cleared. A target that has taken the
+       request completes the access with the unchanged address and data,
+       and a target that has not taken it never does, so a cut write is
+       done whole or not at all. Both register files keep their contents.
 
 Clocks and test
 ---------------
 
 Each OCC has a clock mux that selects test_clk when test_mode and scan_en
 are high, and a clock gate (sky130_fd_sc_hd__dlclkp) on the functional clock
-that is open in functional mode and, in capture mode, for exactly two pulses.
-Its control registers run on the free-running functional clock, synchronize
-scan_en, and open the gate for two cycles after seeing it fall. The APB
-domain's clock is test_clk when test_mode is high.
+ahead of the mux. The gate is open in functional mode and, in capture mode,
+for exactly two pulses. Its control registers run on the free-running
+functional clock, synchronize scan_en, and open the gate for two cycles after
+seeing it fall. The APB domain's clock is test_clk when test_mode is high.
 
 Register groups that change rarely are clocked through
-sky130_fd_sc_hd__sdlclkp gates whose scan enable is scan_en: each condition's
-configuration, each branch table entry, and the adc thresholds.
+sky130_fd_sc_hd__sdlclkp gates whose scan enable is scan_en. These are each
+condition's configuration, each branch table entry and the adc thresholds.
+
+Scan and test
+-------------
+
+The block is full scan. Every flop is a scan flop except the control
+registers of the two OCCs and the reset synchronizers. The resets are held
+high by the tester in shift and capture, so no shifted value can reset a
+domain. The SRAM macros are outside the scan test, and their read data is an
+unknown value to the pattern generator in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - OCC mux
+     - OCC gate
+     - APB domain
+   * - functional
+     - functional clock
+     - open
+     - apb_clk
+   * - scan shift
+     - test_clk
+     - closed
+     - test_clk
+   * - at-speed capture
+     - gated functional clock
+     - two pulses after scan_en falls
+     - test_clk, idle
+
+In capture, each OCC's control registers see the fall of scan_en through a
+two-flop synchronizer and open the gate for one launch and one capture pulse
+at the functional period. The gate then stays closed until scan_en has risen
+and fallen again. Synchronization, the two pulses and margin fit well inside
+the 16 cycles of seq_clk (192 ns) for which the interface specification
+requires scan_en to stay low. test_clk is held low while scan_en changes, so
+the mux never switches on a high clock. Paths between domains are not
+captured.
+
+Scan chains hold at most 550 flops each, against a limit of 600, and the
+margin leaves room for ECO flops. A chain never leaves its domain. All flops
+of a domain are clocked in shift from test_clk through that domain's own tree,
+with skew held to 0.6 ns, so no lockup element is needed. The number of
+chains K is fixed at the trial netlist as the sum over the domains of the
+flop count divided by 550, rounded up.
+
+.. list-table:: Scan chains at 24 conditions (estimate)
+   :header-rows: 1
+
+   * - Domain
+     - Scanned flops
+     - Chains
+   * - seq_clk
+     - 9,440
+     - 18
+   * - adc_clk
+     - 2,450
+     - 5
+   * - apb_clk
+     - 110
+     - 1
+   * - Total
+     - 12,000
+     - K = 24
+
+A load of a 550-flop chain takes 22 us at the 40 ns test_clk period.
+
+The APB domain is shifted but never captured. It has no OCC, and test_clk,
+its clock in test mode, is used for shift only and stays idle in capture.
+Shift tests the domain's chain, but the logic between the bridge's registers
+is not covered by capture. This is a known test limitation of the block.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers of the
+domain. The share inside the block is the period less the outside delay and
+the setup uncertainty (3% of the period). It covers the clock-to-output or
+setup time of the port register and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock and period
+     - Outside
+     - Uncertainty
+     - Inside
+   * - vload_valid, vload_addr, vload_data
+     - seq_clk, 12.0 ns
+     - 5.4 ns
+     - 0.36 ns
+     - 6.24 ns
+   * - vload_ready
+     - seq_clk, 12.0 ns
+     - 5.4 ns
+     - 0.36 ns
+     - 6.24 ns
+   * - vout_valid, vout_data
+     - seq_clk, 12.0 ns
+     - 4.8 ns
+     - 0.36 ns
+     - 6.84 ns
+   * - pcap_data
+     - seq_clk, 12.0 ns
+     - 6.0 ns
+     - 0.36 ns
+     - 5.64 ns
+   * - evt_valid, evt_taken, evt_entry
+     - seq_clk, 12.0 ns
+     - 6.0 ns
+     - 0.36 ns
+     - 5.64 ns
+   * - adc_valid, adc_data
+     - adc_clk, 10.0 ns
+     - 4.0 ns
+     - 0.30 ns
+     - 5.70 ns
+   * - APB inputs and outputs
+     - apb_clk, 40.0 ns
+     - 20 ns
+     - 1.20 ns
+     - 18.8 ns
+   * - scan_en, scan_in, scan_out
+     - test_clk, 40.0 ns
+     - 10 ns
+     - 1.20 ns
+     - 28.8 ns
+
+An APB input and an APB output together take the whole 40 ns period, so no
+combinational path may run from an APB input to an APB output, and the
+bridge registers every output. Every input holds for 0 ns, so an input path
+must be longer than the hold time of its register plus 50 ps and the
+register's offset from the mean arrival. The loader registers sit up to
+about 1.2 mm of wire south of the vload pins (see Clock tree), which the
+6.24 ns share covers with buffering.
+
+SRAM read
+~~~~~~~~~
+
+The read data of port 1 follows the falling edge of clk1, so the path from
+dout1 to the capture register has half a cycle. The typical-only Liberty
+model of the macro gives 0.38 to 0.53 ns from the falling edge to dout1, and
+sign-off adds 10% to instances that have only a typical view.
+
+.. list-table:: Half-cycle read at seq_clk (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - Falling edge to rising edge
+     - 6.00 ns
+   * - Setup uncertainty
+     - -0.36 ns
+   * - dout1 delay with derate
+     - -0.58 ns
+   * - Capture register setup at ss
+     - -0.20 ns
+   * - Left for wire and for skew between clk1 and the capture register
+     - 4.86 ns
+
+dout1 can drive at most 27.6 fF, which is about 100 um of route and one flop
+input, so the capture register is placed in the read channel next to the
+pins. The margin also absorbs duty-cycle distortion of the falling edge in
+the tree. The real slow-corner delay of the macro is not modelled, so these
+figures are estimates. The address and chip-select paths of both ports are
+full-cycle paths from registers in the channels, limited by the 40 ps slew
+of the address pins (see Floorplan).
+
+Branch pipeline
+~~~~~~~~~~~~~~~
+
+The branch latency counts seq_clk edges from the condition tree input
+registers to the first vector after the branch at vout_data. With d the edge
+at which vout_data loads the source vector S, the pipeline is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - d-2
+     - condition tree inputs (24 analog flags from the FIFO reader and 32
+       pin match bits)
+   * - d-1
+     - condition register, one bit a condition
+   * - d
+     - decision register copies, and vout_data with S
+   * - d+1
+     - vout_data with the first vector after S
+
+The latency is 3 cycles against the limit of 6. The 3 spare cycles are kept
+for retiming the select fan-out if placement needs it, and are not used by
+the present structure.
+
+Condition tree
+~~~~~~~~~~~~~~
+
+The condition tree turns the 56 inputs into NUM_CONDITIONS sums in one
+cycle. A term compares each input with its value bit under its care bit (one
+complex gate a bit), ANDs the 56 results in three levels of four-input
+gates, and the condition ORs its two terms. Each input fans out to
+2 x NUM_CONDITIONS term inputs (48 at 24 conditions) through two buffer
+levels. About eight gate levels at roughly 0.3 ns each at ss, with clock to
+output and setup, take about 3.1 ns of the 11.64 ns left after uncertainty
+(estimate). The tree is therefore limited by its wiring, not by its depth,
+and is placed beside the pin match and the FIFO reader with its
+configuration registers around it. The path from the condition register
+through the 5-bit condition select, the polarity and the loop counter test to
+the decision copies is equally short.
+
+Crossings
+~~~~~~~~~
+
+Every path between clocks passes through a synchronizer or the flag FIFO.
+Each is bounded by a maximum delay of 10 ns with its hold check removed, and
+no clock groups are used. The bound is below the 12 ns and 20 ns intervals
+at which the FIFO's read and write pointers can change, so the bits of a
+Gray pointer settle before its next step.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is rectangular, 1.6:1 with the west edge long. It is fixed at RTL
+freeze from the synthesized area at a starting utilization of 46%, counting
+macros and cells over the core. The first estimate uses the macro area and
+the cell area at 24 conditions.
+
+.. list-table:: First outline estimate (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro area, 8 x 683.1 x 416.54 um
+     - 2.276 mm2
+   * - Cell area, 12,040 flops at 28 um2 and 20,270 other cells at 6.5 um2,
+       plus 5% for buffers, ties and clock tree
+     - 0.49 mm2
+   * - Core area at 46%, (2.276 + 0.49) / 0.46
+     - 6.02 mm2
+   * - Core, 1.6:1
+     - 1.94 mm east-west by 3.11 mm north-south
+   * - Die, with a 10 um margin on each side
+     - 1.96 mm by 3.13 mm
+
+At 16 conditions the cell area is about 0.42 mm2 and the core about 1.91 by
+3.07 mm. Well taps add a further 1 to 2% of the core to the utilization that
+sign-off reports after placement.
+
+Macro array
+~~~~~~~~~~~
+
+The macros form a two-by-four array in the north-east corner of the core.
+Each macro has pins on all four edges (port 1 data on the top edge in R0,
+port 0 data on the bottom edge, controls on the sides), so every macro edge
+faces a channel. Each bank takes two rows. The two rows of a bank face each
+other with their port 1 edges, the upper row in MX above the lower row in R0,
+across a read channel that holds the bank's 128 capture flops, its port 1
+row register and address drivers, and the leaf clock buffers of its macros.
+
+A channel is sized for the wires that run along it, on met3 alone. The read
+channel carries the 128 captured bits west together with about 12 address,
+select and clock wires east, about 140 wires at the 0.68 um met3 pitch, or
+95 um. The capture flops take the met1 tracks there, so the read channel is
+100 um high. The other channels carry at most about 80 wires (the 64 write
+data bits of a row's two macros with address and controls) in 54 um, and are
+60 um wide. They have no cells.
+
+.. list-table:: Array size
+   :header-rows: 1
+
+   * - Direction
+     - Arithmetic
+     - Size
+   * - East-west
+     - 2 x 683.1 + 3 x 60 (west, middle, east channels)
+     - 1,546 um
+   * - North-south
+     - 4 x 416.54 + 2 x 100 (read channels) + 3 x 60 (north, between the
+       banks, south)
+     - 2,046 um
+
+The port 0 edges face the north channel, the channel between the banks and
+the south channel. The SRAM address pins carry a 40 ps slew limit. Each is
+driven by a final stage placed within about 50 um of the pin, and only pins
+that still miss the limit after that are listed as macro pins, with their
+measured slew. Soft blockages keep the placer out of every macro channel
+except the read channels. No signal or clock uses met5.
+
+Logic regions
+~~~~~~~~~~~~~
+
+The array leaves a band about 0.39 mm wide along the west edge beside it and
+a region about 1.06 mm high across the south of the core. With the read
+channels these give about 3.1 mm2 for 0.49 mm2 of cells, about 16% density,
+which leaves room for the buffers of the long west-edge buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band, beside the vload pins
+     - buffers of the vload buses only, since it lies beyond the clock reach
+   * - West band, beside the vout pins
+     - loader skid and write registers at the north end, stream buffers,
+       output select, decision copies, vout register
+   * - Read channels
+     - capture registers, port 1 row registers, address drivers
+   * - South region, west part
+     - pin match and condition tree beside the pcap pins, analog front and
+       FIFO writer beside the ADC pins, FIFO reader
+   * - South region, middle and east
+     - sequencer control and successor tables, register files, APB bridge,
+       OCCs, events, clock entry points
+
+Pins
+~~~~
+
+The west edge holds the 446 wide-interface pins (vload 140, vout 129, pcap 32,
+adc 145) from north to south in the order of the interface specification,
+bit 0 of each bus at the north end. On the 3.13 mm edge this is a pitch of
+about 7.0 um, about ten met3 tracks a pin. The vload pins take the northern
+0.98 mm, beside the northern read channel, the vout pins the next 0.90 mm,
+beside the southern read channel, the pcap pins the next 0.22 mm, and the
+adc pins the southern 1.02 mm beside the south region.
+
+The south edge holds the other 96 pins and the 2K scan pins. With K = 24
+(estimate) the 144 pins on 1.96 mm have a pitch of about 13.6 um, and K could
+reach 114 before the pitch fell to 6 um. The clock pins are placed at about
+0.3 mm (adc_clk), 0.55 mm (test_clk) and 0.8 mm (seq_clk) from the
+south-west corner, each OCC beside its pin. The APB ports, apb_clk and
+apb_rst_n lie east of seq_clk beside the bridge, and the other pins beside
+their logic.
+
+Data flow
+~~~~~~~~~
+
+Vectors enter at the north of the west edge and run south to the loader,
+whose write registers drive port 0 of all eight macros through the north
+channel, the channel between the banks and the south channel. Read addresses
+go from the sequencer control to the row registers in the read channels. Read
+data is captured in the read channels, runs west along them to the stream
+buffers in the west band, and leaves through the output select and the vout
+register at the vout pins. The pcap pins lie at the south end of the vout
+pins, and the expect and mask delay line runs from the vout register south to
+the pin match. ADC samples enter in the south-west, where the analog front
+and the FIFO writer sit, and the flags reach the condition tree beside the
+pin match. The decision copies sit at the output select.
+
+Clock tree
+----------
+
+Insertion delay is at most 3.5 ns at the slow corner from the block clock pin
+through the OCC to every flop and SRAM clock pin, in all three modes. Skew
+within a domain is at most 0.6 ns. The trunk is designed from the floorplan,
+not left to the default tree.
+
+A clkbuf_16 stage on met3 or met4 with double width and spacing covers about
+1 mm in 0.45 to 0.5 ns at ss_100C_1v60, and the OCC's gate and mux take about
+0.8 ns.
+
+.. list-table:: Functional budget to a flop
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+   * - OCC gate and mux
+     - 0.8 ns
+   * - Trunk, at most about 2.5 mm
+     - 1.3 ns
+   * - Leaf buffers and clock gates
+     - 1.0 ns
+   * - Total in func and capture
+     - 3.1 ns
+   * - test_clk leg from its pin to the OCC, shift only
+     - 0.2 ns
+   * - Total in shift
+     - 3.3 ns
+
+Every sink of a domain lands between about 2.7 and 3.3 ns in func and
+capture, and the registers near the clock pin are delayed at the root of
+their branch to match. In shift, test_clk travels from its pin to each OCC.
+The test_clk pin therefore sits between the seq and adc OCCs and that leg is
+held to 0.2 ns, which keeps shift within 3.5 ns. The budget counts the leg in
+full, although the test_clk path skips the OCC's gate.
+
+Sign-off limits the slew at every register and SRAM clock pin to 150 ps at
+the typical corner. A clock pin on a net that a clkbuf_16 drives over 1 mm
+sees about 0.2 ns there, so every SRAM clock pin (clk0 and clk1 of each macro,
+16 pins) gets its own leaf buffer within about 20 um. The leaf nets are built
+to meet 150 ps at the slow corner, where a clkbuf_16 reaches 150 ps at about
+75 fF of load. If the constraints also limit the slew on the trunk, each
+trunk stage is driven by two clkbuf_16 in parallel, which meets 150 ps over
+about 0.8 mm at about 0.3 ns/mm, so the trunk budget holds either way.
+
+With one leaf buffer of 0.3 ns, an SRAM clock pin can lie up to about 4 mm of
+trunk from its clock pin (0.8 + 2.0 + 0.3 ns). Registers are kept within about
+2.5 mm of clock wire, which with the seq_clk pin 0.8 mm from the south-west
+corner keeps the west band's registers within about 1.9 mm of the south edge
+and places the loader registers south of the vload pins rather than beside
+them. The farthest SRAM clock pin, clk1 of the north-east macro, lies about 3.7
+mm from the seq_clk pin (about 2.95 ns). The 128 capture flops of the northern
+read channel lie about 3.5 mm away and are the only registers beyond the reach.
+They get a trunk branch of their own with a single leaf level (about 2.85 ns).
+Port registers are kept near the mean arrival of their domain, as the port
+budgets assume.
+
+Power grid and IR drop
+----------------------
+
+The grid uses the met1 rails of the cell rows, vertical met4 straps in the
+logic regions and channels, and horizontal met5 straps across the whole core.
+The macros obstruct met4, so each SRAM ring (met3 and met4) is joined by the
+met5 straps that cross the macro, through via4 onto the ring's vertical
+sides. The supply nets are VDD and VSS, and the block's supply pins are on
+its met5 straps. The static drop must stay within 3% of the 1.60 V supply
+(48 mV) on each net at the slow corner, with 6 mW added for each SRAM macro,
+and the grid is fed only at the block's own supply pins. The estimate takes
+the worst case, in which the chip feeds each met5 strap only at its west and
+east ends.
+
+.. list-table:: Supply current (estimate)
+   :header-rows: 1
+
+   * - Load
+     - Arithmetic
+     - Power
+   * - SRAM macros
+     - 8 x 6 mW
+     - 48 mW
+   * - Clock pins and tree
+     - about 6,000 flops clocked every cycle, 0.045 pJ each for the clock
+       pin and its share of the tree, at about 85 MHz
+     - 23 mW
+   * - Data switching and leakage
+     - about 20,000 other cells at low activity
+     - 12 mW
+   * - Total
+     - 48 + 23 + 12 mW, 52 mA at 1.60 V
+     - 83 mW
+
+The configuration registers sit behind clock gates that open only for a
+write, so they are left out of the clock load. The grid is sized for 60 mA.
+
+A met5 strap of width w and length L, fed at both ends and loaded evenly with
+current I, drops I x R / 8 at its middle, with R = 0.0285 ohm/sq x L / w. With
+3.2 um straps over 1.96 mm, R is 17.4 ohm. Two straps of each net cross
+every macro (416.54 um high), so that each ring is fed twice on each net.
+This sets the met5 pitch of each net to about 200 um and gives 15 straps a
+net, each carrying 4 mA and dropping about 9 mV. Even if the chip fed only
+one end, the drop would be 4 mA x 17.4 ohm / 2, about 35 mV.
+
+A met4 strap between two met5 straps 200 um apart collects the rails of a
+150 um wide band, about 0.3 mA at 10 mA/mm2, and drops well under 1 mV over
+the 5.9 ohm of a 1.6 um strap. A met1 rail (0.48 um, 0.26 ohm/um) between
+met4 straps 150 um apart carries about 4 uA and drops about 20 uV. The
+met4 pitch is therefore set by the routing that the straps take from met4,
+about 4% of its tracks for a pair of 1.6 um straps every 150 um, not by the
+drop.
+
+.. list-table:: Static drop on each net (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Drop
+   * - met5 straps, fed at both ends
+     - 9 mV
+   * - met4 straps
+     - below 1 mV
+   * - met1 rails
+     - below 0.1 mV
+   * - Via stacks and SRAM ring connections
+     - a few mV
+   * - Total, against 48 mV
+     - about 12 mV

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each case below was worked step by step through the plan and fails without
+its fix. Rows R1 to R12 are the findings of that review, and rows C1 to C4
+are further cases found in the plan itself. Every fix is in the plan or the
+interface specification. A later change to the architecture is reviewed in
+the same way and adds its rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Loop with T = 100 and the next entry from S2 = 111 to T2 = 104. Both
+       buffers read bank 0 row 52, at edges 3 and 4. A load of vector 104
+       held for one cycle from edge 3 is written at edge 4 while the row is
+       read, and the loop later outputs an undefined vector.
+     - serious
+     - A write is held while its row equals the row that either buffer reads
+       from that bank in the same cycle, which lasts at most two cycles.
+       wmask0 is tied high.
+     - make model, +test=collision
+   * - R2
+     - FIFO empty at pointer 5. adc_rst_n clears the write pointer from Gray
+       0111 to 0000, the reader's synchronizer captures a mixed value such
+       as 0100, and the reader pops entry 5, whose flags are 160 ns old.
+     - serious
+     - Both FIFO sides take both resets through their own synchronizers.
+       While either reset is seen, the reader pops nothing and presents zero
+       flags, and the writer clears its pointer only after the reader is in
+       reset (see C3).
+     - +test=fifo_reset, +test=resets
+   * - R3
+     - A write raises its request at APB edge A1 and seq_rst_n pulses from
+       A1 + 2 ns to A2 + 1 ns. The bridge drops the request at A4, but the
+       seq side leaves reset near A2 + 36 ns, still sees the request, writes
+       and acknowledges. The bridge answers pslverr and a stale acknowledge
+       meets the next access.
+     - serious
+     - After its reset a target accepts a request only once it has seen it
+       low. The bridge raises a new request only with the acknowledge low
+       and the target out of reset. The minimum reset length of 320 ns
+       covers the bridge seeing the reset and the request falling in the
+       target domain.
+     - +test=apb_reset, +test=resets
+   * - R4
+     - Window 1000 to 3000 (sums 8000 to 24000) with a steady input of
+       2000. After adc_rst_n the sums are 2000, 4000 and 6000, so the
+       average flag reads outside for three samples and a condition on it
+       takes a wrong branch.
+     - serious
+     - The average flags stay low until eight valid samples have entered
+       since the adc reset.
+     - +test=avg_fill
+   * - R5
+     - A clkbuf_16 driving 1 mm of met3 or met4 (about 0.18 pF) gives 0.19
+       to 0.2 ns of rise time at tt_025C_1v80 at every pin on the net,
+       against 150 ps at each clock pin.
+     - serious
+     - Every SRAM clock pin has its own leaf buffer within about 20 um, and
+       the SRAM reach is about 4 mm of trunk (0.8 + 2.0 + 0.3 ns).
+     - sign-off clock slew, insertion-delay script
+   * - R6
+     - The locked figure of 68,000 cells lets the synthesized netlist reach
+       102,000 cells before the size check fails.
+     - minor
+     - None to the lock. The bar is a ceiling at twice the estimate because
+       synthesis settings alone move the count by half. The planned size of
+       about 34,000 is reached through NUM_CONDITIONS.
+     - trial synthesis count in runs/
+   * - R7
+     - The size table read as logic cells without flops, which pointed
+       NUM_CONDITIONS the wrong way.
+     - minor
+     - The table gives cells with flops included, as sign-off counts them,
+       with the sequencer row corrected. NUM_CONDITIONS is set from the
+       measured count.
+     - trial synthesis count
+   * - R8
+     - addr1[2:6] and addr1[7:8] lie 320 to 480 um of route from the read
+       channel (about 0.1 pF), where even clkinv_16 gives about 0.1 ns at ss
+       against the 40 ps limit of the pin.
+     - minor
+     - A final driver is placed within about 50 um of each address pin.
+       Pins that still miss the limit are listed as macro pins with their
+       measured slew.
+     - sign-off electrical check
+   * - R9
+     - The APB domain takes scan data in shift, but its clock in capture,
+       test_clk, is idle, so faults in the bridge are not tested.
+     - minor
+     - None to the design. test_clk serves shift only and only seq_clk and
+       adc_clk have OCCs. The limitation is stated.
+     - plan, Scan and test
+   * - R10
+     - Sinks placed at 3.5 ns from the seq_clk pin reach 3.6 to 3.7 ns in
+       shift once the route from the test_clk pin to each OCC is added.
+     - minor
+     - The test_clk pin sits between the seq and adc OCCs with a leg of at
+       most 0.2 ns, and functional insertion is held to 3.3 ns.
+     - sign-off clock slew, insertion-delay script in all three modes
+   * - R11
+     - Channel 0 outside only at sample 2n and channel 1 only at 2n+1 make
+       one entry with both flags set, and an alternating channel always
+       reads outside.
+     - minor
+     - None to the design, since seq_clk is slower than adc_clk and no
+       outside sample may be lost. A flag covers a two-sample window and a
+       term sees a coincidence within 20 ns, as the interface specification
+       states.
+     - +test=pairs
+   * - R12
+     - With two buffers, both are busy until the decision, so the next
+       target stream cannot be fetched while the branch is open.
+     - minor
+     - The successor tables give the address of the next target stream at
+       the decision, and the freed buffer fetches it afterwards. It is ready
+       6 or 7 cycles later, within the 8-vector spacing.
+     - make model, +test=spacing
+   * - C1
+     - An asynchronous seq_rst_n clears the registers behind the port 0 pins
+       at slightly different times, so a macro can take a cleared row with a
+       live chip select and write an unrelated row.
+     - serious
+     - The row and data registers have no reset. One chip-select register
+       per bank is loaded at clock edges from reset-cleared control, so a
+       reset cancels a whole write or none.
+     - argument in the plan (Loader), +test=resets. A simulation cannot show
+       a partial write at an asynchronous edge.
+   * - C2
+     - The formatter and the capture path take several cycles, so pin
+       responses are compared with the expect and mask of a later vector.
+     - serious
+     - PCAP_DELAY sets the response latency (2 to 9 cycles), and a delay
+       line carries expect, mask and valid to the match register.
+     - pin match alignment check in +test=workload
+   * - C3
+     - A reset of the adc domain alone clears the FIFO reader
+       asynchronously, so the one-cycle tree sees a mixture of old and zero
+       flags and takes a branch that neither state allows.
+     - serious
+     - The reader and its flags are reset synchronously, and the writer
+       holds its pointer until the reader is in reset.
+     - +test=fifo_reset
+   * - C4
+     - apb_rst_n during a register write lets the target write a cleared or
+       half-changed value or address.
+     - serious
+     - The bridge's address, data and direction registers have no reset and
+       change only when a new request is prepared with the acknowledge low.
+     - +test=apb_reset
+
+The two capture pulses of each OCC are shown by +test=capture, and the
+throughput by +test=workload. Neither is a finding of the review.
