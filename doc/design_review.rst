@@ -24,7 +24,9 @@ the same way and adds its rows here.
        read, and the loop later outputs an undefined vector.
      - serious
      - A write is held while its row equals the row that either buffer reads
-       from that bank in the same cycle, which lasts at most two cycles.
+       from that bank in the same cycle. The stream model showed that a row
+       can be read on four consecutive cycles (two streams and their
+       refetches), so a write is held for up to four cycles.
        wmask0 is tied high.
      - make model, +test=collision
    * - R2

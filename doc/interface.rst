@@ -223,8 +223,9 @@ A transfer takes place at a rising edge of seq_clk at which vload_valid and
 vload_ready are both high. The transfer writes vload_data into vector
 vload_addr of the vector memory. vload_ready is a register output. It is low
 while seq_rst_n is low and for at most four seq_clk cycles after seq_rst_n
-rises, and it is low for at most three cycles at a time while a write waits
-for a read of the same memory row to pass. vload_data is laid out as follows.
+rises, and it is low for at most five cycles at a time while a write waits
+for reads of the same memory row to pass. A row can be read on up to four
+consecutive cycles, by two streams and by their refetches after a branch. vload_data is laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +246,8 @@ Ordering rules:
 - Transfers are written in the order in which they are accepted. A read of
   vector V by the sequencer after the write of V has been accepted returns
   either the old or the new contents of V, never a mixture, and every read
-  that starts at least four seq_clk cycles after the acceptance returns the
-  new contents.
+  that starts at least six seq_clk cycles after the acceptance returns the
+  new contents. A read starts at the edge that loads its row register.
 - Bank 0 of the vector memory holds the even vectors and bank 1 the odd
   ones, and the row of vector V is V[9:1]. A write is held while its row is
   the row that either stream buffer reads from that bank in the same cycle,
@@ -416,7 +417,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits not listed read as zero
-and are ignored on write. An access to an address that is not listed ends
+and are ignored on write. A write to a read-only register and a read of
+CTRL are ignored without an error. apb_prdata is zero for a write and for
+every access that ends with pslverr. An access to an address that is not listed ends
 with pslverr, reads zero and changes nothing. Addresses 0x000 to 0x7FF are
 in the seq_clk register file and 0x800 to 0xFFF in the adc_clk register file.
 
@@ -543,9 +546,13 @@ apb_prdata and apb_pslverr are valid in that cycle. An access completes
 within 64 apb_clk cycles when its target domain is out of reset.
 
 - An access to a register domain whose reset is low when the access starts
-  ends with pslverr, reads zero and has no effect.
-- An access during which the target domain's reset falls ends with pslverr.
-  It has no lasting effect, since the reset clears the register file.
+  ends with pslverr, reads zero and has no effect. The target's reset is seen
+  through a two-stage synchronizer, so an access that starts within two
+  apb_clk cycles before the reset rises may instead be served normally.
+- An access during which the target domain's reset falls ends with pslverr,
+  except that a reset falling within the last three apb_clk cycles of the
+  access may let it end normally. Either way it has no lasting effect, since
+  the reset clears the register file.
 - A write that is cut by apb_rst_n is either performed completely, with the
   address and data of the access, or not at all.
 - The first access after any reset ends is served normally, provided its
@@ -578,7 +585,9 @@ Test modes
        from the on-chip clock controllers; apb_clk registers on test_clk
 
 Each on-chip clock controller (OCC) passes exactly two functional clock
-pulses per capture, after it has seen scan_en fall. scan_en must stay low for
+pulses per capture, starting about four functional cycles after it has seen
+scan_en fall. scan_en must change only while test_clk is low, to avoid a
+runt pulse at the clock multiplexer. scan_en must stay low for
 at least 16 cycles of the slower functional clock for the capture to finish.
 The OCCs' own control registers are not scanned. Paths between domains are
 not captured. The APB domain is shifted but never captured, because test_clk

@@ -170,9 +170,12 @@ entry's fall-through successor when the fetch address passes the entry's
 source.
 
 One buffer is active and feeds vout. The other holds the target stream of
-the next branch along the active stream. Each buffer has an epoch bit that
-toggles when the buffer is flushed. Reads carry the epoch, and a read whose
-epoch is stale when it reaches the FIFO is dropped.
+the next branch along the active stream. Each buffer has a two-bit epoch
+count that advances when the buffer is flushed. Reads carry the epoch, and a
+read whose epoch is stale when it reaches the FIFO is dropped. A one-bit
+epoch is not enough, because a buffer can be flushed on two consecutive
+edges (a taken branch followed at once by an untaken one) while a read is
+still in flight, and that read would then match again.
 
 Branch decision
 ~~~~~~~~~~~~~~~
