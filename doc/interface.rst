@@ -225,7 +225,9 @@ vload_addr of the vector memory. vload_ready is a register output. It is low
 while seq_rst_n is low and for at most four seq_clk cycles after seq_rst_n
 rises, and it is low for at most five cycles at a time while a write waits
 for reads of the same memory row to pass. A row can be read on up to four
-consecutive cycles, by two streams and by their refetches after a branch. vload_data is laid out as follows.
+consecutive cycles, by two streams and by their refetches after a branch.
+Otherwise the port accepts one transfer every cycle. vload_data is laid out
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +314,15 @@ of the following holds:
 - a conditional, loop or unconditional entry has no valid entry at or
   after T.
 
-A start that is accepted clears STATUS.start_error and STATUS.halted and
-sets STATUS.running. The first vector appears at vout within 64 seq_clk
+The check takes 17 seq_clk cycles from the edge that ends the CTRL write,
+and STATUS changes only at its end. A start that is accepted clears
+STATUS.start_error and STATUS.halted and sets STATUS.running. A refused start
+sets STATUS.start_error and leaves STATUS.halted as it was. START_ADDR and
+the loop reload values are copied when CTRL.start is written. From that
+write until the end of the check, table and condition writes are refused as
+if the sequencer were running, and a CTRL.stop cancels the start without
+changing STATUS. A CTRL write with both bits set starts a stopped sequencer
+and stops a running one. The first vector appears at vout within 64 seq_clk
 cycles of the start. The sequence then runs until a halt entry or a stop.
 
 **Stop.** Writing 1 to CTRL.stop while running ends the sequence. The last
@@ -351,7 +360,9 @@ For each branch decided, evt_valid is high for one cycle, the cycle in which
 vout_data holds the branch's source vector S (loaded at edge d). evt_entry
 gives the entry index and evt_taken the decision. A halt entry gives
 evt_taken low. evt_valid is low in every other cycle. evt_taken and
-evt_entry hold their last values while evt_valid is low.
+evt_entry hold their last values while evt_valid is low, and are zero after
+seq_rst_n. VOUT_COUNT, TAKEN_COUNT and UNTAKEN_COUNT are 32 bits wide, wrap,
+and count one cycle after the vector or event that they count.
 
 Pin capture and match
 ---------------------

@@ -332,7 +332,9 @@ seeing it fall. The APB domain's clock is test_clk when test_mode is high.
 
 Register groups that change rarely are clocked through
 sky130_fd_sc_hd__sdlclkp gates whose scan enable is scan_en. These are each
-condition's configuration, each branch table entry and the adc thresholds.
+32-bit word of a condition's configuration, each branch table entry and each
+adc threshold word. A gate for each word lets a write load the word's
+registers directly, without a hold multiplexer in front of every bit.
 
 Scan and test
 -------------

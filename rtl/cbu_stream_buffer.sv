@@ -1,0 +1,107 @@
+module cbu_stream_buffer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              owned_bank,
+  input  logic              flush,
+  input  logic              load,
+  input  logic              load_on,
+  input  logic [9:0]        load_address,
+  input  logic [3:0]        load_entry,
+  input  logic              load_entry_valid,
+  input  logic [15:0][9:0]  entry_source,
+  input  logic [15:0][9:0]  entry_info,
+  input  logic [15:0][3:0]  next_entry,
+  input  logic [15:0]       next_entry_valid,
+  output logic              issue,
+  output logic [9:0]        issue_address,
+  output logic [14:0]       issue_tag,
+  output logic [1:0]        epoch,
+  input  logic              push,
+  input  logic [127:0]      push_data,
+  input  logic [14:0]       push_tag,
+  input  logic              pop,
+  output logic              head_valid,
+  output logic [127:0]      head_data,
+  output logic [14:0]       head_tag
+);
+
+  localparam int DEPTH = 6;
+
+  logic                    streaming;
+  logic [9:0]              fetch_address;
+  logic [3:0]              entry;
+  logic                    entry_valid;
+  logic                    source_hit;
+  logic [2:0]              reserved;
+  logic [2:0]              fill;
+  logic [2:0]              write_index;
+  logic [DEPTH-1:0][142:0] slot;
+
+  // fetch engine
+  assign source_hit = entry_valid && (fetch_address == entry_source[entry]);
+  assign issue = streaming && (reserved != 3'(DEPTH)) && (fetch_address[0] == owned_bank);
+  assign issue_address = fetch_address;
+  assign issue_tag = {entry_info[entry], entry, source_hit};
+
+  // The epoch has two bits because short segments can flush a buffer at two or three
+  // consecutive edges while its older reads are still in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      streaming <= 1'b0;
+      entry_valid <= 1'b0;
+      epoch <= 2'd0;
+    end else if (flush) begin
+      streaming <= 1'b0;
+      epoch <= epoch + 2'd1;
+    end else if (load) begin
+      streaming <= load_on;
+      entry_valid <= load_entry_valid;
+    end else if (issue && source_hit) begin
+      entry_valid <= next_entry_valid[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      fetch_address <= load_address;
+      entry <= load_entry;
+    end else if (issue) begin
+      fetch_address <= fetch_address + 10'd1;
+      if (source_hit) begin
+        entry <= next_entry[entry];
+      end
+    end
+  end
+
+  // room counts vectors held and reads in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 3'd0;
+      fill <= 3'd0;
+    end else if (flush) begin
+      reserved <= 3'd0;
+      fill <= 3'd0;
+    end else begin
+      reserved <= reserved + 3'(issue) - 3'(pop);
+      fill <= fill + 3'(push) - 3'(pop);
+    end
+  end
+
+  // shift queue, slot 0 is the head
+  assign write_index = pop ? fill - 3'd1 : fill;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (write_index == 3'(i))) begin
+        slot[i] <= {push_tag, push_data};
+      end else if (pop && (i < DEPTH - 1)) begin
+        slot[i] <= slot[(i < DEPTH - 1) ? i + 1 : i];
+      end
+    end
+  end
+
+  assign head_valid = (fill != 3'd0);
+  assign head_data = slot[0][127:0];
+  assign head_tag = slot[0][142:128];
+
+endmodule
