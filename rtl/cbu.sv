@@ -1,6 +1,6 @@
 module cbu #(
-  parameter int NUM_CONDITIONS = 16,
-  localparam int SCAN_CHAINS = 24
+  parameter int NUM_CONDITIONS = 24,
+  localparam int SCAN_CHAINS = 26
 ) (
   input  logic                   vload_valid,
   output logic                   vload_ready,

@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci sim bench mutants coverage early check-floorplan model signoff views clean
+
+all: views
+
+include flow/flow.mk
+-include model/model.mk
+-include scripts/scripts.mk
+
+sim:
+	$(MAKE) -f tb/tb.mk run
+
+bench:
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
+
+early: place
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN)
+
+ci: bench place early check-floorplan
+
+signoff: final $(SIGNOFF_SCRIPTS)
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/flow build/signoff
