@@ -76,7 +76,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3",
+      "+test=registers",
+      "+test=access_resets",
+      "+test=loader",
+      "+test=flags",
+      "+test=branches",
+      "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },

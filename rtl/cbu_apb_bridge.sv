@@ -95,7 +95,7 @@ module cbu_apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (apb_psel && !apb_penable) begin
+          if (apb_psel) begin
             state <= CHECK;
             start_count <= '0;
             target_adc <= apb_paddr[11];
@@ -107,7 +107,7 @@ module cbu_apb_bridge (
             start_count <= start_count + 2'd1;
           end
           if (!target_running) begin
-            if (start_count == START_WAIT) begin
+            if (start_count == START_WAIT && apb_penable) begin
               state <= DONE;
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
@@ -121,7 +121,7 @@ module cbu_apb_bridge (
         end
 
         REQUEST: begin
-          if (!target_running || target_acknowledge) begin
+          if ((!target_running || target_acknowledge) && apb_penable) begin
             state <= DONE;
             seq_request <= 1'b0;
             adc_request <= 1'b0;

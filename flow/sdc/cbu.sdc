@@ -80,6 +80,11 @@ set_load 0.015 [all_outputs]
 # that the view gives the clock, select and data pins of the SRAM.
 set_max_transition 0.5 [current_design]
 
+# The reset and configuration nets reach thousands of flops across the die.
+# A fanout limit makes repair build them as trees, where slew repair alone
+# strings buffers in a chain of 35 stages (14.8 ns to the far flops).
+set_max_fanout 24 [current_design]
+
 # vector load, vector out, pin capture and events
 if {$mode eq "shift"} {
   set seq_port_clock test_clk

@@ -1,0 +1,85 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export MACRO_VIEWS ?= $(PROJECT_DIR)/build/flow/macros
+
+export DESIGN_NAME = cbu
+export DESIGN_NICKNAME = cbu
+export PLATFORM = sky130hd
+
+# design
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SDC_FILE ?= $(PROJECT_DIR)/flow/sdc/cbu.sdc
+
+# libraries
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/$(SRAM).lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/$(SRAM)_slow.lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_VIEWS)/$(SRAM)_fast.lib
+
+# the platform sets LIB_FILES to the typical corner; synthesis maps at the slow one
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+export PWR_NETS_VOLTAGES = VPWR 1.60
+export GND_NETS_VOLTAGES = VGND 0.0
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# the area script maps the block in about half the cells of the delay script for
+# the same area (trial synthesis record in runs/)
+export ABC_AREA = 0
+
+# floorplan
+# 0.579 mm2 of cells after scan and 2.276 mm2 of SRAM fill 46% of a 6.20 mm2 core;
+# the die is 1.6:1 and the core sits about 10 um inside it on the site and row grid
+export DIE_AREA = 0 0 1986.0 3177.6
+export CORE_AREA = 10.12 10.88 1975.70 3166.08
+# Synthesis leaves high-fanout nets unbuffered (33 ns at the slow corner), so the
+# floorplan's timing repair only churns; its buffers are dropped and placement
+# rebuffers the nets instead.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# macro channels
+export MACRO_CHANNEL = 60
+export READ_CHANNEL = 100
+export MACRO_HALO = 5
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_OFFSET = 0.8
+
+# scan
+export SCAN_MAX_LENGTH = 550
+export SCAN_EXCLUDE = u_seq_occ/* u_adc_occ/*
+export SCAN_DOMAINS = seq u_seq_occ/* adc u_adc_occ/* apb u_apb_clock_mux/*
+
+# placement
+export PLACE_DENSITY = 0.5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_pins.tcl
+export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement spent over 30 minutes in its second repair_design pass
+# at 60,000 cells without finishing. Placement is driven by wire length, and
+# setup is repaired once the clock tree is built.
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4

@@ -1,0 +1,90 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CONFIG = $(CURDIR)/flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/cbu/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/cbu/base
+FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/cbu/base
+FLOW_KEYS = $(FLOW_WORK)/keys
+MACRO_VIEWS = $(FLOW_WORK)/macros
+
+FLOW_SDC ?= flow/sdc/cbu.sdc
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# FLOW_ARGS passes further variables to every stage
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) MACRO_VIEWS=$(MACRO_VIEWS) NUM_CORES=8 \
+	SDC_FILE=$(abspath $(FLOW_SDC)) VERILOG_FILES="$(abspath $(FLOW_RTL))" $(FLOW_ARGS)
+OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
+
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+CHECK_FLOORPLAN = CHECK_DESIGN=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB = $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slow.lib
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
+	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl) \
+	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
+PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
+	$(addprefix flow/scripts/,scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl)
+
+.PHONY: synth floorplan place flow-keys-force
+
+synth: $(FLOW_KEYS)/synth.done
+floorplan: $(FLOW_KEYS)/floorplan.done
+place: $(FLOW_KEYS)/place.done
+
+# run-time copies of the SRAM views
+# The slew limit of 0.04 ns on the address and mask pins stops repair_design at the slow
+# corner, so it is dropped here and the SDC carries the macro pins' own limit.
+$(MACRO_VIEWS)/$(SRAM)_%.lib: $(SRAM_LIB)
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *( *\([A-Za-z0-9_]*\) *)/library (\1_$*)/' $< >$@
+
+# The macro LEF has no antenna data, so every input pin gets a gate area and the
+# router's antenna repair sees the nets into the macros.
+$(MACRO_VIEWS)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< >$@
+
+# content keys: a key file is rewritten only when the hash of its inputs changes,
+# so a stage reruns on changed content, never on a newer date alone
+flow-keys-force:
+
+$(FLOW_KEYS)/synth.key: $(SYNTH_INPUTS) $(MACRO_VIEWS)/$(SRAM)_fast.lib $(MACRO_VIEWS)/$(SRAM).lef flow-keys-force
+	@mkdir -p $(@D)
+	@{ cat $(SYNTH_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/synth.done: $(FLOW_KEYS)/synth.key
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOW_KEYS)/floorplan.key: $(FLOW_KEYS)/synth.done flow-keys-force
+	@{ cat $(FLOORPLAN_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/floorplan.done: $(FLOW_KEYS)/floorplan.key
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.done flow-keys-force
+	@{ cat $(PLACE_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/place.done: $(FLOW_KEYS)/place.key
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
+	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_checks.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	touch $@

@@ -1,0 +1,1 @@
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,2 @@
+# cells added since the power grid was built
+global_connect

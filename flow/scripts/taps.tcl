@@ -1,0 +1,6 @@
+# rows inside the macro halo are cut, so no cell lands against an SRAM edge
+tapcell \
+  -distance 14 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) \
+  -halo_width_y $::env(MACRO_HALO)

@@ -1,0 +1,1460 @@
+`timescale 1ns/1ps
+
+module cbu_tb;
+
+  import cbu_model_pkg::*;
+
+  localparam int SCAN_CHAINS = 26;
+
+  logic seq_clk = 0;
+  logic adc_clk = 0;
+  logic apb_clk = 0;
+  logic test_clk = 0;
+  logic seq_rst_n = 1;
+  logic adc_rst_n = 1;
+  logic apb_rst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  logic vload_valid = 0;
+  wire vload_ready;
+  logic [9:0] vload_addr = '0;
+  logic [127:0] vload_data = '0;
+  wire vout_valid;
+  wire [127:0] vout_data;
+  logic [31:0] pcap_data = '0;
+  logic adc_valid = 0;
+  logic [143:0] adc_data = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire evt_valid;
+  wire evt_taken;
+  wire [3:0] evt_entry;
+
+  cbu dut (
+    .vload_valid (vload_valid),
+    .vload_ready (vload_ready),
+    .vload_addr  (vload_addr),
+    .vload_data  (vload_data),
+    .vout_valid  (vout_valid),
+    .vout_data   (vout_data),
+    .pcap_data   (pcap_data),
+    .adc_valid   (adc_valid),
+    .adc_data    (adc_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .evt_valid   (evt_valid),
+    .evt_taken   (evt_taken),
+    .evt_entry   (evt_entry),
+    .seq_clk     (seq_clk),
+    .adc_clk     (adc_clk),
+    .apb_clk     (apb_clk),
+    .test_clk    (test_clk),
+    .seq_rst_n   (seq_rst_n),
+    .adc_rst_n   (adc_rst_n),
+    .apb_rst_n   (apb_rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  cbu_model model;
+  prng rng;
+
+  string test_name = "workload";
+  int seed = 1;
+  bit verbose = 0;
+  real seq_period = 12.0;
+  real adc_period = 10.0;
+  real apb_period = 40.0;
+  real test_period = 40.0;
+  real reset_length = 320.0;
+  string tb_errors[$];
+  int tb_error_count = 0;
+
+  function automatic void tb_fail(string message);
+    tb_error_count++;
+    if (tb_errors.size() < 100) tb_errors.push_back($sformatf("%0t: %s", $realtime, message));
+  endfunction
+
+  // clocks
+
+  bit test_clk_run = 0;
+
+  initial begin
+    real seq_phase, adc_phase, apb_phase;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("period_ns=%f", seq_period));
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    model = new();
+    seq_phase = 0.3 + 0.001 * real'(rng.range(0, 5000));
+    adc_phase = 1.1 + 0.001 * real'(rng.range(0, 5000));
+    apb_phase = 2.7 + 0.001 * real'(rng.range(0, 20000));
+    fork
+      begin
+        #(seq_phase);
+        forever begin
+          seq_clk = 1;
+          #(seq_period / 2.0);
+          seq_clk = 0;
+          #(seq_period / 2.0);
+        end
+      end
+      begin
+        #(adc_phase);
+        forever begin
+          adc_clk = 1;
+          #(adc_period / 2.0);
+          adc_clk = 0;
+          #(adc_period / 2.0);
+        end
+      end
+      begin
+        #(apb_phase);
+        forever begin
+          apb_clk = 1;
+          #(apb_period / 2.0);
+          apb_clk = 0;
+          #(apb_period / 2.0);
+        end
+      end
+      begin
+        #(3.9);
+        forever begin
+          if (test_clk_run) test_clk = 1;
+          #(test_period / 2.0);
+          test_clk = 0;
+          #(test_period / 2.0);
+        end
+      end
+    join_none
+  end
+
+  // resets
+
+  real seq_fall_time = -1.0e9;
+  real adc_fall_time = -1.0e9;
+  real seq_rise_time = -1.0e9;
+  int apb_reset_epoch = 0;
+
+  task automatic assert_resets(bit seq, bit adc, bit apb);
+    if (verbose) $display("%0t: resets fall (seq %0b adc %0b apb %0b)", $realtime, seq, adc, apb);
+    if (seq) begin
+      seq_rst_n = 0;
+      seq_fall_time = $realtime;
+      model.seq_reset_assert($realtime, seq_cycle);
+    end
+    if (adc) begin
+      adc_rst_n = 0;
+      adc_fall_time = $realtime;
+      model.adc_reset_assert($realtime);
+    end
+    if (apb) begin
+      apb_rst_n = 0;
+      apb_reset_epoch++;
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+  endtask
+
+  task automatic release_resets(bit seq, bit adc, bit apb);
+    if (seq) begin
+      seq_rst_n = 1;
+      seq_rise_time = $realtime;
+      model.seq_reset_release($realtime);
+    end
+    if (adc) begin
+      adc_rst_n = 1;
+      model.adc_reset_release($realtime);
+    end
+    if (apb) apb_rst_n = 1;
+  endtask
+
+  task automatic pulse_resets(bit seq, bit adc, bit apb);
+    assert_resets(seq, adc, apb);
+    #(reset_length);
+    release_resets(seq, adc, apb);
+  endtask
+
+  // seq_clk monitor, pin response and vector loader
+
+  longint seq_cycle = 0;
+  real seq_edge_time = 0.0;
+  real seq_negedge_time = 0.0;
+  bit vload_checks = 1;
+  bit pcap_loopback = 1;
+  logic [31:0] pcap_noise_mask = 32'hFFFF_FFFF;
+
+  typedef struct {
+    logic [9:0] addr;
+    logic [127:0] data;
+  } transfer_t;
+
+  transfer_t vload_queue[$];
+  int vload_rate = 0;
+  int vload_low = 0;
+  int vload_high = 1023;
+  bit vload_ready_seen = 0;
+  int vload_low_run = 0;
+  longint vload_accepted = 0;
+
+  always @(posedge seq_clk) begin
+    seq_cycle++;
+    seq_edge_time = $realtime;
+  end
+
+  always @(negedge seq_clk) begin
+    longint k;
+    real previous_negedge;
+    k = seq_cycle;
+    previous_negedge = seq_negedge_time;
+    seq_negedge_time = $realtime;
+    model.seq_cycle(k, seq_edge_time, vout_valid, vout_data, evt_valid, evt_taken, evt_entry);
+
+    // loader handshake at edge k
+    if (vload_valid && vload_ready_seen && seq_rst_n && !(seq_fall_time > previous_negedge)) begin
+      model.vector_accept(int'(vload_addr), vload_data, k);
+      vload_accepted++;
+      void'(vload_queue.pop_front());
+    end
+    if (vload_checks) begin
+      if (!seq_rst_n) begin
+        if (vload_ready) tb_fail("vload_ready high while seq_rst_n is low");
+        vload_low_run = 0;
+      end else if (seq_edge_time > seq_rise_time + 4.0 * seq_period + 1.0) begin
+        if (!vload_ready) begin
+          vload_low_run++;
+          if (vload_low_run > 3) tb_fail($sformatf("vload_ready low for %0d cycles", vload_low_run));
+          if (seq_edge_time < seq_rise_time + 5.0 * seq_period + 1.0 && !model.active)
+            tb_fail("vload_ready still low five cycles after seq_rst_n rose");
+        end else begin
+          vload_low_run = 0;
+        end
+      end
+    end
+    vload_ready_seen = vload_ready;
+    if (vload_rate > 0 && vload_queue.size() < 4 && rng.chance(vload_rate)) begin
+      transfer_t x;
+      x.addr = 10'(rng.range(vload_low, vload_high));
+      x.data = rng.vector();
+      vload_queue.push_back(x);
+    end
+    if (vload_queue.size() > 0) begin
+      vload_valid = 1;
+      vload_addr = vload_queue[0].addr;
+      vload_data = vload_queue[0].data;
+    end else begin
+      vload_valid = 0;
+      vload_addr = 10'(rng.next());
+      vload_data = rng.vector();
+    end
+
+    // pin response for edge k+1
+    begin
+      int n;
+      logic [31:0] response;
+      n = int'((k + 1 + HISTORY * 4 - (model.pcap_delay + 2)) % HISTORY);
+      if (pcap_loopback && model.h_valid[n]) response = model.h_data[n][31:0] ^ (rng.next() & rng.next() & pcap_noise_mask);
+      else response = rng.next();
+      pcap_data = response;
+      model.set_pcap(k + 1, response);
+    end
+  end
+
+  task automatic seq_cycles(int n);
+    repeat (n) @(negedge seq_clk);
+  endtask
+
+  task automatic load_vectors(int low, int high);
+    for (int a = low; a <= high; a++) begin
+      transfer_t x;
+      x.addr = 10'(a);
+      x.data = rng.vector();
+      vload_queue.push_back(x);
+    end
+    wait_loader();
+  endtask
+
+  task automatic wait_loader();
+    int guard;
+    guard = 0;
+    while (vload_queue.size() > 0 && guard < 20000) begin
+      @(negedge seq_clk);
+      guard++;
+    end
+    if (vload_queue.size() > 0) tb_fail("vector loader made no progress");
+    seq_cycles(2);
+  endtask
+
+  // adc samples
+
+  int adc_level[CHANNELS];
+  int adc_noise = 40;
+  int adc_pattern = 0;
+  bit adc_run = 0;
+  int adc_pulses = 0;
+  bit adc_reactive = 0;
+  bit adc_model_on = 1;
+  longint adc_cycle = 0;
+  longint adc_driven = 0;
+  longint adc_events_seen = 0;
+  int adc_levels[5] = '{2000, 1200, 2800, 600, 3500};
+
+  task automatic pick_levels();
+    for (int c = 0; c < CHANNELS; c++) adc_level[c] = adc_levels[rng.range(0, 4)];
+  endtask
+
+  always @(negedge adc_clk) begin
+    logic [143:0] d;
+    bit v;
+    adc_cycle++;
+    if (adc_reactive && model.analog_decision_events != adc_events_seen) begin
+      adc_events_seen = model.analog_decision_events;
+      pick_levels();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      int s;
+      s = adc_level[c] + rng.range(-adc_noise, adc_noise);
+      if (adc_pattern == 1 && c == 0) s = adc_cycle[0] ? 2000 : 3500;
+      if (adc_pattern == 1 && c == 1) s = adc_cycle[0] ? 3500 : 2000;
+      if (adc_pattern == 2 && c == 0) s = adc_cycle[1:0] == 0 ? 3500 : 2000;
+      if (adc_pattern == 2 && c == 1) s = adc_cycle[1:0] == 2 ? 3500 : 2000;
+      if (s < 0) s = 0;
+      if (s > 4095) s = 4095;
+      d[12 * c +: 12] = 12'(s);
+    end
+    v = adc_run;
+    if (!v && adc_pulses > 0) begin
+      v = 1;
+      adc_pulses--;
+    end
+    adc_valid = v;
+    adc_data = d;
+  end
+
+  always @(posedge adc_clk) begin
+    if (adc_model_on) model.adc_edge($realtime, adc_valid, adc_data);
+    if (adc_valid && adc_rst_n) adc_driven++;
+  end
+
+  // APB master
+
+  bit apb_busy = 0;
+  int apb_last_cycles = 0;
+  bit apb_last_cut = 0;
+
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n && (apb_pready || apb_pslverr)) tb_fail("apb_pready or apb_pslverr high while apb_rst_n is low");
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit slverr, output bit cut);
+    int epoch, waits;
+    bit domain_adc, domain_low, fell_strict, fell_late;
+    real begin_time, ready_time, fall;
+    string kind;
+    kind = write ? "write" : "read";
+    rdata = '0;
+    slverr = 0;
+    cut = 0;
+    while (apb_busy) @(negedge apb_clk);
+    apb_busy = 1;
+    @(negedge apb_clk);
+    if (!apb_rst_n) begin
+      cut = 1;
+      apb_busy = 0;
+      apb_last_cut = 1;
+      return;
+    end
+    epoch = apb_reset_epoch;
+    domain_adc = address[11];
+    domain_low = domain_adc ? !adc_rst_n : !seq_rst_n;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : rng.next();
+    begin_time = $realtime;
+    model.access_begin(write, address, data, begin_time, seq_cycle, domain_low);
+
+    @(negedge apb_clk);
+    if (epoch == apb_reset_epoch) begin
+      if (apb_pready) tb_fail($sformatf("apb_pready high in the setup cycle of %03h", address));
+      apb_penable = 1;
+    end
+    waits = 0;
+    while (epoch == apb_reset_epoch) begin
+      @(negedge apb_clk);
+      if (epoch != apb_reset_epoch) break;
+      if (apb_pready) break;
+      waits++;
+      if (waits > 64) begin
+        tb_fail($sformatf("APB %s of %03h from %0t did not complete in 64 cycles", kind,
+                          address, begin_time));
+        break;
+      end
+    end
+    ready_time = $realtime - apb_period / 2.0;
+    if (epoch == apb_reset_epoch && waits <= 64) begin
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      @(negedge apb_clk);
+    end
+    apb_last_cycles = waits + 2;
+    if (epoch != apb_reset_epoch || waits > 64) begin
+      cut = 1;
+      apb_last_cut = 1;
+      apb_psel = 0;
+      apb_penable = 0;
+      model.access_cut();
+      apb_busy = 0;
+      return;
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_last_cut = 0;
+    if (verbose)
+      $display("%0t: APB %s %03h data %08h pslverr %0b, %0d wait cycles", begin_time, kind,
+               address, write ? data : rdata, slverr, waits);
+    if (apb_pready) tb_fail($sformatf("apb_pready high for more than one cycle at %03h", address));
+    fall = domain_adc ? adc_fall_time : seq_fall_time;
+    // a reset falling within the last three apb_clk cycles may let the access end normally
+    fell_strict = !domain_low && fall > begin_time && fall < ready_time - 3.0 * apb_period;
+    fell_late = !domain_low && fall >= ready_time - 3.0 * apb_period && fall <= ready_time + apb_period;
+    model.access_end(rdata, slverr, $realtime, seq_cycle, domain_low, fell_strict, fell_late);
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] r;
+    bit e, c;
+    apb_access(1, address, data, r, e, c);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit e, c;
+    apb_access(0, address, '0, data, e, c);
+  endtask
+
+  task automatic apb_check(logic [11:0] address);
+    logic [31:0] r;
+    apb_read(address, r);
+  endtask
+
+  task automatic write_if_changed(logic [11:0] address, logic [31:0] data);
+    if (model.rw_value(address) != (data & reg_mask(address))) apb_write(address, data);
+  endtask
+
+  // programs
+
+  typedef struct {
+    int source;
+    int target;
+    int kind;
+    bit polarity;
+    int counter;
+    int condition;
+    bit valid;
+  } entry_t;
+
+  entry_t entries[ENTRIES];
+  int start_address = 0;
+  int reloads[COUNTERS];
+
+  function automatic int condition_index(int k);
+    return k % model.num_conditions;
+  endfunction
+
+  function automatic void clear_program();
+    for (int e = 0; e < ENTRIES; e++) begin
+      entries[e].source = 0;
+      entries[e].target = 0;
+      entries[e].kind = 0;
+      entries[e].polarity = 0;
+      entries[e].counter = 0;
+      entries[e].condition = 0;
+      entries[e].valid = 0;
+    end
+    for (int c = 0; c < COUNTERS; c++) reloads[c] = 0;
+    start_address = 0;
+  endfunction
+
+  function automatic void set_entry(int e, int source, int target, int kind, int condition, bit polarity, int counter);
+    entries[e].source = source;
+    entries[e].target = target;
+    entries[e].kind = kind;
+    entries[e].condition = condition;
+    entries[e].polarity = polarity;
+    entries[e].counter = counter;
+    entries[e].valid = 1;
+  endfunction
+
+  function automatic logic [31:0] entry_addr_word(int e);
+    return {6'h0, 10'(entries[e].target), 6'h0, 10'(entries[e].source)};
+  endfunction
+
+  function automatic logic [31:0] entry_ctrl_word(int e);
+    return {entries[e].valid, 18'h0, 5'(entries[e].condition), 2'h0, 2'(entries[e].counter), 1'b0,
+            entries[e].polarity, 2'(entries[e].kind)};
+  endfunction
+
+  task automatic load_program();
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_if_changed(REG_ENTRY_ADDR + 12'(8 * e), entry_addr_word(e));
+      write_if_changed(REG_ENTRY_CTRL + 12'(8 * e), entry_ctrl_word(e));
+    end
+    for (int c = 0; c < COUNTERS; c++) write_if_changed(REG_LOOP_RELOAD + 12'(4 * c), 32'(reloads[c]));
+    write_if_changed(REG_START_ADDR, 32'(start_address));
+  endtask
+
+  task automatic set_condition(int c, int t, logic [55:0] care, logic [55:0] value);
+    logic [11:0] base;
+    base = REG_CONDITION + 12'(32 * c + 8 * t);
+    write_if_changed(base, care[31:0]);
+    write_if_changed(base + 12'h004, {8'h0, care[55:32]});
+    write_if_changed(base + 12'h010, value[31:0]);
+    write_if_changed(base + 12'h014, {8'h0, value[55:32]});
+  endtask
+
+  task automatic clear_conditions();
+    for (int c = 0; c < model.num_conditions; c++) begin
+      set_condition(c, 0, '0, '0);
+      set_condition(c, 1, '0, '0);
+    end
+  endtask
+
+  function automatic logic [55:0] bit_at(int position);
+    return 56'h1 << position;
+  endfunction
+
+  function automatic int raw_flag(int c);
+    return c;
+  endfunction
+
+  function automatic int avg_flag(int c);
+    return 12 + c;
+  endfunction
+
+  function automatic int pin_match(int p);
+    return 24 + p;
+  endfunction
+
+  task automatic set_windows(int raw_low, int raw_high, int avg_low, int avg_high);
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_if_changed(REG_RAW_WINDOW + 12'(8 * c), {4'h0, 12'(raw_high - 8 * c), 4'h0, 12'(raw_low + 8 * c)});
+      write_if_changed(REG_AVG_WINDOW + 12'(8 * c), {4'h0, 12'(avg_high - 4 * c), 4'h0, 12'(avg_low + 4 * c)});
+    end
+  endtask
+
+  task automatic start_sequence();
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic stop_sequence();
+    apb_write(REG_CTRL, 32'h2);
+    seq_cycles(12);
+  endtask
+
+  task automatic wait_sequence_end(int max_cycles);
+    int n;
+    n = 0;
+    while (model.active && n < max_cycles) begin
+      @(negedge seq_clk);
+      n++;
+    end
+    if (model.active) tb_fail($sformatf("sequence still running after %0d cycles", max_cycles));
+    seq_cycles(16);
+  endtask
+
+  task automatic wait_first_vector();
+    int n;
+    n = 0;
+    while (model.awaiting_first && n < 200) begin
+      @(negedge seq_clk);
+      n++;
+    end
+  endtask
+
+  task automatic check_counts();
+    apb_check(REG_STATUS);
+    apb_check(REG_VOUT_COUNT);
+    apb_check(REG_TAKEN_COUNT);
+    apb_check(REG_UNTAKEN_COUNT);
+    for (int c = 0; c < COUNTERS; c++) apb_check(REG_LOOP_COUNT + 12'(4 * c));
+  endtask
+
+  // bring-up from power-on
+
+  // The clocks run with the resets high before the power-on reset, so that
+  // the reset synchronizers hold ones and every asynchronous reset sees a
+  // falling edge. Verilator starts them at zero, which would leave registers
+  // behind a closed clock gate unreset.
+  task automatic bring_up();
+    logic [31:0] r;
+    model.checking = 0;
+    vload_checks = 0;
+    #(200.0 + 0.011 * real'(rng.range(0, 3000)));
+    assert_resets(1, 1, 1);
+    model.checking = 1;
+    vload_checks = 1;
+    #(400.0 + 0.013 * real'(rng.range(0, 3000)));
+    release_resets(0, 0, 1);
+    #(0.7 + 0.01 * real'(rng.range(0, 2000)));
+    release_resets(0, 1, 0);
+    #(0.9 + 0.01 * real'(rng.range(0, 2000)));
+    release_resets(1, 0, 0);
+    seq_cycles(8);
+    apb_read(REG_NUM_CONDITIONS, r);
+    if (r < 1 || r > 32) begin
+      tb_fail($sformatf("NUM_CONDITIONS reads %0d", r));
+      model.num_conditions = 16;
+    end
+    apb_check(REG_STATUS);
+    apb_check(REG_START_ADDR);
+    apb_check(REG_RAW_WINDOW);
+  endtask
+
+  // results
+
+  task automatic finish_run();
+    int total;
+    seq_cycles(4);
+    total = tb_error_count + model.error_count;
+    foreach (tb_errors[i]) $display("ERROR %s", tb_errors[i]);
+    foreach (model.errors[i]) $display("ERROR model: %s", model.errors[i]);
+    $display("checked: %0d vectors, %0d branches taken, %0d untaken, %0d halts, %0d idle, %0d ambiguous decisions, %0d loads",
+             model.figure_vectors, model.figure_taken, model.figure_untaken, model.figure_halts,
+             model.figure_idle, model.figure_ambiguous, vload_accepted);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      string first;
+      first = tb_errors.size() > 0 ? tb_errors[0] : model.errors[0];
+      $display("BENCH FAIL %0d errors, first: %s", total, first);
+    end
+    $finish;
+  endtask
+
+  function automatic void require(bit condition, string message);
+    if (!condition) tb_fail(message);
+  endfunction
+
+  // tests
+
+  // workload program
+
+  task automatic workload_conditions();
+    if (model.num_conditions < 9) tb_fail($sformatf("the workload needs 9 conditions, NUM_CONDITIONS is %0d", model.num_conditions));
+    set_condition(condition_index(0), 0, bit_at(pin_match(3)) | bit_at(pin_match(17)), bit_at(pin_match(3)) | bit_at(pin_match(17)));
+    set_condition(condition_index(0), 1, bit_at(pin_match(30)), '0);
+    set_condition(condition_index(1), 0, bit_at(raw_flag(0)), bit_at(raw_flag(0)));
+    set_condition(condition_index(1), 1, bit_at(avg_flag(5)), bit_at(avg_flag(5)));
+    set_condition(condition_index(2), 0, bit_at(pin_match(8)), '0);
+    set_condition(condition_index(2), 1, bit_at(pin_match(12)) | bit_at(pin_match(20)), '0);
+    set_condition(condition_index(3), 0, bit_at(raw_flag(3)) | bit_at(avg_flag(3)), bit_at(raw_flag(3)));
+    set_condition(condition_index(3), 1, bit_at(avg_flag(9)) | bit_at(raw_flag(9)), bit_at(avg_flag(9)) | bit_at(raw_flag(9)));
+    set_condition(condition_index(4), 0, bit_at(pin_match(0)) | bit_at(pin_match(1)), bit_at(pin_match(0)));
+    set_condition(condition_index(4), 1, bit_at(pin_match(31)), '0);
+    set_condition(condition_index(5), 0, bit_at(pin_match(5)), '0);
+    set_condition(condition_index(5), 1, bit_at(pin_match(6)) | bit_at(pin_match(7)), bit_at(pin_match(7)));
+    set_condition(condition_index(6), 0, bit_at(raw_flag(7)) | bit_at(pin_match(9)), bit_at(raw_flag(7)) | bit_at(pin_match(9)));
+    set_condition(condition_index(6), 1, bit_at(avg_flag(11)) | bit_at(pin_match(21)), bit_at(avg_flag(11)));
+    set_condition(condition_index(7), 0, bit_at(pin_match(14)) | bit_at(pin_match(15)) | bit_at(pin_match(16)),
+                  bit_at(pin_match(14)) | bit_at(pin_match(15)) | bit_at(pin_match(16)));
+    set_condition(condition_index(7), 1, bit_at(pin_match(14)) | bit_at(pin_match(15)) | bit_at(pin_match(16)),
+                  bit_at(pin_match(14)) | bit_at(pin_match(15)) | bit_at(pin_match(16)));
+    set_condition(condition_index(8), 0, bit_at(pin_match(25)), '0);
+    set_condition(condition_index(8), 1, bit_at(pin_match(26)), '0);
+  endtask
+
+  // Every segment holds at least 8 vectors, and analog decisions are at
+  // least 26 vectors apart on every path, so that the flags settle after
+  // each change of the ADC inputs.
+  function automatic void workload_program(int outer);
+    clear_program();
+    set_entry(0, 15, 49, KIND_CONDITIONAL, condition_index(0), 0, 0);
+    set_entry(1, 31, 66, KIND_CONDITIONAL, condition_index(2), 1, 0);
+    set_entry(2, 47, 32, KIND_LOOP, 0, 0, 0);
+    set_entry(3, 79, 97, KIND_CONDITIONAL, condition_index(1), 0, 0);
+    set_entry(4, 95, 129, KIND_CONDITIONAL, condition_index(4), 0, 0);
+    set_entry(5, 111, 97, KIND_LOOP, 0, 0, 1);
+    set_entry(6, 127, 144, KIND_CONDITIONAL, condition_index(5), 1, 0);
+    set_entry(7, 159, 176, KIND_CONDITIONAL, condition_index(3), 0, 0);
+    set_entry(8, 175, 207, KIND_CONDITIONAL, condition_index(7), 0, 0);
+    set_entry(9, 191, 226, KIND_CONDITIONAL, condition_index(8), 1, 0);
+    set_entry(10, 223, 240, KIND_CONDITIONAL, condition_index(6), 0, 0);
+    set_entry(11, 255, 0, KIND_LOOP, 0, 0, 2);
+    set_entry(12, 263, 0, KIND_HALT, 0, 0, 0);
+    set_entry(13, 237, 246, KIND_UNCONDITIONAL, 0, 0, 0);
+    reloads[0] = 2;
+    reloads[1] = 1;
+    reloads[2] = outer;
+  endfunction
+
+  task automatic test_workload();
+    logic [31:0] counted;
+    int latency;
+    bring_up();
+    load_vectors(0, 271);
+    set_windows(1000, 3000, 1500, 2500);
+    apb_write(REG_PCAP_DELAY, 32'd3);
+    workload_conditions();
+    workload_program(60);
+    load_program();
+    pick_levels();
+    adc_reactive = 1;
+    adc_run = 1;
+    vload_low = 0;
+    vload_high = 1023;
+    vload_rate = 20;
+    seq_cycles(20);
+    start_sequence();
+    wait_sequence_end(60000);
+    vload_rate = 0;
+    wait_loader();
+    check_counts();
+    adc_run = 0;
+    adc_reactive = 0;
+    #(200.0);
+    apb_read(REG_ADC_SAMPLES, counted);
+
+    latency = model.figure_latency_max;
+    $display("FIGURE vout_bubbles %0d", model.figure_bubbles);
+    $display("FIGURE vout_vectors %0d", model.figure_vectors);
+    $display("FIGURE branches_taken %0d", model.figure_taken);
+    $display("FIGURE branches_untaken %0d", model.figure_untaken);
+    $display("FIGURE branch_latency_max %0d", latency);
+    $display("FIGURE adc_samples %0d", adc_driven);
+    $display("FIGURE adc_samples_missed %0d", adc_driven - longint'(counted));
+    $display("FIGURE cycles %0d", seq_cycle);
+    require(model.figure_bubbles == 0, "bubbles in the workload");
+    require(model.figure_vectors >= 8192, "fewer than 8192 vectors");
+    require(model.figure_taken >= 100, "fewer than 100 taken branches");
+    require(model.figure_untaken >= 100, "fewer than 100 untaken branches");
+    require(latency <= 6 && latency >= 3, $sformatf("branch latency %0d", latency));
+    require(adc_driven >= 8192, "fewer than 8192 ADC samples");
+    require(adc_driven == longint'(counted), "ADC samples missed");
+    require(model.figure_ambiguous == 0, $sformatf("%0d decisions on unsettled flags", model.figure_ambiguous));
+    require(model.figure_analog_decisions >= 100, "fewer than 100 analog decisions");
+    require(model.figure_halts == 1, "the workload did not halt");
+    require(vload_accepted >= 1000, "too few loads during the workload");
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic random_access();
+    int choice;
+    logic [31:0] r;
+    choice = rng.range(0, 9);
+    case (choice)
+      0: apb_check(REG_STATUS);
+      1: apb_check(REG_VOUT_COUNT);
+      2: apb_check(REG_TAKEN_COUNT);
+      3: apb_check(REG_ADC_SAMPLES);
+      4: apb_check(REG_RAW_WINDOW + 12'(8 * rng.range(0, 11)));
+      5: apb_check(REG_START_ADDR);
+      6: apb_write(REG_LOOP_RELOAD + 12'h00C, rng.next());
+      7: apb_check(REG_LOOP_RELOAD + 12'h00C);
+      8: apb_write(REG_AVG_WINDOW + 12'(8 * rng.range(0, 11)), {4'h0, 12'd2500, 4'h0, 12'd1500});
+      default: apb_check(12'h0F0);
+    endcase
+  endtask
+
+  task automatic restore_workload(bit tables, bit windows);
+    if (windows) set_windows(1000, 3000, 1500, 2500);
+    if (tables) begin
+      apb_write(REG_PCAP_DELAY, 32'(rng.range(0, 7)));
+      workload_conditions();
+      workload_program(65535);
+      load_program();
+      start_sequence();
+    end
+  endtask
+
+  task automatic reset_case(int kind);
+    bit s, a, p;
+    logic [11:0] cut_address;
+    s = kind == 0 || kind == 3;
+    a = kind == 1 || kind == 3;
+    p = kind == 2 || kind == 3;
+    $display("%0t: reset case %0d", $realtime, kind);
+    repeat (rng.range(1, 4)) random_access();
+    fork
+      begin
+        cut_address = 12'h0;
+        random_access();
+        cut_address = apb_paddr;
+      end
+      begin
+        wait (apb_psel);
+        #(real'(rng.range(0, 6)) * apb_period + 0.001 * real'(rng.range(1, 39999)));
+        assert_resets(s, a, p);
+        if (s) begin
+          transfer_t x;
+          x.addr = 10'(rng.range(0, 1023));
+          x.data = rng.vector();
+          vload_queue.push_back(x);
+        end
+        #(reset_length);
+        release_resets(s, a, p);
+      end
+    join
+
+    // first access after the reset
+    case (kind)
+      0: apb_check(REG_START_ADDR);
+      1: apb_check(REG_RAW_WINDOW + 12'(8 * rng.range(0, 11)));
+      2: apb_check(apb_last_cut ? apb_paddr : REG_STATUS);
+      default: apb_check(REG_STATUS);
+    endcase
+    seq_cycles(8);
+
+    // what each reset clears and keeps
+    apb_check(REG_STATUS);
+    apb_check(REG_ENTRY_CTRL + 12'h018);
+    apb_check(REG_CONDITION + 12'h004);
+    apb_check(REG_LOOP_RELOAD + 12'h008);
+    apb_check(REG_RAW_WINDOW + 12'h018);
+    apb_check(REG_AVG_WINDOW + 12'h050);
+    apb_check(REG_ADC_SAMPLES);
+    apb_check(REG_LOOP_RELOAD + 12'h00C);
+    restore_workload(s, a);
+    repeat (rng.range(2, 6)) random_access();
+  endtask
+
+  task automatic test_resets();
+    int order[8];
+    bring_up();
+    load_vectors(0, 271);
+    restore_workload(0, 1);
+    pick_levels();
+    adc_reactive = 1;
+    adc_run = 1;
+    vload_low = 0;
+    vload_high = 1023;
+    vload_rate = 25;
+    restore_workload(1, 0);
+    #(real'(rng.range(100, 3000)) + 0.001 * real'(rng.range(0, 999)));
+    for (int i = 0; i < 8; i++) order[i] = i % 4;
+    for (int i = 7; i > 0; i--) begin
+      int j, x;
+      j = rng.range(0, i);
+      x = order[i];
+      order[i] = order[j];
+      order[j] = x;
+    end
+    foreach (order[i]) reset_case(order[i]);
+    seq_cycles(200);
+    stop_sequence();
+    vload_rate = 0;
+    wait_loader();
+    check_counts();
+    require(model.figure_taken > 20 && model.figure_untaken > 20, "too few branches around the resets");
+  endtask
+
+  // register map, start checks, halt and stop
+
+  task automatic register_sweep();
+    logic [11:0] unlisted[$];
+    for (int a = 'h008; a < 'h1000; a += 4) begin
+      if (reg_kind(12'(a), model.num_conditions) == READ_WRITE) apb_write(12'(a), rng.next());
+    end
+    for (int a = 'h000; a < 'h1000; a += 4) begin
+      if (reg_kind(12'(a), model.num_conditions) != UNLISTED) apb_check(12'(a));
+    end
+    apb_check(REG_START_ADDR + 12'h003);
+
+    // read-only registers ignore writes
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_VOUT_COUNT, rng.next());
+    apb_write(REG_NUM_CONDITIONS, 32'h1F);
+    apb_write(REG_LOOP_COUNT + 12'h004, rng.next());
+    apb_write(REG_ADC_SAMPLES, rng.next());
+    apb_write(REG_ADC_FLAGS, rng.next());
+    apb_check(REG_STATUS);
+    apb_check(REG_VOUT_COUNT);
+    apb_check(REG_NUM_CONDITIONS);
+    apb_check(REG_LOOP_COUNT + 12'h004);
+    apb_check(REG_ADC_SAMPLES);
+    apb_check(REG_CTRL);
+
+    // unlisted addresses
+    unlisted = '{12'h040, 12'h0FC, 12'h180, 12'h3FC, 12'h860, 12'h87C, 12'h888, 12'hFFC};
+    if (model.num_conditions < 32) begin
+      unlisted.push_back(12'(12'h400 + 32 * model.num_conditions));
+      unlisted.push_back(12'h7FC);
+    end
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] x;
+      x = 12'(rng.next());
+      if (reg_kind(x, model.num_conditions) == UNLISTED) unlisted.push_back(x);
+    end
+    foreach (unlisted[i]) begin
+      apb_write(unlisted[i], rng.next());
+      apb_check(unlisted[i]);
+    end
+    for (int a = 'h000; a < 'h1000; a += 4) begin
+      if (reg_kind(12'(a), model.num_conditions) == READ_WRITE && rng.chance(20)) apb_check(12'(a));
+    end
+  endtask
+
+  function automatic void base_program();
+    clear_program();
+    set_entry(0, 20, 41, KIND_CONDITIONAL, 0, 0, 0);
+    set_entry(1, 50, 0, KIND_HALT, 0, 0, 0);
+    set_entry(2, 30, 10, KIND_LOOP, 0, 0, 1);
+    reloads[1] = 2;
+  endfunction
+
+  task automatic expect_refused(string what);
+    longint vectors_before;
+    vectors_before = model.figure_vectors;
+    load_program();
+    start_sequence();
+    seq_cycles(80);
+    apb_check(REG_STATUS);
+    require(model.st_start_error && !model.st_running, {"start not refused: ", what});
+    require(model.figure_vectors == vectors_before, {"vectors after a refused start: ", what});
+  endtask
+
+  task automatic expect_accepted(string what);
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    require(model.figure_vectors > 0 && !model.st_start_error, {"start refused: ", what});
+    wait_sequence_end(4000);
+    check_counts();
+  endtask
+
+  task automatic start_checks();
+    clear_conditions();
+    apb_write(REG_PCAP_DELAY, 32'd0);
+
+    base_program();
+    entries[3] = entries[0];
+    entries[3].kind = KIND_UNCONDITIONAL;
+    expect_refused("two entries share a source");
+
+    base_program();
+    entries[0].condition = model.num_conditions;
+    if (model.num_conditions < 32) expect_refused("condition index equal to NUM_CONDITIONS");
+    entries[0].condition = 31;
+    if (model.num_conditions < 32) expect_refused("condition index 31");
+
+    base_program();
+    start_address = 51;
+    expect_refused("start address after every entry");
+
+    base_program();
+    entries[1].kind = KIND_CONDITIONAL;
+    expect_refused("conditional entry with no entry after its source");
+    entries[1].kind = KIND_LOOP;
+    expect_refused("loop entry with no entry after its source");
+
+    base_program();
+    entries[0].target = 51;
+    expect_refused("conditional target after every entry");
+    base_program();
+    entries[2].target = 60;
+    expect_refused("loop target after every entry");
+    base_program();
+    entries[0].kind = KIND_UNCONDITIONAL;
+    entries[0].target = 55;
+    expect_refused("unconditional target after every entry");
+
+    // accepted corner cases
+    base_program();
+    entries[2].condition = 31;
+    entries[1].target = 1000;
+    entries[4].source = 20;
+    entries[4].target = 900;
+    entries[4].kind = KIND_CONDITIONAL;
+    entries[4].condition = 31;
+    entries[4].valid = 0;
+    expect_accepted("halt target and loop condition index are not checked");
+
+    base_program();
+    entries[1].kind = KIND_UNCONDITIONAL;
+    entries[1].target = 3;
+    start_address = 50;
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(150);
+    stop_sequence();
+    require(!model.active, "stop did not end the sequence");
+    check_counts();
+    apb_check(REG_VOUT_COUNT);
+    stop_sequence();
+    apb_check(REG_STATUS);
+  endtask
+
+  task automatic writes_while_running();
+    clear_program();
+    set_entry(0, 40, 9, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(1, 20, 30, KIND_CONDITIONAL, 0, 0, 0);
+    set_condition(0, 0, bit_at(pin_match(4)), bit_at(pin_match(4)));
+    set_condition(0, 1, bit_at(pin_match(4)), bit_at(pin_match(4)));
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    apb_write(REG_ENTRY_ADDR + 12'h018, rng.next());
+    apb_write(REG_ENTRY_CTRL, rng.next());
+    apb_write(REG_ENTRY_CTRL + 12'h008, 32'h0);
+    apb_write(REG_CONDITION, rng.next());
+    apb_write(REG_CONDITION + 12'h01C, rng.next());
+    apb_write(REG_CONDITION + 12'(32 * (model.num_conditions - 1) + 8), rng.next());
+    apb_check(REG_ENTRY_ADDR + 12'h018);
+    apb_check(REG_ENTRY_CTRL);
+    apb_check(REG_ENTRY_CTRL + 12'h008);
+    apb_check(REG_CONDITION);
+    apb_check(REG_CONDITION + 12'h01C);
+    apb_write(REG_START_ADDR, 32'd21);
+    apb_write(REG_LOOP_RELOAD, 32'd5);
+    apb_write(REG_PCAP_DELAY, 32'd6);
+    apb_check(REG_START_ADDR);
+    apb_check(REG_LOOP_RELOAD);
+    apb_check(REG_STATUS);
+    seq_cycles(100);
+    stop_sequence();
+    check_counts();
+
+    // the new start address applies at the next start
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(100);
+    stop_sequence();
+    check_counts();
+  endtask
+
+  task automatic test_registers();
+    bring_up();
+    register_sweep();
+    pulse_resets(1, 1, 0);
+    seq_cycles(10);
+    for (int a = 'h000; a < 'h1000; a += 4) begin
+      if (reg_kind(12'(a), model.num_conditions) != UNLISTED && (a < 'h100 || a >= 'h800 || rng.chance(25)))
+        apb_check(12'(a));
+    end
+    load_vectors(0, 63);
+    start_checks();
+    writes_while_running();
+  endtask
+
+  // a reset of each domain in every cycle of a transfer
+
+  task automatic reset_in_access(int domain, bit write, logic [11:0] address, int cycle_index);
+    logic [31:0] r;
+    bit e, c, s, a, p;
+    s = domain == 0;
+    a = domain == 1;
+    p = domain == 2;
+    apb_write(address, rng.next());
+    fork
+      apb_access(write, address, rng.next(), r, e, c);
+      begin
+        wait (apb_psel);
+        #(real'(cycle_index) * apb_period + 0.001 * real'(rng.range(1000, 39000)));
+        pulse_resets(s, a, p);
+      end
+    join
+    apb_check(address);
+    seq_cycles(4);
+  endtask
+
+  task automatic test_access_resets();
+    int length;
+    logic [11:0] targets[2];
+    bring_up();
+    apb_write(REG_START_ADDR, 32'h155);
+    length = apb_last_cycles;
+    apb_check(REG_START_ADDR);
+    if (apb_last_cycles > length) length = apb_last_cycles;
+    $display("APB access length %0d cycles", length);
+    targets[0] = REG_LOOP_RELOAD + 12'h004;
+    targets[1] = REG_RAW_WINDOW + 12'h028;
+    for (int domain = 0; domain < 3; domain++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int w = 0; w < 2; w++) begin
+          for (int j = 0; j <= length + 1; j++) begin
+            if (domain < 2 && domain != t && !rng.chance(30)) continue;
+            reset_in_access(domain, w[0], targets[t], j);
+          end
+        end
+      end
+    end
+  endtask
+
+  // loads into a running 8-vector loop
+
+  task automatic test_loader();
+    bring_up();
+    load_vectors(0, 63);
+    clear_program();
+    set_entry(0, 23, 16, KIND_LOOP, 0, 0, 0);
+    set_entry(1, 31, 0, KIND_HALT, 0, 0, 0);
+    reloads[0] = 300;
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(30);
+    for (int round = 0; round < 64; round++) begin
+      int order[8];
+      for (int i = 0; i < 8; i++) order[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        int j, x;
+        j = rng.range(0, i);
+        x = order[i];
+        order[i] = order[j];
+        order[j] = x;
+      end
+      seq_cycles(round % 11);
+      foreach (order[i]) begin
+        transfer_t x;
+        x.addr = 10'(16 + order[i]);
+        x.data = rng.vector();
+        vload_queue.push_back(x);
+        if (round % 4 == 3) begin
+          x.data = rng.vector();
+          vload_queue.push_back(x);
+        end
+      end
+      wait_loader();
+      seq_cycles(rng.range(0, 8));
+    end
+    wait_sequence_end(6000);
+    check_counts();
+
+    // every address of both banks
+    load_vectors(0, 1023);
+    clear_program();
+    set_entry(0, 1023, 0, KIND_HALT, 0, 0, 0);
+    load_program();
+    vload_low = 0;
+    vload_high = 1023;
+    vload_rate = 30;
+    start_sequence();
+    wait_sequence_end(3000);
+    vload_rate = 0;
+    wait_loader();
+    require(model.figure_vectors >= 2400, "too few vectors in the loader test");
+  endtask
+
+  // analog flag crossing
+
+  function automatic void chain_program();
+    clear_program();
+    for (int e = 0; e < 6; e++) set_entry(e, 8 * e + 7, 8 * e + 16, KIND_CONDITIONAL, condition_index(e), 0, 0);
+    set_entry(6, 55, 0, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(7, 63, 0, KIND_UNCONDITIONAL, 0, 0, 0);
+  endfunction
+
+  task automatic flag_conditions(logic [55:0] care0, logic [55:0] value0, logic [55:0] care1, logic [55:0] value1);
+    for (int c = 0; c < 6; c++) begin
+      set_condition(condition_index(c), 0, care0, value0);
+      set_condition(condition_index(c), 1, care1, value1);
+    end
+  endtask
+
+  task automatic restart_chain(logic [55:0] care0, logic [55:0] value0, logic [55:0] care1, logic [55:0] value1);
+    if (model.st_running) stop_sequence();
+    flag_conditions(care0, value0, care1, value1);
+    chain_program();
+    load_program();
+    start_sequence();
+    wait_first_vector();
+  endtask
+
+  task automatic count_decisions(int n, output longint taken, output longint untaken);
+    longint t0, u0;
+    t0 = model.figure_conditional_taken;
+    u0 = model.figure_conditional_untaken;
+    seq_cycles(n);
+    taken = model.figure_conditional_taken - t0;
+    untaken = model.figure_conditional_untaken - u0;
+  endtask
+
+  task automatic test_flags();
+    longint taken, untaken;
+    logic [55:0] both_raw;
+    bring_up();
+    load_vectors(0, 63);
+    for (int c = 0; c < CHANNELS; c++) adc_level[c] = 2000;
+    adc_noise = 30;
+    adc_run = 1;
+    set_windows(1000, 3000, 0, 4095);
+    both_raw = bit_at(raw_flag(0)) | bit_at(raw_flag(1));
+
+    // two channels outside in the two samples of one pair
+    adc_pattern = 1;
+    restart_chain(both_raw, both_raw, both_raw, both_raw);
+    count_decisions(1200, taken, untaken);
+    require(taken > 80, "alternating channels did not read as outside together");
+    adc_pattern = 2;
+    seq_cycles(40);
+    count_decisions(1200, taken, untaken);
+    require(untaken > 80, "channels outside in different pairs read as outside together");
+    adc_pattern = 0;
+
+    // adc reset alone while the flags are set
+    adc_level[0] = 3500;
+    restart_chain(bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)));
+    for (int i = 0; i < 10; i++) begin
+      seq_cycles(40);
+      @(posedge adc_clk);
+      #(2.0 * real'(i) + 0.37);
+      pulse_resets(0, 1, 0);
+      count_decisions(30, taken, untaken);
+      require(taken == 0, "branch taken on flags from before the adc reset");
+      apb_check(REG_ADC_FLAGS);
+      apb_write(REG_RAW_WINDOW, {4'h0, 12'd3000, 4'h0, 12'd1000});
+      seq_cycles(30);
+      count_decisions(100, taken, untaken);
+      require(taken > 0, "flags did not return after the adc reset");
+    end
+
+    // seq reset alone while the flags are set
+    for (int i = 0; i < 4; i++) begin
+      adc_level[0] = 3500;
+      restart_chain(bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)));
+      seq_cycles(60);
+      @(posedge adc_clk);
+      #(3.0 * real'(i) + 0.61);
+      assert_resets(1, 0, 0);
+      #(100.0);
+      adc_level[0] = 2000;
+      #(reset_length - 100.0);
+      release_resets(1, 0, 0);
+      apb_check(REG_RAW_WINDOW);
+      restart_chain(bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)), bit_at(raw_flag(0)));
+      count_decisions(200, taken, untaken);
+      require(taken == 0, "branch taken on flags from before the seq reset");
+    end
+
+    // adc reset with a steady input inside the average window
+    for (int c = 0; c < CHANNELS; c++) adc_level[c] = 2000;
+    adc_noise = 0;
+    set_windows(1000, 3000, 1000, 3000);
+    if (model.st_running) stop_sequence();
+    for (int c = 0; c < 6; c++) begin
+      set_condition(condition_index(c), 0, bit_at(avg_flag(2 * c)), bit_at(avg_flag(2 * c)));
+      set_condition(condition_index(c), 1, bit_at(avg_flag(2 * c + 1)), bit_at(avg_flag(2 * c + 1)));
+    end
+    chain_program();
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(100);
+    pulse_resets(0, 1, 0);
+    seq_cycles(40);
+    set_windows(1000, 3000, 1000, 3000);
+    seq_cycles(100);
+    assert_resets(0, 1, 0);
+    #(reset_length / 2.0);
+    adc_run = 0;
+    #(reset_length / 2.0);
+    release_resets(0, 1, 0);
+    set_windows(1000, 3000, 1000, 3000);
+    for (int i = 0; i < 10; i++) begin
+      adc_pulses = 1;
+      #(150.0);
+      apb_check(REG_ADC_FLAGS);
+      apb_check(REG_ADC_SAMPLES);
+    end
+    adc_run = 1;
+    seq_cycles(100);
+    apb_check(REG_ADC_FLAGS);
+    require(model.figure_taken == 0 || model.figure_untaken > 0, "no decisions in the average check");
+    stop_sequence();
+  endtask
+
+  // branch spacing, pin alignment and short segments
+
+  task automatic pin_conditions();
+    for (int c = 0; c < 6; c++) begin
+      int p, q;
+      p = rng.range(0, 31);
+      q = rng.range(0, 31);
+      set_condition(condition_index(c), 0, bit_at(pin_match(p)) | bit_at(pin_match(q)), bit_at(pin_match(p)));
+      set_condition(condition_index(c), 1, bit_at(pin_match((p + 7) % 32)), '0);
+    end
+  endtask
+
+  task automatic test_branches();
+    longint taken, untaken;
+    bring_up();
+    load_vectors(0, 127);
+    set_windows(0, 4095, 0, 4095);
+    adc_run = 1;
+
+    // branches exactly 8 vectors apart, every pin delay
+    for (int delay = 0; delay < 8; delay++) begin
+      apb_write(REG_PCAP_DELAY, 32'(delay));
+      pin_conditions();
+      chain_program();
+      load_program();
+      start_sequence();
+      wait_first_vector();
+      count_decisions(700, taken, untaken);
+      require(taken > 10 && untaken > 10, $sformatf("pin delay %0d gave %0d taken and %0d untaken", delay, taken, untaken));
+      if (delay == 7) begin
+        apb_write(REG_PCAP_DELAY, 32'd1);
+        count_decisions(400, taken, untaken);
+      end
+      stop_sequence();
+    end
+    require(model.figure_idle == 0, "idle cycles with 8-vector segments");
+
+    // segments shorter than 8 vectors
+    pin_conditions();
+    clear_program();
+    set_entry(0, 3, 10, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(1, 10, 20, KIND_CONDITIONAL, condition_index(0), 0, 0);
+    set_entry(2, 12, 11, KIND_LOOP, 0, 0, 0);
+    set_entry(3, 15, 16, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(4, 17, 17, KIND_LOOP, 0, 0, 1);
+    set_entry(5, 20, 5, KIND_CONDITIONAL, condition_index(1), 0, 0);
+    set_entry(6, 25, 0, KIND_LOOP, 0, 0, 2);
+    set_entry(7, 26, 0, KIND_HALT, 0, 0, 0);
+    set_entry(8, 18, 19, KIND_CONDITIONAL, condition_index(2), 1, 0);
+    reloads[0] = 3;
+    reloads[1] = 2;
+    reloads[2] = 40;
+    load_program();
+    start_sequence();
+    wait_sequence_end(20000);
+    check_counts();
+
+    // a halt at an odd start address, and a loop with reload 0
+    clear_program();
+    set_entry(0, 33, 0, KIND_HALT, 0, 0, 0);
+    start_address = 33;
+    load_program();
+    start_sequence();
+    wait_sequence_end(200);
+    check_counts();
+    clear_program();
+    set_entry(0, 44, 35, KIND_LOOP, 0, 0, 3);
+    set_entry(1, 52, 0, KIND_HALT, 0, 0, 0);
+    start_address = 34;
+    load_program();
+    start_sequence();
+    wait_sequence_end(400);
+    check_counts();
+  endtask
+
+  // at-speed capture
+
+  task automatic test_capture();
+    logic [31:0] before_samples;
+    logic [127:0] before_vector, after_vector;
+    int before_address, after_address, match_count;
+    bring_up();
+    load_vectors(0, 299);
+    clear_program();
+    set_entry(0, 290, 10, KIND_UNCONDITIONAL, 0, 0, 0);
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(60);
+    apb_read(REG_ADC_SAMPLES, before_samples);
+
+    // shift, then a capture window, with test_clk stopped around it
+    @(negedge seq_clk);
+    model.checking = 0;
+    vload_checks = 0;
+    adc_model_on = 0;
+    scan_in = '0;
+    scan_en = 1;
+    #(1.3);
+    test_mode = 1;
+    test_clk_run = 1;
+    #(8.0 * test_period);
+    test_clk_run = 0;
+    #(2.0 * test_period);
+    adc_run = 1;
+    #(50.0);
+    before_vector = vout_data;
+    #(3.1);
+    scan_en = 0;
+    #(40.0 * seq_period);
+    after_vector = vout_data;
+    scan_en = 1;
+    #(20.0);
+    adc_run = 0;
+    #(100.0);
+    test_mode = 0;
+    #(2.3);
+    scan_en = 0;
+    #(200.0);
+
+    before_address = -1;
+    after_address = -1;
+    match_count = 0;
+    for (int a = 0; a < 300; a++) begin
+      if (model.vector_newest(a) == before_vector) begin
+        before_address = a;
+        match_count++;
+      end
+      if (model.vector_newest(a) == after_vector) after_address = a;
+    end
+    $display("capture: vout from vector %0d to vector %0d", before_address, after_address);
+    require(before_address >= 0 && match_count == 1, "vout_data before the capture is no loaded vector");
+    require(after_address == (before_address >= 289 ? before_address - 279 : before_address + 2),
+            $sformatf("seq_clk registers did not take exactly two pulses (vector %0d to %0d)", before_address, after_address));
+    model.adc_add_samples(2, $realtime);
+    apb_check(REG_ADC_SAMPLES);
+    apb_read(REG_ADC_SAMPLES, after_vector[31:0]);
+    require(after_vector[31:0] == before_samples + 2,
+            $sformatf("adc_clk registers took %0d pulses", after_vector[31:0] - before_samples));
+    apb_write(REG_CTRL, 32'h2);
+    seq_cycles(20);
+  endtask
+
+  initial begin
+    real limit;
+    #0.1;
+    limit = 400000.0;
+    case (test_name)
+      "workload": limit = 600000.0;
+      default: ;
+    endcase
+    #(limit);
+    $display("BENCH FAIL watchdog expired at %0t in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  initial begin
+    #0.2;
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "registers": test_registers();
+      "access_resets": test_access_resets();
+      "loader": test_loader();
+      "flags": test_flags();
+      "branches": test_branches();
+      "capture": test_capture();
+      default: tb_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
