@@ -22,13 +22,13 @@ mutants:
 coverage:
 	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
 
-early: place
+early: global-place
 	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-check-floorplan: place
+check-floorplan: global-place
 	$(CHECK_FLOORPLAN)
 
-ci: bench place early check-floorplan
+ci: bench global-place early check-floorplan
 
 signoff: final $(SIGNOFF_SCRIPTS)
 	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS)

@@ -28,7 +28,7 @@ the same way and adds its rows here.
        can be read on four consecutive cycles (two streams and their
        refetches), so a write is held for up to four cycles.
        wmask0 is tied high.
-     - make model, +test=collision
+     - make model, +test=loader
    * - R2
      - FIFO empty at pointer 5. adc_rst_n clears the write pointer from Gray
        0111 to 0000, the reader's synchronizer captures a mixed value such
@@ -38,7 +38,7 @@ the same way and adds its rows here.
        While either reset is seen, the reader pops nothing and presents zero
        flags, and the writer clears its pointer only after the reader is in
        reset (see C3).
-     - +test=fifo_reset, +test=resets
+     - +test=flags, +test=resets
    * - R3
      - A write raises its request at APB edge A1 and seq_rst_n pulses from
        A1 + 2 ns to A2 + 1 ns. The bridge drops the request at A4, but the
@@ -51,7 +51,7 @@ the same way and adds its rows here.
        and the target out of reset. The minimum reset length of 320 ns
        covers the bridge seeing the reset and the request falling in the
        target domain.
-     - +test=apb_reset, +test=resets
+     - +test=access_resets, +test=resets
    * - R4
      - Window 1000 to 3000 (sums 8000 to 24000) with a steady input of
        2000. After adc_rst_n the sums are 2000, 4000 and 6000, so the
@@ -60,7 +60,7 @@ the same way and adds its rows here.
      - serious
      - The average flags stay low until eight valid samples have entered
        since the adc reset.
-     - +test=avg_fill
+     - +test=flags
    * - R5
      - A clkbuf_16 driving 1 mm of met3 or met4 (about 0.18 pF) gives 0.19
        to 0.2 ns of rise time at tt_025C_1v80 at every pin on the net,
@@ -117,7 +117,7 @@ the same way and adds its rows here.
        outside sample may be lost. A flag covers a two-sample window and a
        term sees a coincidence within 20 ns, as the interface specification
        states.
-     - +test=pairs
+     - +test=flags
    * - R12
      - With two buffers, both are busy until the decision, so the next
        target stream cannot be fetched while the branch is open.
@@ -125,7 +125,7 @@ the same way and adds its rows here.
      - The successor tables give the address of the next target stream at
        the decision, and the freed buffer fetches it afterwards. It is ready
        6 or 7 cycles later, within the 8-vector spacing.
-     - make model, +test=spacing
+     - make model, +test=branches
    * - C1
      - An asynchronous seq_rst_n clears the registers behind the port 0 pins
        at slightly different times, so a macro can take a cleared row with a
@@ -142,7 +142,7 @@ the same way and adds its rows here.
      - serious
      - PCAP_DELAY sets the response latency (2 to 9 cycles), and a delay
        line carries expect, mask and valid to the match register.
-     - pin match alignment check in +test=workload
+     - pin match alignment checks in +test=workload and +test=branches (every PCAP_DELAY)
    * - C3
      - A reset of the adc domain alone clears the FIFO reader
        asynchronously, so the one-cycle tree sees a mixture of old and zero
@@ -150,14 +150,14 @@ the same way and adds its rows here.
      - serious
      - The reader and its flags are reset synchronously, and the writer
        holds its pointer until the reader is in reset.
-     - +test=fifo_reset
+     - +test=flags, +test=resets
    * - C4
      - apb_rst_n during a register write lets the target write a cleared or
        half-changed value or address.
      - serious
      - The bridge's address, data and direction registers have no reset and
        change only when a new request is prepared with the acknowledge low.
-     - +test=apb_reset
+     - +test=access_resets
 
 The two capture pulses of each OCC are shown by +test=capture, and the
 throughput by +test=workload. Neither is a finding of the review.

@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 	SDC_FILE=$(abspath $(FLOW_SDC)) VERILOG_FILES="$(abspath $(FLOW_RTL))" $(FLOW_ARGS)
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 8 -exit
 
-PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 CHECK_FLOORPLAN = CHECK_DESIGN=$(PLACED_ODB) CHECK_CONFIG=$(FLOW_CONFIG) $(OPENROAD_BATCH) scripts/check_floorplan.tcl
 
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -33,10 +33,11 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLO
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
 	$(addprefix flow/scripts/,scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl)
 
-.PHONY: synth floorplan place flow-keys-force
+.PHONY: synth floorplan global-place place flow-keys-force
 
 synth: $(FLOW_KEYS)/synth.done
 floorplan: $(FLOW_KEYS)/floorplan.done
+global-place: $(FLOW_KEYS)/global_place.done
 place: $(FLOW_KEYS)/place.done
 
 # run-time copies of the SRAM views
@@ -80,10 +81,19 @@ $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.done flow-keys-force
 	@{ cat $(PLACE_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_KEYS)/place.done: $(FLOW_KEYS)/place.key
+# global placement with scan stitched, the stage that CI reaches
+$(FLOW_KEYS)/global_place.done: $(FLOW_KEYS)/place.key
 	$(ORFS) clean_place
-	$(ORFS) do-place
-	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_3_place_gp.odb \
+	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
+	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_3_checks.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(FLOW_KEYS)/place.done: $(FLOW_KEYS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_place.odb \
 	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
 	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_checks.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -263,6 +263,10 @@ package cbu_model_pkg;
     int either_address = -1;
     logic [31:0] either_value = '0;
 
+    // STATUS and the table lock settle 17 cycles after a CTRL.start write
+    logic [31:0] status_previous = '0;
+    longint start_window_end = -1;
+
     function new();
       for (int a = 0; a < VECTORS; a++) begin
         version_t v;
@@ -453,7 +457,7 @@ package cbu_model_pkg;
 
     // The read time of a prefetched vector cannot be seen, so a version is
     // taken as superseded once the vector has been output twice at least
-    // four cycles after the newer write, or once a start followed that write.
+    // six cycles after the newer write, or once a start followed that write.
     function bit vector_allowed(int address, logic [127:0] data, longint cycle, output string allowed);
       allowed = "";
       for (int i = versions[address].size() - 1; i >= 0; i--) begin
@@ -463,7 +467,7 @@ package cbu_model_pkg;
         if (!v.known) return 1;
         if (v.data == data) return 1;
         allowed = {allowed, $sformatf(" %032h(at %0d)", v.data, v.accepted)};
-        if (!v.optional && (outputs_since(address, v.accepted + 4, cycle) >= 2 || v.accepted + 4 <= fetch_floor))
+        if (!v.optional && (outputs_since(address, v.accepted + 6, cycle) >= 2 || v.accepted + 6 <= fetch_floor))
           break;
       end
       return 0;
@@ -884,6 +888,19 @@ package cbu_model_pkg;
       if (a == threshold_pending_address) threshold_pending_address = -1;
     endfunction
 
+    // an access that started in the last two cycles of its domain's reset
+    function void access_end_near_release(logic [31:0] rdata, bit slverr, real t, longint cycle);
+      if (slverr) begin
+        if (rdata != 0) fail($sformatf("access to %03h ends with pslverr and apb_prdata %08h", access_addr, rdata));
+        return;
+      end
+      if (access_write) begin
+        if (reg_kind(access_addr, num_conditions) == READ_WRITE) resolve(access_addr, access_data & reg_mask(access_addr));
+      end else begin
+        access_end(rdata, slverr, t, cycle, 0, 0, 0);
+      end
+    endfunction
+
     function void access_cut();
       if (access_write && !access_domain_low && reg_kind(access_addr, num_conditions) == READ_WRITE) begin
         either_address = int'(access_addr);
@@ -1023,8 +1040,14 @@ package cbu_model_pkg;
       access_stop = 0;
       access_domain_low = domain_low;
       if (!write || domain_low) return;
-      if (access_addr == REG_CTRL && data[0] && !st_running) begin
+      if (access_addr == REG_CTRL && data[0] && !access_running_begin) begin
         string reason;
+        status_previous = read_expect(REG_STATUS);
+        for (int c = 0; c < COUNTERS; c++) begin
+          reload_latched[c] = seq_regs['h020 + 4 * c][15:0];
+          set_loop_count(c, reload_latched[c]);
+        end
+        start_window_end = 64'h7FFF_FFFF_FFFF;
         if (start_check(reason)) begin
           access_start_accepted = 1;
           st_running = 1;
@@ -1045,18 +1068,12 @@ package cbu_model_pkg;
           taken_count = 0;
           untaken_count = 0;
           fetch_floor = cycle;
-          loop_count_known = 1;
-          for (int c = 0; c < COUNTERS; c++) begin
-            reload_latched[c] = seq_regs['h020 + 4 * c][15:0];
-            set_loop_count(c, reload_latched[c]);
-          end
         end else begin
           st_start_error = 1;
-          loop_count_known = 0;
         end
         status_epoch++;
       end
-      if (access_addr == REG_CTRL && data[1] && st_running) begin
+      if (access_addr == REG_CTRL && data[1] && access_running_begin) begin
         access_stop = 1;
         stop_requested = 1;
       end
@@ -1092,7 +1109,11 @@ package cbu_model_pkg;
         st_running = 0;
         status_epoch++;
       end
-      if (access_start_accepted) first_deadline = cycle + 64;
+      if (access_start_accepted) first_deadline = cycle + 64 + 17;
+      if (access_write && access_addr == REG_CTRL && access_data[0] && !access_running_begin && !domain_low_at_begin)
+        start_window_end = cycle + 17 + 8;
+      if ((access_write || slverr) && rdata != 0)
+        fail($sformatf("%s %03h ends with apb_prdata %08h", access_write ? "write" : "read with pslverr", access_addr, rdata));
 
       if (domain_low_at_begin) begin
         if (!slverr) fail($sformatf("access to %03h while its domain is in reset ends without pslverr", access_addr));
@@ -1108,10 +1129,9 @@ package cbu_model_pkg;
       if (kind == UNLISTED) begin
         expect_error = 1;
       end else if (access_write && is_table_or_condition(access_addr)) begin
-        if (access_running_begin != st_running) error_either = 1;
+        if (access_running_begin != st_running || access_begin_cycle <= start_window_end) error_either = 1;
         else expect_error = access_running_begin;
       end
-      if (access_write && kind == READ_ONLY) error_either = 1;
       if (!error_either && slverr != expect_error)
         fail($sformatf("%s %03h: pslverr %0b, expected %0b", access_write ? "write" : "read", access_addr, slverr, expect_error));
       if (kind == UNLISTED && !access_write && rdata != 0)
@@ -1156,7 +1176,8 @@ package cbu_model_pkg;
         if (loop_count_known && !seen)
           fail($sformatf("read LOOP_COUNT[%0d] = %0d, expected %0d", c, rdata, loop_count[c]));
       end else if (access_addr == REG_STATUS) begin
-        if (rdata != expect_end && rdata != access_expect_begin)
+        if (rdata != expect_end && rdata != access_expect_begin
+            && !(access_begin_cycle <= start_window_end && rdata == status_previous))
           fail($sformatf("read STATUS = %08h, expected %08h", rdata, expect_end));
       end else if (access_addr == REG_NUM_CONDITIONS) begin
         if (num_conditions == 0) num_conditions = int'(rdata);

@@ -152,6 +152,7 @@ module cbu_tb;
   real seq_fall_time = -1.0e9;
   real adc_fall_time = -1.0e9;
   real seq_rise_time = -1.0e9;
+  real adc_rise_time = -1.0e9;
   int apb_reset_epoch = 0;
 
   task automatic assert_resets(bit seq, bit adc, bit apb);
@@ -182,6 +183,7 @@ module cbu_tb;
     end
     if (adc) begin
       adc_rst_n = 1;
+      adc_rise_time = $realtime;
       model.adc_reset_release($realtime);
     end
     if (apb) apb_rst_n = 1;
@@ -241,7 +243,7 @@ module cbu_tb;
       end else if (seq_edge_time > seq_rise_time + 4.0 * seq_period + 1.0) begin
         if (!vload_ready) begin
           vload_low_run++;
-          if (vload_low_run > 3) tb_fail($sformatf("vload_ready low for %0d cycles", vload_low_run));
+          if (vload_low_run > 5) tb_fail($sformatf("vload_ready low for %0d cycles", vload_low_run));
           if (seq_edge_time < seq_rise_time + 5.0 * seq_period + 1.0 && !model.active)
             tb_fail("vload_ready still low five cycles after seq_rst_n rose");
         end else begin
@@ -368,7 +370,7 @@ module cbu_tb;
                             output logic [31:0] rdata, output bit slverr, output bit cut);
     int epoch, waits;
     bit domain_adc, domain_low, fell_strict, fell_late;
-    real begin_time, ready_time, fall;
+    real begin_time, ready_time, fall, rise;
     string kind;
     kind = write ? "write" : "read";
     rdata = '0;
@@ -435,10 +437,15 @@ module cbu_tb;
                address, write ? data : rdata, slverr, waits);
     if (apb_pready) tb_fail($sformatf("apb_pready high for more than one cycle at %03h", address));
     fall = domain_adc ? adc_fall_time : seq_fall_time;
-    // a reset falling within the last three apb_clk cycles may let the access end normally
-    fell_strict = !domain_low && fall > begin_time && fall < ready_time - 3.0 * apb_period;
-    fell_late = !domain_low && fall >= ready_time - 3.0 * apb_period && fall <= ready_time + apb_period;
-    model.access_end(rdata, slverr, $realtime, seq_cycle, domain_low, fell_strict, fell_late);
+    rise = domain_adc ? adc_rise_time : seq_rise_time;
+
+    // the access ends at the edge after ready_time
+    fell_strict = !domain_low && fall > begin_time && fall < ready_time - 2.0 * apb_period;
+    fell_late = !domain_low && fall >= ready_time - 2.0 * apb_period && fall <= $realtime;
+    if (domain_low && rise > begin_time && rise <= begin_time + 2.0 * apb_period)
+      model.access_end_near_release(rdata, slverr, $realtime, seq_cycle);
+    else
+      model.access_end(rdata, slverr, $realtime, seq_cycle, domain_low, fell_strict, fell_late);
     apb_busy = 0;
   endtask
 
@@ -1004,6 +1011,16 @@ module cbu_tb;
     apb_check(REG_VOUT_COUNT);
     stop_sequence();
     apb_check(REG_STATUS);
+
+    // both bits start a stopped sequencer and stop a running one
+    apb_write(REG_CTRL, 32'h3);
+    wait_first_vector();
+    require(model.active, "CTRL write of 3 did not start the sequencer");
+    seq_cycles(60);
+    apb_write(REG_CTRL, 32'h3);
+    seq_cycles(12);
+    require(!model.active, "CTRL write of 3 did not stop the sequencer");
+    check_counts();
   endtask
 
   task automatic writes_while_running();

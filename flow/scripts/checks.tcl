@@ -5,7 +5,7 @@ proc cbu_fail {message} {
   puts "FAIL: $message"
 }
 
-read_db $::env(FLOW_RESULTS)/3_place.odb
+read_db $::env(FLOW_RESULTS)/$::env(CHECK_ODB)
 foreach lib $::env(LIB_SLOW) {
   read_liberty $lib
 }
