@@ -14,7 +14,7 @@ sim:
 	$(MAKE) -f tb/tb.mk run
 
 bench:
-	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 mutants:
 	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants

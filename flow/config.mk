@@ -36,10 +36,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0
 
 # floorplan
-# 0.579 mm2 of cells after scan and 2.276 mm2 of SRAM fill 46% of a 6.20 mm2 core;
+# 0.615 mm2 of cells after scan and 2.276 mm2 of SRAM fill 46% of a 6.28 mm2 core;
 # the die is 1.6:1 and the core sits about 10 um inside it on the site and row grid
-export DIE_AREA = 0 0 1986.0 3177.6
-export CORE_AREA = 10.12 10.88 1975.70 3166.08
+export DIE_AREA = 0 0 1998.4 3197.44
+export CORE_AREA = 10.12 10.88 1988.12 3185.12
 # Synthesis leaves high-fanout nets unbuffered (33 ns at the slow corner), so the
 # floorplan's timing repair only churns; its buffers are dropped and placement
 # rebuffers the nets instead.

@@ -189,11 +189,11 @@ if {[llength $tops] == 4} {
   pass "soft blockages on the channels, read channels open"
 }
 
-# halo: no cell within MACRO_HALO of an SRAM
+# halo: no placement row within MACRO_HALO of an SRAM
 set halo_dbu [expr {round($halo * $dbu)}]
 set intruders 0
-foreach inst $cells {
-  set box [$inst getBBox]
+foreach row [$block getRows] {
+  set box [$row getBBox]
   foreach macro $macros {
     set macro_box [$macro getBBox]
     if {[$box xMin] < [$macro_box xMax] + $halo_dbu && [$macro_box xMin] - $halo_dbu < [$box xMax] &&
@@ -203,9 +203,9 @@ foreach inst $cells {
   }
 }
 if {$intruders > 0} {
-  miss "$intruders cells inside the $halo um macro halo"
+  miss "$intruders placement rows inside the $halo um macro halo"
 } else {
-  pass "no cell inside the $halo um macro halo"
+  pass "no placement row inside the $halo um macro halo"
 }
 
 # pins
