@@ -85,7 +85,7 @@ $(FLOW_KEYS)/place.key: $(FLOW_KEYS)/floorplan.done flow-keys-force
 $(FLOW_KEYS)/global_place.done: $(FLOW_KEYS)/place.key
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_3_place_gp.odb \
+	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_3_place_gp.odb CHECK_STAGE=global \
 	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
 	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_3_checks.log; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -93,7 +93,7 @@ $(FLOW_KEYS)/global_place.done: $(FLOW_KEYS)/place.key
 
 $(FLOW_KEYS)/place.done: $(FLOW_KEYS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_place.odb \
+	FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(abspath $(FLOW_SDC)) CHECK_ODB=3_place.odb CHECK_STAGE=detail \
 	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
 	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_checks.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -59,8 +59,38 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[catch {check_placement -verbose} message]} {
+
+# Cells are legal, and sit on the rails, only after detailed placement. At
+# global placement the grid is checked with the standard cells taken out of
+# this session, so that macros and taps are still judged.
+set detailed [expr {$::env(CHECK_STAGE) eq "detail"}]
+if {$detailed && [catch {check_placement -verbose} message]} {
   cbu_fail "check_placement: $message"
+}
+
+# slack at ss
+puts [format "%-10s %10s %10s %8s" clock "WNS (ns)" "TNS (ns)" failing]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_group $name -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    puts [format "%-10s %10s %10s %8s" $name - - -]
+  } else {
+    puts [format "%-10s %10.3f %10.3f %8d" $name $worst $total $failing]
+  }
 }
 
 # supply pins
@@ -83,34 +113,17 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 0} {
   cbu_fail "$open_supplies supply pins unconnected"
 }
+if {!$detailed} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK" && ![string match *tapvpwrvgnd* [$master getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 foreach net {VPWR VGND} {
   if {[catch {check_power_grid -net $net} message]} {
     cbu_fail "check_power_grid $net: $message"
-  }
-}
-
-# placed slack at ss
-puts [format "%-10s %10s %10s %8s" clock "WNS (ns)" "TNS (ns)" failing]
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set paths [find_timing_paths -path_group $name -sort_by_slack -group_path_count 100000 -endpoint_path_count 1]
-  set worst ""
-  set total 0.0
-  set failing 0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-  }
-  if {$worst eq ""} {
-    puts [format "%-10s %10s %10s %8s" $name - - -]
-  } else {
-    puts [format "%-10s %10.3f %10.3f %8d" $name $worst $total $failing]
   }
 }
 
