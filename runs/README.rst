@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command that decided
-something. Timing is at ss_100C_1v60 with 5% OCV and 3% setup uncertainty,
-from the flow's own report at the stage reached (no clock tree yet, so
-clocks are ideal). A dash means the stage did not produce the figure.
+One row for each run that decided something. Timing is at ss_100C_1v60 with
+5% OCV and 3% setup uncertainty, from the flow's report at the stage
+reached, with ideal clocks (no tree has been built yet). An empty cell means
+that the stage reached does not give the figure. Records: trial_synthesis.rst
+and placement.rst.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +18,40 @@ clocks are ideal). A dash means the stage did not produce the figure.
      - Hold (ns)
      - Overflow
      - DRC
-     - Cell area (um2)
-   * - trial synthesis, ABC_AREA 1, 16 conditions
-     - 1f6b1d3
+     - Area (um2, with macros)
+   * - trial synthesis, generic mapping
+     - 34192d3
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placement run 1, delay script, 16 conditions
+     - 34192d3 with the flow of 540d9e0
      - detailed placement
      - -10.72
      - -20,414
      - 
      - 
      - 
+     - 3,051,382
+   * - placement run 2, area script, 24 conditions
+     - 540d9e0 without the fanout limit
+     - placement repair, unfinished
      - 
+     - 
+     - 
+     - 
+     - 
+     - 2,947,066 at global placement
+   * - placement run 3, area script, fanout limit
+     - 540d9e0
+     - placement repair, unfinished
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,948,427 at global placement

@@ -14,31 +14,44 @@ adc_clk.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the
-flow through placement exist; clock tree, routing and sign-off have not been
-run. Figures below name the run and commit that produced them.
+The block is **not signed off**. The RTL, the testbench, the reference and
+stream models, the constraints of all three modes and the flow through
+detailed placement exist. Clock tree, routing, GDS and the full sign-off run
+have not been run yet. Each figure names its run and commit; runs/README.rst
+has the run table and records.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| seq_clk period, setup at ss 100 C 1.60 V with 5% OCV | 12.0 ns, WNS >= 0 | see runs/README.rst | placement |
-| adc_clk period | 10.0 ns | see runs/README.rst | placement |
-| Hold at ff -40 C 1.95 V | >= 0 | not yet measured | |
-| Skew within a domain | <= 0.6 ns | not yet measured | |
-| Insertion delay, clock pin to flops and SRAM clock pins | <= 3.5 ns | not yet measured | |
-| Outline | rectangle 1.6:1, west edge long | see runs/README.rst | floorplan |
-| Starting utilization | 46% | see runs/README.rst | floorplan |
-| Static IR drop per rail | <= 3% | not yet measured | |
-| Branch latency | <= 6 cycles | see runs/README.rst | bench workload |
-| Vector throughput, branches >= 8 apart | 0 bubbles | see runs/README.rst | bench workload |
-| ADC samples missed | 0 | see runs/README.rst | bench workload |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | bench run only, netlist simulation not yet written | |
-| Scan chains | <= 550 flops, one domain each | see runs/README.rst | placement |
-| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow; not yet routed | |
+| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,853 vectors | bench +test=workload, 14a76b3 |
+| Branches in the workload | 100 taken, 100 untaken | 411 taken, 259 untaken | bench +test=workload, 14a76b3 |
+| Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 14a76b3 |
+| ADC samples taken, samples missed | 8,192 or more, 0 | 14,568, 0 | bench +test=workload, 14a76b3 |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2, seen at the ports on RTL | bench +test=capture, 14a76b3; netlist simulation not yet written |
+| Line and branch coverage | 90% | 98.8% lines, 98.5% branches | signoff coverage, 14a76b3 |
+| Mutants caught | 85% of 30, 70% of 20 control | 83.3% (25 of 30, open), 80% (16 of 20) | signoff mutants, 14a76b3 |
+| Logic cells | planned 34,000, bar 68,000 | 33,847 at 24 conditions | flow synthesis, 540d9e0 |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 96 to 513 flops | flow placement, 540d9e0 |
+| Outline | rectangle 1.6:1, west edge long | 1,986.0 x 3,177.6 um die | flow floorplan, 540d9e0 |
+| Starting utilization | 46% | 45.4% (effective, after scan replacement) | flow floorplan, 540d9e0 |
+| seq_clk setup at ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | WNS 0 at sign-off; -0.6 ns at placement | -10.72 ns at detailed placement of the first netlist (reset recovery through a 35-buffer chain); not yet measured on the present netlist | runs/placement.rst, run 1 |
+| Hold at ff -40 C 1.95 V | 0 | not yet measured | |
+| Skew within a domain | 0.6 ns | not yet measured (no clock tree) | |
+| Insertion delay, clock pin to flops and SRAM clock pins | 3.5 ns | not yet measured (no clock tree) | |
+| Static IR drop per rail | 3% | not yet measured | |
+| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow, not yet routed | |
 
 ## Closed and open
 
-See runs/README.rst for the run table and the records. Open items are listed
-in signoff/pending with their figures.
+Closed: the interface specification and plan, the design review table, the
+stream pipeline model (`make model`, with its two findings in the plan), the
+full RTL at 24 conditions, the self-checking testbench with eleven runs, all
+passing on the RTL, coverage, the constraints of the three modes and the flow
+through placement with the floorplan and scan check in CI.
+
+Open: 5 mutant survivors (signoff/pending), setup timing at placement (see
+runs/README.rst), and everything from the clock tree on: routing, GDS, the
+full sign-off run, the project's own scan, OCC, four-state and
+insertion-delay scripts, and RTL freeze.
 
 ## Using the repository
 
