@@ -29,7 +29,7 @@ and placement.rst.
      - 
      - 
    * - placement run 1, delay script, 16 conditions
-     - 34192d3 with the flow of 540d9e0
+     - RTL of 34192d3, flow settings before 540d9e0
      - detailed placement
      - -10.72
      - -20,414
