@@ -31,8 +31,8 @@ and placement.rst.
    * - placement run 1, delay script, 16 conditions
      - RTL of 34192d3, flow settings before 540d9e0
      - detailed placement
-     - -10.72
-     - -20,414
+     - -6.05 setup, -10.72 recovery
+     - -1,272 setup
      - 
      - 
      - 

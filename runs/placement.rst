@@ -20,7 +20,36 @@ The first run used ABC_AREA = 1 with SYNTH_ARGS = -noabc (59,747 cells at
    wns max -10.72
    tns max -20413.59
 
-The worst path is the recovery check of the seq_clk reset, from the reset
+By clock, setup at detailed placement was as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - seq_clk
+     - -6.047
+     - -1,272.2
+     - 884
+   * - adc_clk
+     - -1.553
+     - -104.7
+     - 149
+   * - apb_clk
+     - +16.064
+     - 0
+     - 0
+   * - test_clk
+     - +12.529
+     - 0
+     - 0
+
+The worst setup path on seq_clk runs from the seq register target's access
+strobe through 30 buf_2 stages to the enable pins of the stream buffer
+slots, and the worst on adc_clk is the fanout of the sample valid register.
+The worst path overall is the recovery check of the seq_clk reset, from the reset
 synchronizer's output to the reset pin of a vout_data register, through a
 chain of 35 buf_6 and buf_8 stages of about 0.38 ns each (14.75 ns arrival
 against 11.64 ns required). Slew repair on a net of several thousand loads

@@ -1109,7 +1109,7 @@ package cbu_model_pkg;
         st_running = 0;
         status_epoch++;
       end
-      if (access_start_accepted) first_deadline = cycle + 64 + 17;
+      if (access_start_accepted) first_deadline = cycle + 64;
       if (access_write && access_addr == REG_CTRL && access_data[0] && !access_running_begin && !domain_low_at_begin)
         start_window_end = cycle + 17 + 8;
       if ((access_write || slverr) && rdata != 0)
