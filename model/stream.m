@@ -109,7 +109,7 @@ var
   loaded: array [address_t] of boolean;
   since: array [address_t] of 0..READ_AFTER;
 
--- helpers
+-- functions
 
 function row(a: address_t): address_t;
 begin
