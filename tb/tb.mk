@@ -25,7 +25,7 @@ $(BUILD)/sram_quiet.v: $(SRAM)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
 $(SIM): $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(BUILD)/sram_quiet.v
-	cd $(ROOT) && verilator --binary --timing -O2 -j $(JOBS) --threads 1 \
+	cd $(ROOT) && verilator --binary --timing -j $(JOBS) --threads 1 --output-groups 4 --output-split-cfuncs 1000 \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  -DFUNCTIONAL -DUNIT_DELAY=#0 --timescale 1ns/1ps \
 	  --top-module cbu_tb -Mdir $(BUILD)/obj \
