@@ -30,8 +30,12 @@ check-floorplan: global-place
 
 ci: bench global-place early check-floorplan
 
-signoff: final $(SIGNOFF_SCRIPTS)
-	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS)
+# every check runs to its verdict before make reports a failure
+signoff: final
+	status=0; \
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

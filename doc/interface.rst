@@ -314,7 +314,7 @@ of the following holds:
 - a conditional, loop or unconditional entry has no valid entry at or
   after T.
 
-The check takes 17 seq_clk cycles from the edge that ends the CTRL write,
+The check takes 18 seq_clk cycles from the edge that ends the CTRL write,
 and STATUS changes only at its end. A start that is accepted clears
 STATUS.start_error and STATUS.halted and sets STATUS.running. A refused start
 sets STATUS.start_error and leaves STATUS.halted as it was. START_ADDR and

@@ -203,11 +203,16 @@ interface specification.
 Loader
 ~~~~~~
 
-A vload transfer is accepted into a skid register when vload_ready is high.
-The write registers that drive port 0 of the macros take the skid register's
-contents when its row differs from the row that the bank is read at in the
-same cycle, and hold otherwise. One chip-select register drives all four
-macros of a bank.
+A vload transfer is accepted into a two-entry skid queue when vload_ready is
+high. The head entry is written when its row differs from the row that its
+bank is read at in the same cycle, and held otherwise. The row and data
+registers that drive port 0 of the macros take the head entry at every edge,
+and one chip-select register for each bank, which drives all four macros of
+the bank, is set for the cycle of the write. The queue is a ring of two slots
+with a flag for each. A free slot takes the port at every edge whether
+vload_valid is high or not, so the enables of the 276 slot bits come from the
+flags alone, and vload_valid and the collision hold reach only the flags and
+pointers.
 
 The row and data registers of port 0 and the port 1 row registers have no
 reset. The chip-select registers have no reset either and are loaded at

@@ -34,6 +34,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # the area script maps the block in about half the cells of the delay script for
 # the same area (trial synthesis record in runs/)
 export ABC_AREA = 0
+# The platform's adder map ripples every sum through full adder cells, 0.94 ns
+# a bit at the slow corner. Without it the adders are mapped as carry lookahead
+# for about the same cell count, and the moving-average sum and difference paths
+# fall from 9.3 and 10.5 ns to 6.5 and 5.7 ns.
+export ADDER_MAP_FILE =
 
 # floorplan
 # 0.615 mm2 of cells after scan and 2.276 mm2 of SRAM fill 46% of a 6.28 mm2 core;
@@ -76,10 +81,24 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_trees.tcl
+export FANOUT_TREE_THRESHOLD = 64
+export FANOUT_TREE_LIMIT = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_leaves.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CBU_SDC_FILE := $(SDC_FILE)
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# report_checks -from scan_en does not end while scan_en gates the OCC clocks
+export SKIP_REPORT_METRICS = 1
+
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4

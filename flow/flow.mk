@@ -30,15 +30,20 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slo
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
 	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl) \
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
+CTS_INPUTS = $(addprefix flow/scripts/,clock_leaves.tcl post_cts.tcl)
+ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
-	$(addprefix flow/scripts/,scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl)
+	$(addprefix flow/scripts/,scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl)
 
-.PHONY: synth floorplan global-place place flow-keys-force
+.PHONY: synth floorplan global-place place cts route final flow-keys-force
 
 synth: $(FLOW_KEYS)/synth.done
 floorplan: $(FLOW_KEYS)/floorplan.done
 global-place: $(FLOW_KEYS)/global_place.done
 place: $(FLOW_KEYS)/place.done
+cts: $(FLOW_KEYS)/cts.done
+route: $(FLOW_KEYS)/route.done
+final: $(FLOW_KEYS)/final.done
 
 # run-time copies of the SRAM views
 # The slew limit of 0.04 ns on the address and mask pins stops repair_design at the slow
@@ -97,4 +102,28 @@ $(FLOW_KEYS)/place.done: $(FLOW_KEYS)/global_place.done
 	  LIB_SLOW="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_VIEWS)/$(SRAM)_slow.lib" \
 	  $(OPENROAD_BATCH) $(CURDIR)/flow/scripts/checks.tcl 2>&1 | tee $(FLOW_LOGS)/3_checks.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.done flow-keys-force
+	@{ cat $(FLOW_KEYS)/place.key $(CTS_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/cts.done: $(FLOW_KEYS)/cts.key
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_KEYS)/route.key: $(FLOW_KEYS)/cts.done flow-keys-force
+	@{ cat $(FLOW_KEYS)/cts.key $(ROUTE_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+# fill, final report, netlist, SPEF and the merged GDS
+$(FLOW_KEYS)/final.done: $(FLOW_KEYS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@

@@ -27,8 +27,7 @@ module cbu_adc_front (
     end
   end
 
-  // fill count and sample counter, which counts at the end of the pipeline
-  // to keep it off the heavily loaded sample_valid
+  // fill count and stage valids
   logic [3:0] fill_count;
   logic       filled;
   logic       almost_filled;
@@ -42,16 +41,12 @@ module cbu_adc_front (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= '0;
-      sample_count <= '0;
       difference_valid <= 1'b0;
       sum_valid <= 1'b0;
       sum_filled <= 1'b0;
     end else begin
       difference_valid <= sample_valid;
       sum_valid <= difference_valid;
-      if (sum_valid) begin
-        sample_count <= sample_count + 32'd1;
-      end
       if (sample_valid && !filled) begin
         fill_count <= fill_count + 4'd1;
       end
@@ -60,6 +55,32 @@ module cbu_adc_front (
       end
     end
   end
+
+  // The sample counter steps on sum_valid, off the heavily loaded sample_valid.
+  // It counts in bytes, and a byte steps when every byte below it is all ones,
+  // which keeps the carry to one byte of ripple.
+  logic [3:0][7:0] count_byte;
+  logic [3:0]      count_carry;
+
+  assign count_carry[0] = 1'b1;
+
+  for (genvar k = 1; k < 4; k++) begin : g_count_carry
+    assign count_carry[k] = count_carry[k-1] && (count_byte[k-1] == 8'hFF);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_byte <= '0;
+    end else if (sum_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        if (count_carry[k]) begin
+          count_byte[k] <= count_byte[k] + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign sample_count = count_byte;
 
   // per-channel windows
   logic [CHANNELS-1:0] raw_outside;

@@ -9,6 +9,7 @@ module cbu_cond_tree #(
   input  logic                      config_write,
   input  logic [9:2]                config_address,
   input  logic [31:0]               config_wdata,
+  input  logic [9:2]                read_address,
   output logic [31:0]               config_rdata,
   output logic [NUM_CONDITIONS-1:0] condition
 );
@@ -79,12 +80,12 @@ module cbu_cond_tree #(
     end
   end
 
-  // readback
-  always_comb begin
-    config_rdata = '0;
+  // readback, registered
+  always_ff @(posedge clk) begin
+    config_rdata <= '0;
     for (int index = 0; index < NUM_CONDITIONS; index++) begin
-      if (config_address[9:5] == 5'(index)) begin
-        config_rdata = config_word[index][word];
+      if (read_address[9:5] == 5'(index)) begin
+        config_rdata <= config_word[index][read_address[4:2]];
       end
     end
   end

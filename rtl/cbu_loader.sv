@@ -12,74 +12,73 @@ module cbu_loader (
   output logic [127:0]     write_data
 );
 
-  logic [1:0]       fill;
-  logic [1:0]       fill_next;
-  logic [137:0]     head;
-  logic [137:0]     tail;
-  logic [137:0]     incoming;
-  logic             accept;
-  logic             head_bank;
-  logic [8:0]       head_row;
-  logic             blocked;
-  logic             move;
-  logic [1:0]       write_enable;
+  logic [1:0][137:0] slot;
+  logic [1:0]        occupied;
+  logic [1:0]        occupied_next;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic [137:0]      head;
+  logic [137:0]      incoming;
+  logic              accept;
+  logic              head_bank;
+  logic [8:0]        head_row;
+  logic              blocked;
+  logic              move;
+  logic [1:0]        write_enable;
 
   assign incoming = {vload_addr, vload_data};
   assign accept = vload_valid && vload_ready;
 
   // collision hold
+  assign head = slot[read_pointer];
   assign head_bank = head[128];
   assign head_row = head[137:129];
   assign blocked = bank_read[head_bank] && (bank_row[head_bank] == head_row);
-  assign move = (fill != 2'd0) && !blocked;
+  assign move = occupied[read_pointer] && !blocked;
 
-  // two-entry skid queue
+  // Two-entry skid queue kept as a ring. A free slot takes the port at every
+  // edge, valid or not, so that the slot enables come from registers alone and
+  // neither vload_valid nor the late collision hold reaches the 276 entry bits.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!occupied[k]) begin
+        slot[k] <= incoming;
+      end
+    end
+  end
+
   always_comb begin
-    fill_next = fill;
-    if (accept && !move) begin
-      fill_next = fill + 2'd1;
-    end else if (move && !accept) begin
-      fill_next = fill - 2'd1;
+    for (int k = 0; k < 2; k++) begin
+      occupied_next[k] = (occupied[k] && !(move && (read_pointer == 1'(k)))) || (accept && (write_pointer == 1'(k)));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill <= 2'd0;
+      occupied <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       vload_ready <= 1'b0;
     end else begin
-      fill <= fill_next;
-      vload_ready <= (fill_next != 2'd2);
+      occupied <= occupied_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ move;
+      vload_ready <= !(&occupied_next);
     end
   end
 
+  // port 0 write registers, loaded in every cycle and used only where a select is low
   always_ff @(posedge clk) begin
-    if (move && (fill == 2'd2)) begin
-      head <= tail;
-    end else if (accept && ((fill == 2'd0) || move)) begin
-      head <= incoming;
-    end
-    if (accept && (fill == 2'd1) && !move) begin
-      tail <= incoming;
-    end
+    write_row <= head_row;
+    write_data <= head[127:0];
   end
 
-  // port 0 write registers
+  // The chip selects have no reset. They load at clock edges from the slot
+  // flags, which seq_rst_n clears, so a reset at any time cancels a whole
+  // write or none and never moves a select between edges.
   always_ff @(posedge clk) begin
-    if (move) begin
-      write_row <= head_row;
-      write_data <= head[127:0];
-    end
-  end
-
-  // the selects alone are reset, so a reset can only drop a whole write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_enable <= 2'b00;
-    end else begin
-      write_enable[0] <= move && !head_bank;
-      write_enable[1] <= move && head_bank;
-    end
+    write_enable[0] <= move && !head_bank;
+    write_enable[1] <= move && head_bank;
   end
 
   assign write_select_n = ~write_enable;

@@ -11,6 +11,7 @@ module cbu_seq_ctrl #(
   input  logic                      table_write,
   input  logic [6:2]                table_address,
   input  logic [31:0]               table_wdata,
+  input  logic [6:2]                read_address,
   output logic [31:0]               table_rdata,
   output logic                      stopped,
   output logic                      running,
@@ -149,11 +150,12 @@ module cbu_seq_ctrl #(
     assign entry_info[index] = {entry_condition[index], entry_counter[index], entry_polarity[index], entry_kind[index]};
   end
 
-  always_comb begin
-    if (table_address[2]) begin
-      table_rdata = {entry_valid[table_address[6:3]], 18'd0, entry_condition[table_address[6:3]], 2'd0, entry_counter[table_address[6:3]], 1'b0, entry_polarity[table_address[6:3]], entry_kind[table_address[6:3]]};
+  // readback, registered
+  always_ff @(posedge clk) begin
+    if (read_address[2]) begin
+      table_rdata <= {entry_valid[read_address[6:3]], 18'd0, entry_condition[read_address[6:3]], 2'd0, entry_counter[read_address[6:3]], 1'b0, entry_polarity[read_address[6:3]], entry_kind[read_address[6:3]]};
     end else begin
-      table_rdata = {6'd0, entry_target[table_address[6:3]], 6'd0, entry_source[table_address[6:3]]};
+      table_rdata <= {6'd0, entry_target[read_address[6:3]], 6'd0, entry_source[read_address[6:3]]};
     end
   end
 

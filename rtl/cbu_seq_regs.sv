@@ -6,6 +6,7 @@ module cbu_seq_regs #(
   input  logic             reg_access,
   input  logic             reg_write,
   input  logic [11:2]      reg_addr,
+  input  logic [11:2]      read_address,
   input  logic [15:0]      reg_wdata,
   output logic [31:0]      reg_rdata,
   output logic             reg_error,
@@ -43,9 +44,18 @@ module cbu_seq_regs #(
   assign write_access = reg_access && reg_write;
   assign reg_error = !(in_low_block || in_table || in_config) || (reg_write && (in_table || in_config) && !stopped);
 
-  // control strobes
-  assign start_request = write_access && in_low_block && (low_index == 4'h0) && reg_wdata[0];
-  assign stop_request = write_access && in_low_block && (low_index == 4'h0) && reg_wdata[1];
+  // The start and stop strobes are registered, so that the bus decode does not
+  // reach the stream buffer pops in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_request <= 1'b0;
+      stop_request <= 1'b0;
+    end else begin
+      start_request <= write_access && in_low_block && (low_index == 4'h0) && reg_wdata[0];
+      stop_request <= write_access && in_low_block && (low_index == 4'h0) && reg_wdata[1];
+    end
+  end
+
   assign table_write = write_access && in_table && stopped;
   assign config_write = write_access && in_config && stopped;
 
@@ -67,31 +77,47 @@ module cbu_seq_regs #(
     end
   end
 
-  // read data
+  // Reads take the address from a register of this domain and pass two
+  // register stages. The request synchronizer gives the address three edges
+  // to settle before the access strobe, so the wide readback mux stays off
+  // the crossing from the APB domain.
+  logic [31:0] low_rdata;
+  logic        read_low_block;
+  logic        read_table;
+  logic        read_config;
+
+  assign read_low_block = (read_address[11:6] == 6'd0);
+  assign read_table = (read_address[11:7] == 5'b00010);
+  assign read_config = (read_address[11:10] == 2'b01) && (read_address[9:5] < 5'(NUM_CONDITIONS));
+
+  always_ff @(posedge clk) begin
+    case (read_address[5:2])
+      4'h1: low_rdata <= {29'd0, halted, start_error, running};
+      4'h2: low_rdata <= {22'd0, start_address};
+      4'h3: low_rdata <= {29'd0, pcap_delay};
+      4'h4: low_rdata <= vout_count;
+      4'h5: low_rdata <= taken_count;
+      4'h6: low_rdata <= untaken_count;
+      4'h7: low_rdata <= 32'(NUM_CONDITIONS);
+      4'h8: low_rdata <= {16'd0, loop_reload[0]};
+      4'h9: low_rdata <= {16'd0, loop_reload[1]};
+      4'hA: low_rdata <= {16'd0, loop_reload[2]};
+      4'hB: low_rdata <= {16'd0, loop_reload[3]};
+      4'hC: low_rdata <= {16'd0, loop_count[0]};
+      4'hD: low_rdata <= {16'd0, loop_count[1]};
+      4'hE: low_rdata <= {16'd0, loop_count[2]};
+      4'hF: low_rdata <= {16'd0, loop_count[3]};
+      default: low_rdata <= '0;
+    endcase
+  end
+
   always_comb begin
     reg_rdata = '0;
-    if (in_low_block) begin
-      case (low_index)
-        4'h1: reg_rdata = {29'd0, halted, start_error, running};
-        4'h2: reg_rdata = {22'd0, start_address};
-        4'h3: reg_rdata = {29'd0, pcap_delay};
-        4'h4: reg_rdata = vout_count;
-        4'h5: reg_rdata = taken_count;
-        4'h6: reg_rdata = untaken_count;
-        4'h7: reg_rdata = 32'(NUM_CONDITIONS);
-        4'h8: reg_rdata = {16'd0, loop_reload[0]};
-        4'h9: reg_rdata = {16'd0, loop_reload[1]};
-        4'hA: reg_rdata = {16'd0, loop_reload[2]};
-        4'hB: reg_rdata = {16'd0, loop_reload[3]};
-        4'hC: reg_rdata = {16'd0, loop_count[0]};
-        4'hD: reg_rdata = {16'd0, loop_count[1]};
-        4'hE: reg_rdata = {16'd0, loop_count[2]};
-        4'hF: reg_rdata = {16'd0, loop_count[3]};
-        default: reg_rdata = '0;
-      endcase
-    end else if (in_table) begin
+    if (read_low_block) begin
+      reg_rdata = low_rdata;
+    end else if (read_table) begin
       reg_rdata = table_rdata;
-    end else if (in_config) begin
+    end else if (read_config) begin
       reg_rdata = config_rdata;
     end
   end

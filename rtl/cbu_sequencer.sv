@@ -24,6 +24,7 @@ module cbu_sequencer #(
 );
 
   // register file
+  logic [11:2]               read_address;
   logic                      stopped;
   logic                      running;
   logic                      start_error;
@@ -80,6 +81,11 @@ module cbu_sequencer #(
   logic [8:0]                write_row;
   logic [127:0]              write_data;
 
+  // read address, a quasi-static copy of the bridge's address register
+  always_ff @(posedge clk) begin
+    read_address <= reg_addr;
+  end
+
   cbu_seq_regs #(
     .NUM_CONDITIONS(NUM_CONDITIONS)
   ) u_regs (
@@ -88,6 +94,7 @@ module cbu_sequencer #(
     .reg_access   (reg_access),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
+    .read_address (read_address),
     .reg_wdata    (reg_wdata[15:0]),
     .reg_rdata    (reg_rdata),
     .reg_error    (reg_error),
@@ -132,6 +139,7 @@ module cbu_sequencer #(
     .config_write  (config_write),
     .config_address(reg_addr[9:2]),
     .config_wdata  (reg_wdata),
+    .read_address  (read_address[9:2]),
     .config_rdata  (config_rdata),
     .condition     (condition)
   );
@@ -149,6 +157,7 @@ module cbu_sequencer #(
     .table_write     (table_write),
     .table_address   (reg_addr[6:2]),
     .table_wdata     (reg_wdata),
+    .read_address    (read_address[6:2]),
     .table_rdata     (table_rdata),
     .stopped         (stopped),
     .running         (running),

@@ -34,7 +34,9 @@ module cbu_stream_buffer (
   logic                    source_hit;
   logic [2:0]              reserved;
   logic [2:0]              fill;
-  logic [2:0]              write_index;
+  logic [DEPTH-1:0]        fill_at;
+  logic [DEPTH-1:0]        fill_above;
+  logic [DEPTH-1:0]        push_slot;
   logic [DEPTH-1:0][142:0] slot;
 
   // fetch engine
@@ -88,11 +90,18 @@ module cbu_stream_buffer (
   end
 
   // shift queue, slot 0 is the head
-  assign write_index = pop ? fill - 3'd1 : fill;
+  // The push slot is decoded from the registered fill on both sides of the pop
+  // select, which keeps the late pop to one mux level ahead of the slot enables.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fill_decode
+    assign fill_at[i] = (fill == 3'(i));
+    assign fill_above[i] = (fill == 3'(i + 1));
+  end
+
+  assign push_slot = push ? (pop ? fill_above : fill_at) : '0;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (write_index == 3'(i))) begin
+      if (push_slot[i]) begin
         slot[i] <= {push_tag, push_data};
       end else if (pop && (i < DEPTH - 1)) begin
         slot[i] <= slot[(i < DEPTH - 1) ? i + 1 : i];
