@@ -241,6 +241,14 @@ target drops the acknowledge when it sees the request low. The bridge also
 synchronizes the reset of each target and ends an access with pslverr when
 the target is in reset or enters it.
 
+The seq_clk register file reads from its own copy of the address, loaded at
+every edge, through a registered readback of the branch table, of the
+condition words and of the low block, and then a final select. The request
+passes two synchronizer stages and the access strobe register before the
+read data register loads, so the address has three edges to settle, of which
+the copy and the readback take two. Writes decode the bridge's address
+directly at the access strobe.
+
 Flag crossing
 -------------
 

@@ -84,6 +84,7 @@ export TNS_END_PERCENT = 100
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/fanout_trees.tcl
 export FANOUT_TREE_THRESHOLD = 64
 export FANOUT_TREE_LIMIT = 20
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
