@@ -241,13 +241,12 @@ target drops the acknowledge when it sees the request low. The bridge also
 synchronizes the reset of each target and ends an access with pslverr when
 the target is in reset or enters it.
 
-The seq_clk register file reads from its own copy of the address, loaded at
-every edge, through a registered readback of the branch table, of the
-condition words and of the low block, and then a final select. The request
-passes two synchronizer stages and the access strobe register before the
-read data register loads, so the address has three edges to settle, of which
-the copy and the readback take two. Writes decode the bridge's address
-directly at the access strobe.
+The seq_clk register file reads from its own copy of the address, which
+loads while the synchronized request is high, through a registered readback
+of the branch table, of the condition words and of the low block, and then a
+final select. A target takes the read data two edges after its access
+strobe, which leaves the copy and the readback one edge each. Writes decode
+the bridge's address directly at the access strobe.
 
 Flag crossing
 -------------
@@ -602,6 +601,26 @@ the cell area at 24 conditions.
 At 16 conditions the cell area is about 0.42 mm2 and the core about 1.91 by
 3.07 mm. Well taps add a further 1 to 2% of the core to the utilization that
 sign-off reports after placement.
+
+The outline was fixed at RTL freeze (commit 51121ce) from the scan-inserted
+netlist at 24 conditions, as the flow's floorplan reads it. The die is on the
+site and row grid, with the core about 10 um inside it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized cell area, macros excluded
+     - 538,940 um2 (37,267 cells)
+   * - Scan-inserted cell area at the floorplan, taps excluded
+     - 609,170 um2
+   * - Macro area
+     - 2,276,308 um2
+   * - Core at 46%, (0.609 + 2.276) / 0.46
+     - 6.273 mm2 needed, 6.279 mm2 built (1,978.0 by 3,174.2 um)
+   * - Die, 1.6:1 with the west edge long
+     - 1,998.4 um east-west by 3,197.44 um north-south, 6.390 mm2
 
 Macro array
 ~~~~~~~~~~~

@@ -99,6 +99,7 @@ module cbu #(
   logic        seq_request;
   logic        seq_acknowledge;
   logic        seq_access;
+  logic        seq_request_seen;
   logic [31:0] seq_rdata;
   logic        seq_error;
   logic [31:0] seq_read_data;
@@ -138,27 +139,29 @@ module cbu #(
   );
 
   cbu_reg_target u_seq_target (
-    .clk        (seq_clock),
-    .rst_n      (seq_reset_n),
-    .request    (seq_request),
-    .acknowledge(seq_acknowledge),
-    .reg_access (seq_access),
-    .reg_rdata  (seq_rdata),
-    .reg_error  (seq_error),
-    .read_data  (seq_read_data),
-    .read_error (seq_read_error)
+    .clk         (seq_clock),
+    .rst_n       (seq_reset_n),
+    .request     (seq_request),
+    .acknowledge (seq_acknowledge),
+    .request_seen(seq_request_seen),
+    .reg_access  (seq_access),
+    .reg_rdata   (seq_rdata),
+    .reg_error   (seq_error),
+    .read_data   (seq_read_data),
+    .read_error  (seq_read_error)
   );
 
   cbu_reg_target u_adc_target (
-    .clk        (adc_clock),
-    .rst_n      (adc_reset_n),
-    .request    (adc_request),
-    .acknowledge(adc_acknowledge),
-    .reg_access (adc_access),
-    .reg_rdata  (adc_rdata),
-    .reg_error  (adc_error),
-    .read_data  (adc_read_data),
-    .read_error (adc_read_error)
+    .clk         (adc_clock),
+    .rst_n       (adc_reset_n),
+    .request     (adc_request),
+    .acknowledge (adc_acknowledge),
+    .request_seen(),
+    .reg_access  (adc_access),
+    .reg_rdata   (adc_rdata),
+    .reg_error   (adc_error),
+    .read_data   (adc_read_data),
+    .read_error  (adc_read_error)
   );
 
   // analog front
@@ -232,6 +235,7 @@ module cbu #(
     .evt_taken  (evt_taken),
     .evt_entry  (evt_entry),
     .reg_access (seq_access),
+    .read_enable(seq_request_seen),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),

@@ -77,10 +77,10 @@ module cbu_seq_regs #(
     end
   end
 
-  // Reads take the address from a register of this domain and pass two
-  // register stages. The request synchronizer gives the address three edges
-  // to settle before the access strobe, so the wide readback mux stays off
-  // the crossing from the APB domain.
+  // Reads take the address from a copy in this domain, loaded while the
+  // synchronized request is high, through one register stage. The target
+  // takes the read data two edges after its access strobe, so the wide
+  // readback mux stays off the crossing from the APB domain.
   logic [31:0] low_rdata;
   logic        read_low_block;
   logic        read_table;

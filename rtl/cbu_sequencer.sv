@@ -16,6 +16,7 @@ module cbu_sequencer #(
   output logic         evt_taken,
   output logic [3:0]   evt_entry,
   input  logic         reg_access,
+  input  logic         read_enable,
   input  logic         reg_write,
   input  logic [11:2]  reg_addr,
   input  logic [31:0]  reg_wdata,
@@ -81,9 +82,11 @@ module cbu_sequencer #(
   logic [8:0]                write_row;
   logic [127:0]              write_data;
 
-  // read address, a quasi-static copy of the bridge's address register
+  // copy of the bridge's address for reads, loaded behind the synchronized request
   always_ff @(posedge clk) begin
-    read_address <= reg_addr;
+    if (read_enable) begin
+      read_address <= reg_addr;
+    end
   end
 
   cbu_seq_regs #(
