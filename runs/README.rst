@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at ss_100C_1v60 with
 5% OCV and 3% setup uncertainty, from the flow's report at the stage
-reached, with ideal clocks (no tree has been built yet). An empty cell means
-that the stage reached does not give the figure. Records: trial_synthesis.rst
-and placement.rst.
+reached, with ideal clocks up to placement. An empty cell means that the
+stage reached does not give the figure. Records: trial_synthesis.rst,
+placement.rst, placement_repair.rst and clock_tree.rst.
 
 .. list-table::
    :header-rows: 1
@@ -39,19 +39,61 @@ and placement.rst.
      - 3,051,382
    * - placement run 2, area script, 24 conditions
      - 540d9e0 without the fanout limit
-     - placement repair, unfinished
+     - detailed placement (repair 85 min)
+     - -13.386 seq_clk, -4.370 adc_clk
+     - -3,334 seq_clk, -959 adc_clk
      - 
      - 
      - 
-     - 
-     - 
-     - 2,947,066 at global placement
+     - 3,092,647
    * - placement run 3, area script, fanout limit
      - 540d9e0
-     - placement repair, unfinished
+     - detailed placement (repair 104 min)
+     - -1.853 seq_clk, -4.187 adc_clk
+     - -303 seq_clk, -200 adc_clk
+     - 
+     - 
+     - 
+     - 3,104,419
+   * - placement run 4, lookahead adders, fanout trees
+     - working tree before 51121ce
+     - detailed placement (repair 7 min)
+     - -5.795 seq_clk, +0.662 adc_clk
+     - -924 seq_clk
      - 
      - 
      - 
      - 
+   * - run 5, loader ring, registered readback
+     - 51121ce
+     - clock tree, stopped in hold repair
+     - -2.387 seq_clk, +0.825 adc_clk at placement
+     - -294 seq_clk at placement
+     - -42.5 in repair
      - 
-     - 2,948,427 at global placement
+     - 
+     - 
+   * - trial: setup repair on the run 5 placement
+     - 51121ce and the repair of 190eac3
+     - placement
+     - +0.014
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - run 7, read copy qualified, tree on every clock net
+     - 259f61c
+     - detailed placement (see below for later stages)
+     - +0.035 seq_clk, +1.728 adc_clk, +14.974 apb_clk, +14.848 test_clk
+     - 0
+     - 
+     - 
+     - 
+     - 
+
+Run 7 by mode at detailed placement, each mode's constraints alone (ss,
+ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
+and +1.73 ns on adc_clk (the sample counter), shift +7.96 ns on the OCC
+gate enables and +14.85 ns on test_clk.
+

@@ -1,0 +1,87 @@
+First clock trees
+=================
+
+Run 5 (commit 51121ce) was the first to go past placement. Its tree stage
+was stopped in hold repair, and the tree was rebuilt four times on a copy of
+its placed database to find the cause. Timing is read with the flow's
+constraints at ss_100C_1v60 after the constraints were read again with
+propagated clocks.
+
+Run 5
+-----
+
+The setup repair after the tree reported
+
+::
+
+   final |  51 |  200 |  40 |  0 |  1 | +0.0% | -86.715 | -10405.5 | -114067.9 | 8121 | u_seq_occ/u_gate/u_cell/GATE
+   [INFO RSZ-0046] Found 16121 endpoints with hold violations.
+
+and hold repair was still at -42.5 ns after 7,000 iterations, so the run was
+stopped. The worst recovery path showed why:
+
+::
+
+   1.366    2.433 ^ u_seq_occ/u_gate/u_cell/GCLK (sky130_fd_sc_hd__dlclkp_4)
+   3.503    5.936 ^ u_seq_occ/u_mux/u_cell/X (sky130_fd_sc_hd__mux2_4)
+   2.067    8.003 ^ delaybuf_97_seq_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   ...
+   1.182   32.829 ^ delaybuf_29_seq_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   [INFO CTS-0036]  inserted 474 delay buffers
+
+Two faults of the tree step combine here. The builder stops at the OCC's
+clock multiplexer, a plain mux2 cell, and with the SRAM leaf buffers in
+place it also skipped the multiplexer's output net:
+
+::
+
+   [WARNING CTS-0105] Net "seq_clock" already has clock buffer ...sram_clock_leaf_1511228. Skipping...
+
+So 4,437 sinks hung on the mux2_4 (52 ns of delay and 74 ns of slew), and
+latency balancing then added chains of delay buffers to match them.
+
+Fixes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Latest seq_clk sink (ns)
+   * - stock (run 5)
+     - -86.7 after repair
+     - -42.5, repair stopped
+     - 33.2
+   * - no latency balancing (trial)
+     - -69.1
+     - not read
+     - 78.9
+   * - every clock net named with -clk_nets, balancing on (trial)
+     - -77.1
+     - -70.4
+     - 87.8, with 339 delay buffers ahead of the OCC
+   * - named nets, no balancing, SRAM leaves clkbuf_8 (trial)
+     - -69.1
+     - -70.3
+     - 55.0, multiplexer net skipped
+   * - named nets, no balancing, SRAM leaves buf_8 (trial)
+     - -2.82
+     - -1.83
+     - 7.2
+
+flow/scripts/clock_leaves.tcl now names every net that the timer finds on
+a clock to the tree step, turns off latency balancing and makes the SRAM
+leaves buf_8 cells. The trial figures are before repair, with wires estimated from placement.
+
+Open
+----
+
+The tree of the last trial puts the seq_clk sinks between about 5.3 and
+7.2 ns and the adc_clk sinks between 3.5 and 5.0 ns, against the
+specification's 3.5 ns insertion and 0.6 ns skew. The OCC's gate and
+multiplexer take about 1.4 and 0.6 ns before the first tree buffer, and the
+192 gated condition words add a gate and a tree level of their own. The
+trunk of the plan (Clock tree) has not been built yet; it is the next step
+for both targets.
