@@ -602,8 +602,10 @@ At 16 conditions the cell area is about 0.42 mm2 and the core about 1.91 by
 3.07 mm. Well taps add a further 1 to 2% of the core to the utilization that
 sign-off reports after placement.
 
-The outline was fixed at RTL freeze (commit 51121ce) from the scan-inserted
-netlist at 24 conditions, as the flow's floorplan reads it. The die is on the
+The RTL was frozen at commit 51121ce, and the outline was fixed then from
+the scan-inserted netlist at 24 conditions, as the flow's floorplan reads it.
+A later RTL change needs a reason from a report, a review or a failing test,
+named with the change. The die is on the
 site and row grid, with the core about 10 um inside it.
 
 .. list-table:: Outline at RTL freeze
@@ -621,6 +623,10 @@ site and row grid, with the core about 10 um inside it.
      - 6.273 mm2 needed, 6.279 mm2 built (1,978.0 by 3,174.2 um)
    * - Die, 1.6:1 with the west edge long
      - 1,998.4 um east-west by 3,197.44 um north-south, 6.390 mm2
+
+The read path change after the freeze (commit 259f61c, for the crossings
+check) gives 539,545 um2 at synthesis (37,246 cells) and 609,850 um2 at the
+floorplan, still 46.0% of the same core.
 
 Macro array
 ~~~~~~~~~~~

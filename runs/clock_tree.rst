@@ -85,3 +85,33 @@ multiplexer take about 1.4 and 0.6 ns before the first tree buffer, and the
 192 gated condition words add a gate and a tree level of their own. The
 trunk of the plan (Clock tree) has not been built yet; it is the next step
 for both targets.
+
+Netlist simulation after the tree
+---------------------------------
+
+The scan flush passed on the placed netlist of run 3 and failed on run 7's
+netlist after the tree, with 20 of 26 chains short by 1 to 14 flops:
+
+::
+
+   chain 0: 513 flops in the chain file, observed length 507, 135 of 141 bits wrong
+   scan_flush: 6 passed, 20 failed
+
+The cell models were compiled with UNIT_DELAY of zero, so the tree's buffers
+and the flops all switch in the same time step, and a flop on a deeper
+branch takes its neighbour's new value. With UNIT_DELAY of 1 ns, which the
+models give to flops and latches only, the same netlist passes: 26 chains,
+12,749 flops, bit for bit, and the OCC simulation gives exactly two pulses
+at 12.000 and 10.000 ns in each of 6 captures. The four-state check passes
+on the synthesized netlist (989 samples, none unknown).
+
+Clock tree on a moved OCC
+-------------------------
+
+A trial on run 7's placement moved each OCC next to its clock pin before
+the tree. The seq_clk tree still started 3.03 ns after the port at the
+OCC's multiplexer output (latest sink 7.52 ns, skew 2.10 ns), because the
+tree step puts its root buffer at the centre of the sinks, about 1.6 mm
+from the multiplexer, and the multiplexer drives that wire alone. A trunk
+of placed buffers from the multiplexer is needed, as the plan's clock tree
+section designs it.

@@ -66,7 +66,10 @@ def run(name, command, log, timeout):
 
 def compile_sources(name, sources, top, output, log, timeout, options=()):
     iverilog = need_tool(name, "iverilog")
-    command = [iverilog, "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "-s", top, "-o", output]
+    # The cell models give their flops and latches UNIT_DELAY and every gate
+    # none. A flop output 1 ns late keeps a zero-delay clock tree from racing
+    # the data past the flops on deeper branches.
+    command = [iverilog, "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", top, "-o", output]
     command += list(options) + list(sources)
     return run(name, command, log, timeout)
 

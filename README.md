@@ -3,73 +3,95 @@
 The conditional branch unit (CBU) of a mixed-signal pattern generator. It
 streams 128-bit test vectors to the pin formatter at one vector per seq_clk
 cycle (83.3 MHz) from two banks of four sky130_sram_2kbyte_1rw1r_32x512_8
-macros, and branches on 16 programmable conditions computed in one cycle
+macros, and branches on 24 programmable conditions computed in one cycle
 from 12 digitized analog channels (raw and 8-sample average windows, on
 adc_clk at 100 MHz) and 32 captured pin states. Control is over APB on
 apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![placed layout](runs/layout.png)
+![placed layout of run 7, cells coloured by unit](runs/layout.png)
+
+The picture is run 7 at detailed placement (scripts/layout_picture.py):
+SRAMs hatched in the north-east, the condition tree in green, the
+sequencer control in red, the stream buffers and capture registers in blue
+along the read channels, the loader in orange, the analog front in cyan.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the reference and
-stream models, the constraints of all three modes and the flow through
-detailed placement exist. Clock tree, routing, GDS and the full sign-off run
-have not been run yet. Each figure names its run and commit; runs/README.rst
-has the run table and records.
+The block is **not signed off**. RTL freeze was declared at commit 51121ce
+(outline and areas in the plan, Floorplan). Run 7 (commit 259f61c, flow of
+a7ad7fe) meets setup in every mode at detailed placement, builds a clock
+tree and is in routing; the clock tree misses the insertion and skew
+targets. The full sign-off run has not been run on a routed database yet.
+Each figure below names its run and commit; runs/README.rst has the run
+table and records, and signoff/pending lists the open sign-off items.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,853 vectors | bench +test=workload, 14a76b3 |
-| Branches in the workload | 100 taken, 100 untaken | 411 taken, 259 untaken | bench +test=workload, 14a76b3 |
-| Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 14a76b3 |
-| ADC samples taken, samples missed | 8,192 or more, 0 | 14,568, 0 | bench +test=workload, 14a76b3 |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2, seen at the ports on RTL | bench +test=capture, 14a76b3; netlist simulation not yet written |
-| Line and branch coverage | 90% | 98.8% lines, 98.5% branches | signoff coverage, 14a76b3 |
-| Mutants caught | 85% of 30, 70% of 20 control | 83.3% (25 of 30, open), 80% (16 of 20) | signoff mutants, 14a76b3 |
-| Logic cells | planned 34,000, bar 68,000 | 33,847 at 24 conditions | flow synthesis, 540d9e0 |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 96 to 513 flops | flow placement, 540d9e0 |
-| Outline | rectangle 1.6:1, west edge long | 1,986.0 x 3,177.6 um die | flow floorplan, 540d9e0 |
-| Starting utilization | 46% | 45.4% (effective, after scan replacement) | flow floorplan, 540d9e0 |
-| seq_clk setup at ss 100 C 1.60 V, 5% OCV, 0.36 ns uncertainty | WNS 0 at sign-off; -0.6 ns at placement | -10.72 ns at detailed placement of the first netlist (reset recovery through a 35-buffer chain); not yet measured on the present netlist | runs/placement.rst, run 1 |
-| Hold at ff -40 C 1.95 V | 0 | not yet measured | |
-| Skew within a domain | 0.6 ns | not yet measured (no clock tree) | |
-| Insertion delay, clock pin to flops and SRAM clock pins | 3.5 ns | not yet measured (no clock tree) | |
+| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, 259f61c |
+| Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | bench +test=workload, 259f61c |
+| Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 259f61c |
+| ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | bench +test=workload, 259f61c |
+| Bench runs | all pass | 16 of 16 items | signoff bench, 259f61c |
+| Line and branch coverage | 90% | 98.8% lines, 98.5% branches | signoff coverage, 14a76b3; not yet measured on 259f61c |
+| Mutants caught | 85% of 30, 70% of 20 control | 83.3% (25 of 30, open), 80% (16 of 20) | signoff mutants, 14a76b3; not yet measured on 259f61c |
+| Logic cells | planned 34,000, bar 68,000 | 37,246 at 24 conditions | synthesis of run 7, 259f61c |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 513 a chain | placement of run 7, 259f61c |
+| Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan of run 7, 259f61c |
+| Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros) | floorplan of run 7, 259f61c |
+| West pin order | as the neighbour's | 446 pins in order, north to south | floorplan check of run 7, 259f61c |
+| Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | met in func, shift and capture: seq +0.04 ns, adc +1.73 ns, test_clk +14.85 ns | run 7 detailed placement, 259f61c |
+| Setup after the clock tree and repair, ss | 0 | -0.28 ns, TNS -0.44 ns (flow constraints, estimated wires) | run 7 clock tree stage, 259f61c |
+| Hold after the clock tree and repair, both corners | 0 (repaired to 0.1 ns margin) | +0.10 ns | run 7 clock tree stage, 259f61c |
+| Insertion delay, clock pin to flops and SRAM clock pins, ss | 3.5 ns | seq 7.53 ns, adc 4.99 ns, apb 1.24 ns (func); shift seq 7.65, adc 6.12, apb 4.10 ns | scripts/clock_tree.tcl on run 7's tree, placement parasitics |
+| Skew within a domain, ss | 0.6 ns | seq 2.08 ns, adc 1.11 ns, apb 0.02 ns | same |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2, 12.000 and 10.000 ns apart, in 6 captures, at 55 sinks | scripts/occ_sim.py on run 7's netlist after the clock tree, 259f61c; not yet run on a final netlist |
+| Scan shift through every chain | every bit | 26 chains, 12,749 flops flushed bit for bit | scripts/scan_flush.py on run 7's netlist after the clock tree, 259f61c; not yet run on a final netlist |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 7's synthesized netlist, 259f61c (Icarus does not elaborate the RTL) |
 | Static IR drop per rail | 3% | not yet measured | |
-| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow, not yet routed | |
+| Routing layers | signals met1 to met4, grid met4 and met5 | set in the flow and held by the floorplan check; not yet routed | |
+| DRC, LVS, antennas | clean | not yet measured | |
 
 ## Closed and open
 
 Closed: the interface specification and plan, the design review table, the
-stream pipeline model (`make model`, with its two findings in the plan), the
-full RTL at 24 conditions, the self-checking testbench with eleven runs, all
-passing on the RTL, coverage, the constraints of the three modes and the flow
-through placement with the floorplan and scan check in CI.
+stream pipeline model (`make model`), the full RTL at 24 conditions and its
+freeze, the self-checking testbench (all runs pass on 259f61c), the
+constraints of the three modes, the flow through placement with setup met
+at placement in every mode, the floorplan and scan check in CI, and the
+project's scan flush, OCC and four-state simulation scripts and clock
+insertion and skew script, each seen failing on its case under tests/cases.
 
-Open: 5 mutant survivors (signoff/pending), setup timing at placement (see
-runs/README.rst), and everything from the clock tree on: routing, GDS, the
-full sign-off run, the project's own scan, OCC, four-state and
-insertion-delay scripts, and RTL freeze.
+Open:
+
+- Routing, fill, GDS and the full sign-off run of run 7.
+- Clock insertion delay and skew (above). The tree starts 3.0 ns late at the
+  seq_clk OCC's multiplexer, since the wire from the multiplexer to the
+  tree's root buffer is about 1.6 mm, and the 192 gated condition words add
+  a gate and a level. The designed trunk of the plan (Clock tree) is the
+  next step (runs/clock_tree.rst).
+- 5 mutant survivors (signoff/pending).
+- Coverage and mutants on the present RTL.
 
 ## Using the repository
 
 Required tools, as installed on the build machine: `signoff` (the project's
-sign-off command), Verilator, Yosys with read_slang, OpenROAD and
-OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Magic, Netgen, Icarus Verilog,
-rumur (for `make model` only), and the sky130A PDK with sky130_fd_sc_hd and
-sky130_sram_macros (`PDK_ROOT`). Nothing from the PDK is copied into the
-repository.
+sign-off command), Verilator, Icarus Verilog, Yosys with read_slang,
+OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, rumur (for `make
+model` only), and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros
+(`PDK_ROOT`). Nothing from the PDK is copied into the repository.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design and bench checks; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check |
-| `make bench` | the testbench on the RTL under `signoff` |
-| `make sim` | the testbench in Verilator outside `signoff` |
+| `make ci` | sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
+| `make signoff` | the flow to GDS, `signoff run signoff/cbu.toml` with every check, then the project's scripts (`make signoff-scripts`) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, results in build/flow; a stage reruns when the content of its inputs changes |
+| `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty for the slow and fast corners (one corner a session), netlist, SPEF, SDC |
+| `make scan-flush`, `occ-sim`, `xcheck`, `clock-tree` | the project's own checks on the final netlist and database; `sim-cases` and `clock-tree-case` run their failing cases |
+| `make bench`, `make sim` | the testbench under `signoff`, or in Verilator alone |
 | `make model` | the Murphi model of the stream pipeline (outside CI) |
-| `make synth`, `make floorplan`, `make place` | flow stages, results in build/flow |
 
 ## Documents
 
@@ -78,3 +100,4 @@ repository.
 - doc/design_review.rst: the design review table
 - doc/model.rst: the stream pipeline model and its findings
 - doc/integration.rst: notes for chip integration
+- runs/: the run table and a record of each run that decided something
