@@ -85,7 +85,8 @@
       "+test=loader",
       "+test=flags",
       "+test=branches",
-      "+test=capture"
+      "+test=capture",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

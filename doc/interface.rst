@@ -181,7 +181,7 @@ Clocks and resets
      - APB slave
    * - test_clk
      - 40.0 ns
-     - scan shift only
+     - scan shift, and the APB slave in capture
 
 The four clocks are asynchronous to each other. Each domain has its own
 active-low reset, which is asserted asynchronously and released
@@ -190,7 +190,11 @@ synchronously inside the block. Every reset must be held low for at least
 is long enough for the APB slave to see a reset of either register domain,
 for a pending request to fall in the target domain, and for the flag FIFO to
 clear both of its sides. A shorter pulse leaves the block in an undefined
-state.
+state. A domain leaves reset at the second rising edge of its clock after
+its reset pin rises, or at the third when the rise comes close to an edge.
+Samples at the first two adc_clk edges after adc_rst_n rises are not
+counted, and vload_ready is low at the first two seq_clk edges after
+seq_rst_n rises.
 
 .. list-table::
    :header-rows: 1
@@ -603,4 +607,8 @@ at least 16 cycles of the slower functional clock for the capture to finish.
 The OCCs' own control registers are not scanned. Paths between domains are
 not captured. The APB domain is shifted but never captured, because test_clk
 is used for shift only and the APB domain has no OCC, so its logic is not
-covered by at-speed capture.
+covered by at-speed capture. In capture the APB slave still runs on
+test_clk, with the APB signals timed to it. An access to a register domain
+held in reset then ends with pslverr and zero read data, as in functional
+mode. An access to a domain out of reset is undefined in capture, since its
+clock runs only for the capture pulses.

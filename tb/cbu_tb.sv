@@ -217,9 +217,12 @@ module cbu_tb;
   int vload_low_run = 0;
   longint vload_accepted = 0;
 
+  int seq_edges_released = 0;
+
   always @(posedge seq_clk) begin
     seq_cycle++;
     seq_edge_time = $realtime;
+    seq_edges_released = seq_rst_n ? seq_edges_released + 1 : 0;
   end
 
   always @(negedge seq_clk) begin
@@ -240,6 +243,9 @@ module cbu_tb;
       if (!seq_rst_n) begin
         if (vload_ready) tb_fail("vload_ready high while seq_rst_n is low");
         vload_low_run = 0;
+      end else if (seq_edges_released <= 2) begin
+        // the reset synchronizer holds the domain for the first two edges
+        if (vload_ready) tb_fail("vload_ready high within two seq_clk edges of seq_rst_n rising");
       end else if (seq_edge_time > seq_rise_time + 4.0 * seq_period + 1.0) begin
         if (!vload_ready) begin
           vload_low_run++;
@@ -284,11 +290,12 @@ module cbu_tb;
     repeat (n) @(negedge seq_clk);
   endtask
 
-  task automatic load_vectors(int low, int high);
+  task automatic load_vectors(int low, int high, bit compare_all = 0);
     for (int a = low; a <= high; a++) begin
       transfer_t x;
       x.addr = 10'(a);
       x.data = rng.vector();
+      if (compare_all) x.data[127:96] = '1;
       vload_queue.push_back(x);
     end
     wait_loader();
@@ -361,6 +368,13 @@ module cbu_tb;
   bit apb_busy = 0;
   int apb_last_cycles = 0;
   bit apb_last_cut = 0;
+  bit apb_on_test_clk = 0;
+
+  // in test mode the slave runs on test_clk
+  task automatic apb_edge();
+    if (apb_on_test_clk) @(negedge test_clk);
+    else @(negedge apb_clk);
+  endtask
 
   always @(negedge apb_clk) begin
     if (!apb_rst_n && (apb_pready || apb_pslverr)) tb_fail("apb_pready or apb_pslverr high while apb_rst_n is low");
@@ -376,9 +390,9 @@ module cbu_tb;
     rdata = '0;
     slverr = 0;
     cut = 0;
-    while (apb_busy) @(negedge apb_clk);
+    while (apb_busy) apb_edge();
     apb_busy = 1;
-    @(negedge apb_clk);
+    apb_edge();
     if (!apb_rst_n) begin
       cut = 1;
       apb_busy = 0;
@@ -396,14 +410,14 @@ module cbu_tb;
     begin_time = $realtime;
     model.access_begin(write, address, data, begin_time, seq_cycle, domain_low);
 
-    @(negedge apb_clk);
+    apb_edge();
     if (epoch == apb_reset_epoch) begin
       if (apb_pready) tb_fail($sformatf("apb_pready high in the setup cycle of %03h", address));
       apb_penable = 1;
     end
     waits = 0;
     while (epoch == apb_reset_epoch) begin
-      @(negedge apb_clk);
+      apb_edge();
       if (epoch != apb_reset_epoch) break;
       if (apb_pready) break;
       waits++;
@@ -417,7 +431,7 @@ module cbu_tb;
     if (epoch == apb_reset_epoch && waits <= 64) begin
       rdata = apb_prdata;
       slverr = apb_pslverr;
-      @(negedge apb_clk);
+      apb_edge();
     end
     apb_last_cycles = waits + 2;
     if (epoch != apb_reset_epoch || waits > 64) begin
@@ -1314,10 +1328,15 @@ module cbu_tb;
     end
   endtask
 
+  // Every pin is compared and the pin states are random in every cycle, so
+  // each match bit is an even chance whatever the vector contents. Looped-back
+  // responses left each outcome to the mask and expect of one vector, and
+  // some branches were then almost never taken.
   task automatic test_branches();
     longint taken, untaken;
     bring_up();
-    load_vectors(0, 127);
+    pcap_loopback = 0;
+    load_vectors(0, 127, 1);
     set_windows(0, 4095, 0, 4095);
     adc_run = 1;
 
@@ -1445,12 +1464,271 @@ module cbu_tb;
     seq_cycles(20);
   endtask
 
+  // directed corner cases
+
+  // samples taken after an adc reset
+
+  // The domain leaves reset at the second or third adc_clk edge after
+  // adc_rst_n rises, so the samples at the first two edges are never counted.
+  task automatic adc_release();
+    logic [31:0] counted;
+    longint driven;
+    adc_noise = 0;
+    for (int i = 0; i < 3; i++) begin
+      adc_run = 1;
+      assert_resets(0, 1, 0);
+      #(reset_length);
+      @(posedge adc_clk);
+      #(2.0 + 3.0 * real'(i));
+      driven = adc_driven;
+      release_resets(0, 1, 0);
+      repeat (12 + 5 * i) @(posedge adc_clk);
+      adc_run = 0;
+      #(200.0);
+      apb_read(REG_ADC_SAMPLES, counted);
+      driven = adc_driven - driven;
+      require(longint'(counted) == driven - 2 || longint'(counted) == driven - 3,
+              $sformatf("ADC_SAMPLES reads %0d after %0d valid edges since adc_rst_n rose", counted, driven));
+    end
+    adc_run = 1;
+  endtask
+
+  // every bit of every window threshold, with samples on and next to it
+
+  task automatic window_edges();
+    logic [11:0] pattern[CHANNELS];
+    logic [11:0] threshold[CHANNELS];
+    logic [31:0] flags;
+    adc_noise = 0;
+    adc_run = 1;
+    for (int c = 0; c < CHANNELS; c++) pattern[c] = 12'(rng.range(1, 4094));
+    for (int phase = 0; phase < 4; phase++) begin
+      bit high_side;
+      high_side = phase < 2;
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [31:0] window;
+        threshold[c] = phase[0] ? ~pattern[c] : pattern[c];
+        window = high_side ? {4'h0, threshold[c], 16'h0000} : {20'h0FFF0, threshold[c]};
+        apb_write(REG_RAW_WINDOW + 12'(8 * c), window);
+        apb_write(REG_AVG_WINDOW + 12'(8 * c), window);
+      end
+      for (int step = 0; step < 2; step++) begin
+        for (int c = 0; c < CHANNELS; c++)
+          adc_level[c] = int'(threshold[c]) + (step == 0 ? 0 : (high_side ? 1 : -1));
+        #(300.0);
+        apb_read(REG_ADC_FLAGS, flags);
+        require(flags == (step == 0 ? 32'h0 : 32'h00FF_FFFF),
+                $sformatf("ADC_FLAGS reads %06h with samples %s the %s thresholds", flags,
+                          step == 0 ? "at" : "just outside", high_side ? "high" : "low"));
+      end
+    end
+  endtask
+
+  // every care bit of every condition
+
+  // The 15 conditional entries branch to S+1, so the path is fixed and the
+  // pattern vector of each entry (S-5, the match tap at PCAP_DELAY 0) is
+  // rewritten right after the entry decides. Each term cares for all 56
+  // inputs, and term 1 holds the complement of term 0's pin value, so a case
+  // that differs from one term in a single input leaves both terms false.
+  localparam int SWEEP_TAIL = 40;
+  localparam int SWEEP_PIN_PASSES = 66;
+  localparam int SWEEP_PASSES = SWEEP_PIN_PASSES + 48;
+
+  int flag_levels[4] = '{2000, 1200, 3200, 500};
+  bit sweep_on = 0;
+  int sweep_entries = 0;
+  int sweep_condition[ENTRIES];
+  int sweep_pass[ENTRIES];
+  bit sweep_expect[ENTRIES];
+  longint sweep_checked = 0;
+  logic [31:0] sweep_value[MAX_CONDITIONS];
+  logic [23:0] sweep_flags = '0;
+
+  function automatic void set_flag_levels(logic [23:0] flags);
+    for (int c = 0; c < CHANNELS; c++) adc_level[c] = flag_levels[{flags[c], flags[12 + c]}];
+  endfunction
+
+  // pin match and flags of entry e in pass p, and whether it is taken
+  function automatic void sweep_case(int p, int e, output logic [31:0] match, output logic [23:0] flags,
+                                     output bit taken);
+    logic [31:0] base;
+    int k;
+    flags = sweep_flags;
+    taken = 0;
+    if (p < SWEEP_PIN_PASSES) begin
+      base = sweep_value[sweep_condition[e]];
+      match = p < SWEEP_PIN_PASSES / 2 ? base : ~base;
+      k = (p % 33 + e) % 33;
+      if (k < 32) match[k] = ~match[k];
+      else taken = 1;
+    end else begin
+      k = p - SWEEP_PIN_PASSES;
+      base = sweep_value[sweep_condition[e]];
+      match = (k + e) % 2 == 0 ? base : ~base;
+      flags[k / 2] = ~flags[k / 2];
+    end
+  endfunction
+
+  function automatic void sweep_prepare(int p, int e);
+    transfer_t x;
+    logic [31:0] match;
+    logic [23:0] flags;
+    bit taken;
+    sweep_case(p, e, match, flags, taken);
+    x.addr = 10'(8 * e + 2);
+    x.data = rng.vector();
+    x.data[127:96] = '1;
+    x.data[95:64] = x.data[31:0] ^ ~match;
+    vload_queue.push_back(x);
+    sweep_expect[e] = taken;
+    if (e == sweep_entries - 1) set_flag_levels(flags);
+  endfunction
+
+  always @(negedge seq_clk) begin
+    if (sweep_on && evt_valid && int'(evt_entry) < sweep_entries) begin
+      int e;
+      e = int'(evt_entry);
+      if (evt_taken != sweep_expect[e])
+        tb_fail($sformatf("condition %0d at entry %0d, pass %0d: evt_taken %0b, expected %0b",
+                          sweep_condition[e], e, sweep_pass[e], evt_taken, sweep_expect[e]));
+      sweep_checked++;
+      sweep_pass[e]++;
+      if (sweep_pass[e] < SWEEP_PASSES) sweep_prepare(sweep_pass[e], e);
+    end
+  end
+
+  task automatic condition_sweep();
+    int n, waited;
+    longint checked;
+    apb_write(REG_PCAP_DELAY, 32'd0);
+    pcap_noise_mask = '0;
+    adc_noise = 0;
+    adc_run = 1;
+    set_windows(1000, 3000, 1500, 3500);
+    sweep_flags = 24'(rng.next());
+    for (int c = 0; c < model.num_conditions; c++) begin
+      sweep_value[c] = rng.next();
+      set_condition(c, 0, '1, {sweep_value[c], sweep_flags});
+      set_condition(c, 1, '1, {~sweep_value[c], sweep_flags});
+    end
+    load_vectors(0, 8 * (ENTRIES - 1) + SWEEP_TAIL - 1);
+    for (int first = 0; first < model.num_conditions; first += ENTRIES - 1) begin
+      n = model.num_conditions - first;
+      if (n > ENTRIES - 1) n = ENTRIES - 1;
+      clear_program();
+      for (int e = 0; e < n; e++) begin
+        sweep_condition[e] = first + e;
+        sweep_pass[e] = 0;
+        set_entry(e, 8 * e + 7, 8 * e + 8, KIND_CONDITIONAL, first + e, 0, 0);
+      end
+      set_entry(n, 8 * n + SWEEP_TAIL - 1, 0, KIND_UNCONDITIONAL, 0, 0, 0);
+      load_program();
+      sweep_entries = n;
+      for (int e = 0; e < n; e++) sweep_prepare(0, e);
+      wait_loader();
+      #(400.0);
+      checked = sweep_checked;
+      sweep_on = 1;
+      start_sequence();
+      waited = 0;
+      while (sweep_pass[n - 1] < SWEEP_PASSES && waited < SWEEP_PASSES * (8 * n + SWEEP_TAIL) + 1000) begin
+        @(negedge seq_clk);
+        waited++;
+      end
+      sweep_on = 0;
+      stop_sequence();
+      check_counts();
+      require(sweep_checked - checked == longint'(n * SWEEP_PASSES),
+              $sformatf("%0d of %0d sweep decisions seen for conditions %0d to %0d",
+                        sweep_checked - checked, n * SWEEP_PASSES, first, first + n - 1));
+    end
+    pcap_noise_mask = '1;
+  endtask
+
+  // loop counters reloaded with values above 127
+
+  // Values 0x0AA and 0x155 give every counter both levels of bits 0 to 8.
+  // The first program jumps back for a second pass on the reloaded counts
+  // and is stopped in its third.
+  task automatic loop_reloads();
+    int values[2] = '{'h0AA, 'h155};
+    int length;
+    load_vectors(0, 8 * COUNTERS + 7);
+    for (int round = 0; round < 2; round++) begin
+      clear_program();
+      length = 8;
+      for (int c = 0; c < COUNTERS; c++) begin
+        set_entry(c, 8 * c + 7, 8 * c, KIND_LOOP, 0, 0, c);
+        reloads[c] = values[(c + round) % 2];
+        length += 8 * (reloads[c] + 1);
+      end
+      set_entry(COUNTERS, 8 * COUNTERS + 7, 0, round == 0 ? KIND_UNCONDITIONAL : KIND_HALT, 0, 0, 0);
+      load_program();
+      start_sequence();
+      wait_first_vector();
+      for (int c = 0; c < COUNTERS; c++) apb_write(REG_LOOP_RELOAD + 12'(4 * c), 32'(c + 1));
+      if (round == 0) begin
+        seq_cycles(2 * length + 4 * reloads[0]);
+        stop_sequence();
+      end else begin
+        wait_sequence_end(length + 200);
+      end
+      check_counts();
+    end
+  endtask
+
+  // APB in capture mode
+
+  // The register domains are held in reset, since their clocks stop in
+  // capture, and the slave must still end every access. The mode changes
+  // while apb_clk and test_clk are both low.
+  task automatic capture_access();
+    logic [31:0] r;
+    bit e, c;
+    assert_resets(1, 1, 0);
+    #(reset_length);
+    @(negedge apb_clk);
+    #(1.0);
+    test_mode = 1;
+    apb_on_test_clk = 1;
+    test_clk_run = 1;
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = i[0] ? REG_RAW_WINDOW + 12'(8 * i) : REG_START_ADDR;
+      apb_access(i[1], address, rng.next(), r, e, c);
+      require(!c && e && r == 0, $sformatf("%s of %03h in capture mode: cut %0b, pslverr %0b, apb_prdata %08h",
+                                           i[1] ? "write" : "read", address, c, e, r));
+    end
+    test_clk_run = 0;
+    #(2.0 * test_period);
+    @(negedge apb_clk);
+    #(1.0);
+    test_mode = 0;
+    apb_on_test_clk = 0;
+    release_resets(1, 1, 0);
+    seq_cycles(8);
+    apb_check(REG_START_ADDR);
+    apb_check(REG_RAW_WINDOW + 12'h008);
+    apb_check(REG_STATUS);
+  endtask
+
+  task automatic test_corners();
+    bring_up();
+    adc_release();
+    window_edges();
+    condition_sweep();
+    loop_reloads();
+    capture_access();
+  endtask
+
   initial begin
     real limit;
     #0.1;
     limit = 400000.0;
     case (test_name)
       "workload": limit = 600000.0;
+      "corners": limit = 2000000.0;
       default: ;
     endcase
     #(limit);
@@ -1469,6 +1747,7 @@ module cbu_tb;
       "flags": test_flags();
       "branches": test_branches();
       "capture": test_capture();
+      "corners": test_corners();
       default: tb_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
