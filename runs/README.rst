@@ -92,6 +92,34 @@ placement.rst, placement_repair.rst and clock_tree.rst.
      - 
      - 
 
+   * - run 7, clock tree and repair
+     - 259f61c
+     - clock tree (4_1_cts)
+     - -0.28 (vload_ready)
+     - -0.44
+     - +0.10 (margin 0.1, both corners)
+     - 
+     - 
+     - 
+   * - run 7, first global route, met1 0.45, met2 0.35
+     - 259f61c, route settings before a7ad7fe
+     - global route, stopped after 60 extra iterations
+     - 
+     - 
+     - 
+     - overflow not cleared
+     - 
+     - 
+   * - run 7, global route at 0.2, congestion let through
+     - 259f61c with a7ad7fe
+     - global route in progress at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
 and +1.73 ns on adc_clk (the sample counter), shift +7.96 ns on the OCC

@@ -33,9 +33,9 @@ table and records, and signoff/pending lists the open sign-off items.
 | Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | bench +test=workload, 259f61c |
 | Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 259f61c |
 | ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | bench +test=workload, 259f61c |
-| Bench runs | all pass | 16 of 16 items | signoff bench, 259f61c |
-| Line and branch coverage | 90% | 98.8% lines, 98.5% branches | signoff coverage, 14a76b3; not yet measured on 259f61c |
-| Mutants caught | 85% of 30, 70% of 20 control | 83.3% (25 of 30, open), 80% (16 of 20) | signoff mutants, 14a76b3; not yet measured on 259f61c |
+| Bench runs | all pass | 17 of 17 items, 11 runs | signoff bench, cf8107e |
+| Line and branch coverage | 90% | 99.7% lines, 99.3% branches | signoff coverage, cf8107e |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | signoff mutants, cf8107e |
 | Logic cells | planned 34,000, bar 68,000 | 37,246 at 24 conditions | synthesis of run 7, 259f61c |
 | Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 513 a chain | placement of run 7, 259f61c |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan of run 7, 259f61c |
@@ -58,8 +58,8 @@ table and records, and signoff/pending lists the open sign-off items.
 Closed: the interface specification and plan, the design review table, the
 stream pipeline model (`make model`), the full RTL at 24 conditions and its
 freeze, the self-checking testbench (all runs pass on 259f61c), the
-constraints of the three modes, the flow through placement with setup met
-at placement in every mode, the floorplan and scan check in CI, and the
+constraints of the three modes, coverage and mutants, the flow through
+placement with setup met at placement in every mode, the floorplan and scan check in CI, and the
 project's scan flush, OCC and four-state simulation scripts and clock
 insertion and skew script, each seen failing on its case under tests/cases.
 
@@ -71,8 +71,9 @@ Open:
   tree's root buffer is about 1.6 mm, and the 192 gated condition words add
   a gate and a level. The designed trunk of the plan (Clock tree) is the
   next step (runs/clock_tree.rst).
-- 5 mutant survivors (signoff/pending).
-- Coverage and mutants on the present RTL.
+- One mutant survives (the read copy's enable inverted in
+  rtl/cbu_sequencer.sv), which no port shows, since the copy settles before
+  the request is seen; the mutants check passes at 29 of 30.
 
 ## Using the repository
 
