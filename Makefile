@@ -30,12 +30,13 @@ check-floorplan: global-place
 
 ci: bench global-place early check-floorplan
 
-# every check runs to its verdict before make reports a failure
+# Every check runs to its verdict before make reports a failure. The sign-off
+# command has a line of its own, so that make -n does not run it.
 signoff: final
-	status=0; \
-	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
-	exit $$status
+	mkdir -p build/signoff
+	signoff run signoff/cbu.toml -j $(SIGNOFF_JOBS) --out build/signoff/full; echo $$? >build/signoff/full.status
+	$(MAKE) -k signoff-scripts; echo $$? >build/signoff/scripts.status
+	test "$$(cat build/signoff/full.status)" = 0 && test "$$(cat build/signoff/scripts.status)" = 0
 
 clean:
 	rm -rf build/flow build/signoff
