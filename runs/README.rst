@@ -5,7 +5,7 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 5% OCV and 3% setup uncertainty, from the flow's report at the stage
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. Records: trial_synthesis.rst,
-placement.rst, placement_repair.rst and clock_tree.rst.
+placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ placement.rst, placement_repair.rst and clock_tree.rst.
      - 
    * - run 7, global route at 0.2, congestion let through
      - 259f61c with a7ad7fe
-     - global route in progress at landing
+     - global route, third round of extra iterations at landing
      - 
      - 
      - 

@@ -20,10 +20,14 @@ along the read channels, the loader in orange, the analog front in cyan.
 ## Status
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
-(outline and areas in the plan, Floorplan). Run 7 (commit 259f61c, flow of
-a7ad7fe) meets setup in every mode at detailed placement, builds a clock
-tree and is in routing; the clock tree misses the insertion and skew
-targets. The full sign-off run has not been run on a routed database yet.
+(outline and areas in the plan, Floorplan). Run 7 (commit 259f61c, route
+settings of a7ad7fe) meets setup in every mode at detailed placement and
+builds and repairs a clock tree, which misses the insertion and skew
+targets. Its global route had not converged at landing (runs/routing.rst),
+so there is no routed database, GDS or full sign-off run yet. A sign-off run
+on the synthesized netlist passed lock, design, bench, coverage, mutants,
+size and the goals, and the gate-level bench; every layout check stopped on
+the missing final database.
 Each figure below names its run and commit; runs/README.rst has the run
 table and records, and signoff/pending lists the open sign-off items.
 
@@ -36,7 +40,8 @@ table and records, and signoff/pending lists the open sign-off items.
 | Bench runs | all pass | 17 of 17 items, 11 runs | signoff bench, cf8107e |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | signoff coverage, cf8107e |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | signoff mutants, cf8107e |
-| Logic cells | planned 34,000, bar 68,000 | 37,246 at 24 conditions | synthesis of run 7, 259f61c |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions | signoff size on run 7's synthesis, 259f61c |
+| Bench on the synthesized netlist | all runs pass | 11 of 11 runs | signoff gatesim (synthesized netlist only; no final netlist yet), run 7, 259f61c |
 | Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 513 a chain | placement of run 7, 259f61c |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan of run 7, 259f61c |
 | Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros) | floorplan of run 7, 259f61c |
@@ -65,7 +70,9 @@ insertion and skew script, each seen failing on its case under tests/cases.
 
 Open:
 
-- Routing, fill, GDS and the full sign-off run of run 7.
+- Routing: run 7's global route had not converged after three rounds of
+  extra iterations (runs/routing.rst). Fill, GDS, the hand-off views and
+  the full sign-off run wait for it.
 - Clock insertion delay and skew (above). The tree starts 3.0 ns late at the
   seq_clk OCC's multiplexer, since the wire from the multiplexer to the
   tree's root buffer is about 1.6 mm, and the 192 gated condition words add
