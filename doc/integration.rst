@@ -176,7 +176,9 @@ and its drop at about 12 mV. The sign-off run gives the measured figures.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. None of them is committed.
+``make`` (or ``make views``) builds every view from a clean checkout into
+build/views. None of them is committed, and none has been built yet, since
+the block has not been routed.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +194,7 @@ Hand-off views
    * - Netlist
      - final Verilog netlist with scan
    * - SPEF
-     - parasitics at maximum RC and at minimum RC
+     - parasitics of the routed block, as the flow's final stage extracts them
    * - SDC
      - constraints for func, shift and capture
 
@@ -203,8 +205,8 @@ every timing figure through a macro is an estimate.
 Known limitations
 -----------------
 
-The APB domain is shifted but never captured. It has no OCC, and test_clk,
-its clock in test mode, is idle in capture, so the logic of the APB bridge is
-not covered by at-speed capture. The SRAM macros are outside the scan test.
+The APB domain is shifted but never captured. It has no OCC, and in capture
+it runs on test_clk, which gives no capture pulse, so the logic of the APB
+bridge is not covered by at-speed capture. The SRAM macros are outside the scan test.
 They can be tested functionally by loading vectors through the vector load
 port and streaming them out.
