@@ -60,6 +60,10 @@ export IO_PLACER_V = met2
 
 # macro channels
 export MACRO_CHANNEL = 60
+# The gap between the columns carries the east fields' write data and read
+# data south. At 60 um it overflowed, so it is 150 um, and the west band is
+# 400 um wide.
+export MACRO_COLUMN_GAP = 150
 export READ_CHANNEL = 100
 export MACRO_HALO = 5
 export MACRO_TOP_GRID = 6.9
@@ -72,9 +76,12 @@ export SCAN_DOMAINS = seq u_seq_occ/* adc u_adc_occ/* apb u_apb_clock_mux/*
 
 # placement
 export PLACE_DENSITY = 0.5
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/capture_flops.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_pins.tcl
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven placement spreads the condition tree, whose broadcast
+# inputs and configuration writes overflowed global routing at a uniform density.
+export GPL_ROUTABILITY_DRIVEN = 1
 # Timing-driven placement spent over 30 minutes in its second repair_design pass
 # at 60,000 cells without finishing. Placement is driven by wire length, and
 # setup is repaired once the clock tree is built.

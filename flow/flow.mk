@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLO
 CTS_INPUTS = $(addprefix flow/scripts/,clock_leaves.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
-	$(addprefix flow/scripts/,scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
+	$(addprefix flow/scripts/,capture_flops.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
 .PHONY: synth floorplan global-place place cts route final flow-keys-force
 

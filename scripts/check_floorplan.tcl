@@ -155,7 +155,7 @@ foreach inst $macros {
 }
 pass "macro clearances checked against $channel um channels"
 
-# soft blockages over the plain channels, none over the read channels
+# soft blockages over every channel
 proc covered {x y} {
   foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
@@ -179,14 +179,53 @@ if {[llength $tops] == 4} {
     column $middle [expr {$top0 - $height / 2}] 1 \
     "between banks" $middle [expr {$top2 + $half}] 1 \
     south $middle [expr {$top3 - $height - $half}] 1 \
-    "read channel 0" [expr {$west_x + $height}] [expr {$top1 + 50 * $dbu}] 0 \
-    "read channel 1" [expr {$west_x + $height}] [expr {$top3 + 50 * $dbu}] 0]
+    "read channel 0" [expr {$west_x + $height}] [expr {$top1 + 50 * $dbu}] 1 \
+    "read channel 1" [expr {$west_x + $height}] [expr {$top3 + 50 * $dbu}] 1]
   foreach {name x y expected} $probes {
     if {[covered $x $y] != $expected} {
       miss "$name channel [expr {$expected ? "lacks" : "has"}] a soft blockage"
     }
   }
-  pass "soft blockages on the channels, read channels open"
+  pass "soft blockages on every channel"
+}
+
+# capture flops: FIRM in the read channel, beside the dout1 pin that they sample
+set captures 0
+set capture_misses 0
+foreach inst $cells {
+  if {![regexp {^u_sequencer/u_prefetch/capture_data\\?\[\d+\\?\]} [$inst getName]]} {
+    continue
+  }
+  incr captures
+  set source ""
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set source $iterm
+      }
+    }
+  }
+  if {$source eq ""} {
+    miss "capture flop [$inst getName] is not driven by an SRAM pin"
+    incr capture_misses
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [$source getBBox]
+  set macro_box [[$source getInst] getBBox]
+  set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+  set dy [expr {min(abs([$box yMin] - [$macro_box yMax]), abs([$macro_box yMin] - [$box yMax]))}]
+  if {[$inst getPlacementStatus] ne "FIRM" || [um $dx] > 30 || [um $dy] > 25} {
+    miss [format "capture flop %s is %.1f um across and %.1f um out from its pin, %s" \
+      [$inst getName] [um $dx] [um $dy] [$inst getPlacementStatus]]
+    incr capture_misses
+  }
+}
+if {$captures != 256} {
+  miss "$captures capture flops, expected 256"
+} elseif {$capture_misses == 0} {
+  pass "256 capture flops FIRM within 30 um across and 25 um out from their dout1 pins"
 }
 
 # halo: no placement row within MACRO_HALO of an SRAM

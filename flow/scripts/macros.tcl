@@ -44,7 +44,7 @@ proc cbu_site_x {x} {
 
 # two columns against the east channel, odd fields in the east column
 set east_x [cbu_site_x [expr {$core_x1 - $channel - $width}]]
-set west_x [cbu_site_x [expr {$east_x - $channel - $width}]]
+set west_x [cbu_site_x [expr {$east_x - $::env(MACRO_COLUMN_GAP) - $width}]]
 
 # four rows from the north: each bank is an MX row above an R0 row, so the
 # port 1 edges face each other across the read channel
@@ -67,8 +67,8 @@ foreach bank {0 1} {
   }
 }
 
-# soft blockages over the channels; the read channels stay open for the
-# capture flops and address drivers
+# soft blockages over every channel, the read channels too, so that only the
+# capture flops, placed before global placement, and repair buffers land there
 set array_x0 [expr {$west_x - $channel}]
 set array_y0 [expr {$top(3) - $height - $channel}]
 set bottom(0) [expr {$top(0) - $height}]
@@ -77,7 +77,9 @@ set bottom(2) [expr {$top(2) - $height}]
 set bottom(3) [expr {$top(3) - $height}]
 set channels [list \
   [list $array_x0 $top(0) $core_x1 $core_y1] \
+  [list $array_x0 $top(1) $core_x1 $bottom(0)] \
   [list $array_x0 $top(2) $core_x1 $bottom(1)] \
+  [list $array_x0 $top(3) $core_x1 $bottom(2)] \
   [list $array_x0 $array_y0 $core_x1 $bottom(3)] \
   [list [expr {$east_x + $width}] $array_y0 $core_x1 $core_y1]]
 foreach row {0 1 2 3} {
