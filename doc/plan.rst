@@ -636,16 +636,22 @@ Each macro has pins on all four edges (port 1 data on the top edge in R0,
 port 0 data on the bottom edge, controls on the sides), so every macro edge
 faces a channel. Each bank takes two rows. The two rows of a bank face each
 other with their port 1 edges, the upper row in MX above the lower row in R0,
-across a read channel that holds the bank's 128 capture flops, its port 1
-row register and address drivers, and the leaf clock buffers of its macros.
+across a read channel that holds the bank's 128 capture flops and the leaf
+clock buffers of its macros.
 
 A channel is sized for the wires that run along it, on met3 alone. The read
 channel carries the 128 captured bits west together with about 12 address,
 select and clock wires east, about 140 wires at the 0.68 um met3 pitch, or
 95 um. The capture flops take the met1 tracks there, so the read channel is
-100 um high. The other channels carry at most about 80 wires (the 64 write
-data bits of a row's two macros with address and controls) in 54 um, and are
-60 um wide. They have no cells.
+100 um high. The north, middle and south channels carry at most about 80
+wires (the 64 write data bits of a row's two macros with address and
+controls) in 54 um, and are 60 um wide, as are the west and east channels.
+
+The gap between the two columns is 150 um. It is the only way south for the
+east fields' write data, addresses and read data other than the long way
+round the west end of the array, and at 60 um global routing overflowed into
+the macros on both sides of it (runs/routing.rst). At 150 um it has about 390
+vertical tracks on met2 and met4 after derating.
 
 .. list-table:: Array size
    :header-rows: 1
@@ -654,8 +660,8 @@ data bits of a row's two macros with address and controls) in 54 um, and are
      - Arithmetic
      - Size
    * - East-west
-     - 2 x 683.1 + 3 x 60 (west, middle, east channels)
-     - 1,546 um
+     - 2 x 683.1 + 60 (west channel) + 150 (column gap) + 60 (east channel)
+     - 1,636 um
    * - North-south
      - 4 x 416.54 + 2 x 100 (read channels) + 3 x 60 (north, between the
        banks, south)
@@ -665,16 +671,25 @@ The port 0 edges face the north channel, the channel between the banks and
 the south channel. The SRAM address pins carry a 40 ps slew limit. Each is
 driven by a final stage placed within about 50 um of the pin, and only pins
 that still miss the limit after that are listed as macro pins, with their
-measured slew. Soft blockages keep the placer out of every macro channel
-except the read channels. No signal or clock uses met5.
+measured slew. No signal or clock uses met5.
+
+Soft blockages cover every macro channel, the read channels included, so
+that the placer puts no logic there and only repair and clock buffers enter.
+The capture flops are placed before global placement, each in the first free
+site of the nearest row beside the dout1 pin that it samples, and are held
+FIRM and kept from resizing. With the read channels open, the placer had
+filled the southern one with the stream buffers and the output select, whose
+wires then overflowed its west mouth.
 
 Logic regions
 ~~~~~~~~~~~~~
 
-The array leaves a band about 0.39 mm wide along the west edge beside it and
-a region about 1.06 mm high across the south of the core. With the read
-channels these give about 3.1 mm2 for 0.49 mm2 of cells, about 16% density,
-which leaves room for the buffers of the long west-edge buses.
+The array leaves a band about 0.34 mm wide along the west edge beside it and
+a region about 1.06 mm high across the south of the core. These give about
+2.9 mm2 for 0.61 mm2 of cells, about 21% density, which leaves room for the
+buffers of the long west-edge buses. The placer is routability-driven, so
+that it spreads the condition tree, whose broadcast inputs and configuration
+writes overflowed at a uniform density.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +702,8 @@ which leaves room for the buffers of the long west-edge buses.
      - loader skid and write registers at the north end, stream buffers,
        output select, decision copies, vout register
    * - Read channels
-     - capture registers, port 1 row registers, address drivers
+     - capture registers, address drivers and clock leaves placed by repair
+       and the tree
    * - South region, west part
      - pin match and condition tree beside the pcap pins, analog front and
        FIFO writer beside the ADC pins, FIFO reader
@@ -720,7 +736,7 @@ Data flow
 Vectors enter at the north of the west edge and run south to the loader,
 whose write registers drive port 0 of all eight macros through the north
 channel, the channel between the banks and the south channel. Read addresses
-go from the sequencer control to the row registers in the read channels. Read
+go from the sequencer control to the row registers at the read channels. Read
 data is captured in the read channels, runs west along them to the stream
 buffers in the west band, and leaves through the output select and the vout
 register at the vout pins. The pcap pins lie at the south end of the vout

@@ -23,11 +23,71 @@ stage started at 06:31 and was in its third round of 30 extra iterations at
 landing (86 in all), so no overflow count, congestion map or detailed route
 exists yet.
 
-Not yet diagnosed. The placement picture (runs/layout.png) shows the
-condition tree packed as one block of about 15,000 cells in the south, next
-to the sequencer control, and the stream buffers and capture registers in a
-single strip along the southern read channel. Both are candidates. A trial
-global route with the congestion report, at three iterations, did not end
-within ten minutes and was stopped. The next run needs the congestion map
-first, then routability-driven placement or a lower density for the
-condition tree.
+The stage was stopped at the end of the session, in its third round of
+extra iterations, with overflow still on about 5,300 gcells.
+
+Diagnosis
+---------
+
+The congestion reports that the router wrote every five iterations locate
+the overflow (runs/congestion_run7.png, made by scripts/congestion_picture.py
+from the report of iteration 10 and the placement dump; vertical overflow in
+red, horizontal in blue, cells grey):
+
+::
+
+   congestion-10.rpt   5338 gcells, overflow 6529 (vertical 3739, horizontal 1599 gcells)
+
+Three places hold most of it.
+
+- Vertical overflow runs straight through the bank 1 macros next to the 60 um
+  gap between the two columns, on gcells of capacity 0. The gap is the direct
+  way south for the east fields' write data, the east macros' addresses and
+  the read data of the east half of the read channel. Its 60 um give about 150
+  vertical tracks after derating, against about 300 wires.
+- Horizontal overflow fills the west mouth of the bank 1 read channel. The
+  nets there are the stream buffers' slots, push data, the output select and
+  vout_data: the placer had put the stream buffers and the output select into
+  the open read channel next to the capture flops, so every one of their
+  wires left through its west end.
+- A patch about 400 um across in the middle of the condition tree, at 71%
+  cell density after repair (47,763 um2 of cells in a 260 um square),
+  crossed by the broadcast tree inputs, the configuration write data and the
+  readback selects.
+
+Fix
+---
+
+Commit 2cc0665 widens the column gap to 150 um, puts soft blockages on the
+read channels as on every other channel, places the 256 capture flops before
+global placement beside the dout1 pins that they sample (held FIRM and kept
+from resizing, flow/scripts/capture_flops.tcl), and makes global placement
+routability-driven. The floorplan check now requires the blockages on the
+read channels and each capture flop FIRM within 30 um across and 25 um out
+from its pin; on run 7's placement it fails on both, as it should.
+
+Each floorplan was judged by a global route of its global placement alone
+(no repair buffers), with 15 congestion iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - Overflow
+     - Router time
+   * - run 7 floorplan, placement repeated with the flow's arguments, 2 iterations
+     - 11,169
+     - 23 s
+   * - run 7 floorplan, 15 iterations
+     - stopped with GRT-0228 (edge usage 65,535) in the first extra iteration
+     -
+   * - 150 um gap, capture flops placed, read channels blocked
+     - 691
+     - 69 s
+   * - the same, routability-driven
+     - 411
+     - 20 s
+
+A lower uniform density (0.35 in place of 0.5) was also tried on the
+repeated placement of run 7's floorplan. It made the wires 13% longer and left more overflow after two
+iterations (12,090), so it was not taken.
