@@ -803,6 +803,18 @@ They get a trunk branch of their own with a single leaf level (about 2.85 ns).
 Port registers are kept near the mean arrival of their domain, as the port
 budgets assume.
 
+As built, each OCC sits beside its clock pin with its gate next to its
+multiplexer, and the multiplexer drives a trunk of buf_16 cells placed every
+0.8 mm or less on a line north and then across to the centre of the domain's
+sinks (flow/scripts/clock_trunk.tcl). The tree step builds the rest from the
+trunk's last net. It moves the driver of every net that it is given to the
+centre of that net's sinks, so without the trunk it moved the multiplexer
+1.6 mm from its gate. The trunk is made of plain buffers, because the tree step
+skips a net that a clock buffer drives. The free-running port nets of seq_clk
+and adc_clk reach only the OCC beside the pin and are left unbuffered.
+Measured insertion and skew are in the README and in runs/clock_tree.rst;
+both still miss the targets above, mostly in the tree step's own levels.
+
 Power grid and IR drop
 ----------------------
 

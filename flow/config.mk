@@ -100,6 +100,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_leaves.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CBU_SDC_FILE := $(SDC_FILE)
+# trunk buffers from each OCC to the centre of its domain
+export CLOCK_TRUNK_SPACING = 800
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # report_checks -from scan_en does not end while scan_en gates the OCC clocks
 export SKIP_REPORT_METRICS = 1

@@ -115,3 +115,49 @@ tree step puts its root buffer at the centre of the sinks, about 1.6 mm
 from the multiplexer, and the multiplexer drives that wire alone. A trunk
 of placed buffers from the multiplexer is needed, as the plan's clock tree
 section designs it.
+
+Trunk from the OCC
+------------------
+
+The tree step moves the driver of every net that it is given to the centre of
+that net's sinks. In run 7 it had moved the seq_clk multiplexer 1.6 mm from
+the OCC's gate, which then drove the wire alone:
+
+::
+
+   1    0.324    1.501    1.317    1.983 ^ u_seq_occ/u_gate/u_cell/GCLK (sky130_fd_sc_hd__dlclkp_4)
+                 1.579    0.278    2.261 ^ u_seq_occ/u_mux/u_cell/A0 (sky130_fd_sc_hd__mux2_4)
+   1    0.009    0.132    0.821    3.082 ^ u_seq_occ/u_mux/u_cell/X (sky130_fd_sc_hd__mux2_4)
+
+flow/scripts/clock_trunk.tcl now puts a buf_16 beside each OCC multiplexer
+and more every 0.8 mm or less to the centre of the domain's sinks, keeps the
+trunk nets and the free-running port nets from the tree step, and hands it
+the trunk's last net. On run 7's placement (wires estimated from placement,
+ss, func, before repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - seq_clk sinks (ns)
+     - adc_clk sinks (ns)
+     - seq_clk multiplexer output (ns)
+   * - run 7 (after repair)
+     - 5.45 to 7.53
+     - 3.88 to 4.99
+     - 3.08
+   * - trunk (trial)
+     - 4.45 to 6.52
+     - 3.32 to 4.43
+     - 0.90
+   * - trunk, gated nets left to their clock gates (trial)
+     - 4.45 to 6.62, clock-pin slew up to 1.56 ns
+     - 3.32 to 4.26
+     - 0.90
+
+The trunk is taken. Leaving the gated nets unbuffered broke the slew limit
+on the branch table's gated words, so the tree step still buffers them. Of
+the 6.52 ns to the latest seq_clk sink, 2.1 ns are before the tree's root,
+2.7 ns in its five levels and the overloaded bottom stage (a clkbuf_16
+driving 21 leaf buffers, 0.83 ns), and 1.0 ns in a condition word's clock
+gate and its own two-level tree. Both targets are still missed.

@@ -38,13 +38,19 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock leaves: $leaves"
 
+source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+
 # The tree builder stops at the clock multiplexers of the OCCs and of the apb
 # domain and left the 4,437 sinks behind the seq_clk multiplexer on one net.
 # Every net that carries a clock is therefore named to it, the multiplexer
-# outputs and the gated nets included.
+# outputs and the gated nets included, except the trunks and the two
+# free-running port nets, whose few sinks sit beside their pins.
+set skipped [concat $::cbu_trunk_nets seq_clk adc_clk]
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
-  lappend clock_nets [$net getName]
+  if {[$net getName] ni $skipped} {
+    lappend clock_nets [$net getName]
+  }
 }
 # Latency balancing across the nets of one clock put 339 delay buffers on
 # the free-running seq_clk net ahead of the OCC control flops (87 ns of

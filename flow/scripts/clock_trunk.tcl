@@ -1,0 +1,74 @@
+# The tree builder moves the driver of a clock net that it is given to the
+# centre of that net's sinks. Left to it, the OCC's multiplexer went 1.6 mm
+# from its gate, which then drove the whole distance (1.3 ns, 1.5 ns of slew).
+# Each OCC output therefore gets a trunk of buf_16 cells, the first beside
+# the multiplexer and the last at the centre of the domain's sinks, and the
+# trunk's own nets are kept from the tree builder. The builder skips a net
+# that a clock buffer drives, so the trunk is made of plain buffers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_spacing [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}]
+set ::cbu_trunk_nets {}
+set ::cbu_tree_roots {}
+
+proc cbu_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach {domain mux_name} {seq u_seq_occ/u_mux/u_cell adc u_adc_occ/u_mux/u_cell} {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 960 "No OCC multiplexer $mux_name."
+  }
+  set net [[$mux findITerm X] getNet]
+
+  # centre of the sinks
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [cbu_center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  set end_x [expr {$sum_x / $sinks}]
+  set end_y [expr {$sum_y / $sinks}]
+  lassign [cbu_center $mux] start_x start_y
+
+  # north from the multiplexer, then across, one buffer a spacing
+  set rise [expr {abs($end_y - $start_y)}]
+  set run [expr {abs($end_x - $start_x)}]
+  set length [expr {$rise + $run}]
+  set segments [expr {max(1, int(ceil($length / double($trunk_spacing))))}]
+  set points {}
+  for {set index 0} {$index <= $segments} {incr index} {
+    set along [expr {$length * $index / double($segments)}]
+    if {$along <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y > $start_y ? $along : -$along)}]
+    } else {
+      set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise)}]
+      set y $end_y
+    }
+    lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+
+  # each buffer goes in after the net's present driver, so the chain grows
+  # from the multiplexer and the domain's net stays on the sinks
+  set index 0
+  foreach point $points {
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_16 -location $point \
+      -buffer_name clock_trunk_${domain}_$index -net_name clock_trunk_${domain}_net_$index
+    set buffer [[$net getFirstOutput] getInst]
+    $buffer setPlacementStatus PLACED
+    lappend ::cbu_trunk_nets [[[$buffer findITerm A] getNet] getName]
+    incr index
+  }
+  lappend ::cbu_tree_roots [$net getName]
+  utl::info FLW 961 [format "%s trunk: %d buffers over %.0f um to the centre of %d sinks" \
+    $domain [llength $points] [expr {$length / double($dbu)}] $sinks]
+}
