@@ -102,6 +102,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CBU_SDC_FILE := $(SDC_FILE)
 # trunk buffers from each OCC to the centre of its domain
 export CLOCK_TRUNK_SPACING = 800
+# delay cells on the test_clk leg of the apb clock mux
+export CLOCK_APB_SHIFT_DELAYS = 2
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # report_checks -from scan_en does not end while scan_en gates the OCC clocks
 export SKIP_REPORT_METRICS = 1

@@ -161,3 +161,28 @@ the 6.52 ns to the latest seq_clk sink, 2.1 ns are before the tree's root,
 2.7 ns in its five levels and the overloaded bottom stage (a clkbuf_16
 driving 21 leaf buffers, 0.83 ns), and 1.0 ns in a condition word's clock
 gate and its own two-level tree. Both targets are still missed.
+
+In the flow's constraints (both test inputs free) the trunk's tree left a
+hold miss of -1.79 ns that repair could not remove (RSZ-0064, 452 buffers),
+from an apb register to a seq register, both on test_clk in shift. The apb
+domain's registers were clocked at 2.26 ns in shift, the seq sinks at 5.2 to
+7.3 ns. With two dlygate4sd3_1 cells on the test_clk input of the apb clock
+mux, the apb registers move to 5.15 ns in shift, repair meets hold with its
+0.1 ns margin (60 buffers), and the sign-off modes read, before routing and
+with wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst hold slack (ns), run 7 tree
+     - Worst hold slack (ns), trunk and apb delay
+   * - shift
+     - -0.661 (apb outputs against the mean test_clk arrival)
+     - -0.014
+   * - func
+     - not read
+     - 0.080
+   * - capture
+     - not read
+     - 0.024

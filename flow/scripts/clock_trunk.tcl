@@ -72,3 +72,19 @@ foreach {domain mux_name} {seq u_seq_occ/u_mux/u_cell adc u_adc_occ/u_mux/u_cell
   utl::info FLW 961 [format "%s trunk: %d buffers over %.0f um to the centre of %d sinks" \
     $domain [llength $points] [expr {$length / double($dbu)}] $sinks]
 }
+
+# In shift, test_clk clocks every domain. The apb domain's 96 registers sit
+# on a short tree about 3 ns ahead of the seq and adc trees, which broke hold
+# on the register-access paths and the apb outputs, so the test_clk leg of
+# the apb clock mux is delayed. The functional leg (apb_clk) is not.
+set apb_mux [$block findInst u_apb_clock_mux/u_cell]
+if {$apb_mux eq "NULL"} {
+  utl::error FLW 962 "No apb clock multiplexer."
+}
+lassign [cbu_center $apb_mux] mux_x mux_y
+for {set index 0} {$index < $::env(CLOCK_APB_SHIFT_DELAYS)} {incr index} {
+  insert_buffer -load_pins [sta::find_pin u_apb_clock_mux/u_cell/A1] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+    -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+    -buffer_name apb_shift_delay_$index -net_name apb_shift_delay_net_$index
+}
+utl::info FLW 963 "apb test_clk leg: $::env(CLOCK_APB_SHIFT_DELAYS) delay cells"
