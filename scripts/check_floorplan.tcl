@@ -189,7 +189,7 @@ if {[llength $tops] == 4} {
   pass "soft blockages on every channel"
 }
 
-# capture flops: FIRM in the read channel, beside the dout1 pin that they sample
+# capture flops: in the read channel, beside the dout1 pin that they sample
 set captures 0
 set capture_misses 0
 foreach inst $cells {
@@ -216,16 +216,16 @@ foreach inst $cells {
   set macro_box [[$source getInst] getBBox]
   set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
   set dy [expr {min(abs([$box yMin] - [$macro_box yMax]), abs([$macro_box yMin] - [$box yMax]))}]
-  if {[$inst getPlacementStatus] ne "FIRM" || [um $dx] > 30 || [um $dy] > 25} {
-    miss [format "capture flop %s is %.1f um across and %.1f um out from its pin, %s" \
-      [$inst getName] [um $dx] [um $dy] [$inst getPlacementStatus]]
+  if {[um $dx] > 30 || [um $dy] > 25} {
+    miss [format "capture flop %s is %.1f um across and %.1f um out from its pin" \
+      [$inst getName] [um $dx] [um $dy]]
     incr capture_misses
   }
 }
 if {$captures != 256} {
   miss "$captures capture flops, expected 256"
 } elseif {$capture_misses == 0} {
-  pass "256 capture flops FIRM within 30 um across and 25 um out from their dout1 pins"
+  pass "256 capture flops within 30 um across and 25 um out from their dout1 pins"
 }
 
 # halo: no placement row within MACRO_HALO of an SRAM

@@ -1,7 +1,8 @@
 # Each dout1 pin is registered by a capture flop in the read channel beside it.
-# The flops are placed here, next to their pins, and held FIRM, since the read
-# channels carry soft blockages that keep the rest of the logic out. They are
-# also kept from resizing, which the legalizer could not make room for.
+# The flops are placed here, next to their pins, and held FIRM through global
+# placement, since the read channels carry soft blockages that keep the rest
+# of the logic out. clock_pins.tcl releases them afterwards, so that the
+# legalizer can make room for one that repair resizes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -85,7 +86,6 @@ foreach capture [lsort -integer -index 2 $captures] {
           $inst setOrient [$row getOrient]
           $inst setLocation $x $y
           $inst setPlacementStatus FIRM
-          $inst setDoNotTouch 1
           dict lappend taken $y [list $x [expr {$x + $width}]]
           set placed 1
           break
