@@ -60,11 +60,13 @@ Fix
 
 Commit 2cc0665 widens the column gap to 150 um, puts soft blockages on the
 read channels as on every other channel, places the 256 capture flops before
-global placement beside the dout1 pins that they sample (held FIRM and kept
-from resizing, flow/scripts/capture_flops.tcl), and makes global placement
-routability-driven. The floorplan check now requires the blockages on the
-read channels and each capture flop FIRM within 30 um across and 25 um out
-from its pin; on run 7's placement it fails on both, as it should.
+global placement beside the dout1 pins that they sample
+(flow/scripts/capture_flops.tcl, FIRM until global placement is done), and
+makes global placement routability-driven. The floorplan check now requires
+the blockages on the read channels and each capture flop within 30 um across
+and 25 um out from its pin. On run 7's floorplan placed again without the
+capture flop script it fails on both, with 175 of the 256 flops out of place
+(up to 365 um across).
 
 Each floorplan was judged by a global route of its global placement alone
 (no repair buffers), with 15 congestion iterations:
