@@ -161,7 +161,7 @@ between domains are not captured.
 Power
 -----
 
-The supply nets are VDD and VSS, and the block's supply pins are on its met5
+The supply nets are VPWR and VGND, and the block's supply pins are on its met5
 straps, which run east-west across the block. The chip grid must feed every
 strap at both its west and east ends. Signals use met1 to met4 and the grid
 uses met4 and met5, so no chip wiring may cross the block.
