@@ -9,8 +9,20 @@ set_global_routing_layer_adjustment met1-met4 0.2
 # router to resolve, rather than stopping the flow.
 append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
 
-# The flow's repair after global routing ends in an incremental route that
-# does not allow congestion. It stopped run 8 with GRT-0232 on the 29
-# overflows (8 gcells along an SRAM pin edge) that the first route left, so
-# timing is repaired after the clock tree and by ECO only.
+# The flow's incremental routes, after its repair and around power
+# recovery, do not allow congestion. They stopped run 8 with GRT-0232 and
+# GRT-0116 on the 29 overflows (8 gcells along an SRAM pin edge) that the
+# first route left, even with no net changed, so every global_route call
+# here is given -allow_congestion. The repair itself is skipped, since its
+# repair_design alone took 28 minutes, and timing is repaired after the
+# clock tree and by ECO.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+if {[info commands ::cbu_global_route] eq ""} {
+  rename ::global_route ::cbu_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::cbu_global_route {*}$args
+  }
+}
