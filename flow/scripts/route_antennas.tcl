@@ -1,4 +1,5 @@
-# Each later antenna round costs a detailed route, so the margin is taken here.
-repair_antennas -iterations 5 -ratio_margin 30
+# Antenna repair here re-routes the repaired nets incrementally, which stops
+# on the first route's remaining overflow (GRT-0232 in run 8), so antennas
+# are only counted here and repaired after detailed routing.
 check_placement -verbose
 check_antennas
