@@ -93,3 +93,48 @@ Each floorplan was judged by a global route of its global placement alone
 A lower uniform density (0.35 in place of 0.5) was also tried on the
 repeated placement of run 7's floorplan. It made the wires 13% longer and left more overflow after two
 iterations (12,090), so it was not taken.
+
+Run 8
+-----
+
+Run 8 is the release run of the new floorplan with the clock trunk (commit
+1899788 for every stage up to the clock tree, started from a clean checkout
+with ``make signoff``). Its global route converged:
+
+::
+
+   met2            841809        325674           38.69%             0 /  1 /  8
+   met3            632096        128796           20.38%             1 /  0 /  7
+   met4            396178         94482           23.85%             0 /  1 / 14
+   Total          2789949        787485           28.23%             1 /  2 / 29
+   [INFO GRT-0018] Total wirelength: 6799473 um
+   [INFO GRT-0303] Global routing runtime = 00:05:36
+
+The 29 overflows left after 30 iterations lie in 8 gcells along the top
+edge of the bank 1 upper row (y 2118.3 to 2125.2 um), where that row's port
+0 pins meet gcells of capacity 0.
+
+Three later steps of the flow's global route stage then stopped on those 29
+overflows, because each ends in an incremental route that does not let
+congestion through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stop
+     - Change (route stage only, earlier stages reused)
+   * - repair_design and repair_timing after the route (repair_design took
+       28 minutes, 1,507 slew and 9 capacitance violations, 695 buffers)
+     - GRT-0232
+     - 3230e8b skips the flow's repair after global routing
+   * - power recovery's incremental route, with no net changed
+     - GRT-0116
+     - 433114d gives every global_route call -allow_congestion
+   * - antenna repair (758 violations, 1,013 diodes)
+     - GRT-0232 in its own re-route
+     - 546c448 leaves antenna repair to the detailed route stage
+
+The skipped repair leaves the slew and capacitance violations that global
+route parasitics show, and the timing of the tree stage's repair, to the
+sign-off run and an ECO.
