@@ -10,24 +10,26 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![placed layout of run 7, cells coloured by unit](runs/layout.png)
+![layout of run 8 after the clock tree, cells coloured by unit](runs/layout.png)
 
-The picture is run 7 at detailed placement (scripts/layout_picture.py):
-SRAMs hatched in the north-east, the condition tree in green, the
-sequencer control in red, the stream buffers and capture registers in blue
-along the read channels, the loader in orange, the analog front in cyan.
+The picture is run 8 after the clock tree (scripts/layout_picture.py):
+SRAMs hatched in the north-east, the condition tree in green, the sequencer
+control in red, the stream buffers in blue in the west band and south of the
+array, the capture registers in the read channels, the loader in orange, the
+analog front in cyan.
 
 ## Status
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
-(outline and areas in the plan, Floorplan). Run 7 (commit 259f61c, route
-settings of a7ad7fe) meets setup in every mode at detailed placement and
-builds and repairs a clock tree, which misses the insertion and skew
-targets. Its global route had not converged at landing (runs/routing.rst),
-so there is no routed database, GDS or full sign-off run yet. A sign-off run
-on the synthesized netlist passed lock, design, bench, coverage, mutants,
-size and the goals, and the gate-level bench; every layout check stopped on
-the missing final database.
+(outline and areas in the plan, Floorplan), with one later change (259f61c).
+Run 8 is the release run (`make signoff` from a clean checkout; commit
+1899788 for synthesis to the clock tree, 546c448 for the route stage). Its
+new floorplan (150 um column gap, capture flops placed beside their pins,
+every channel blocked) took global routing from thousands of overflows in
+run 7 to 29 (runs/routing.rst), and its clock tree has a designed trunk from
+each OCC (runs/clock_tree.rst). Three steps of the flow's global route stage
+stopped on those 29 overflows, so run 8 routes without the flow's repair
+after global routing and repairs antennas after detailed routing only.
 Each figure below names its run and commit; runs/README.rst has the run
 table and records, and signoff/pending lists the open sign-off items.
 
@@ -46,11 +48,11 @@ table and records, and signoff/pending lists the open sign-off items.
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan of run 7, 259f61c |
 | Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros) | floorplan of run 7, 259f61c |
 | West pin order | as the neighbour's | 446 pins in order, north to south | floorplan check of run 7, 259f61c |
-| Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | met in func, shift and capture: seq +0.04 ns, adc +1.73 ns, test_clk +14.85 ns | run 7 detailed placement, 259f61c |
-| Setup after the clock tree and repair, ss | 0 | -0.28 ns, TNS -0.44 ns (flow constraints, estimated wires) | run 7 clock tree stage, 259f61c |
-| Hold after the clock tree and repair, both corners | 0 (repaired to 0.1 ns margin) | +0.10 ns | run 7 clock tree stage, 259f61c |
-| Insertion delay, clock pin to flops and SRAM clock pins, ss | 3.5 ns | seq 7.53 ns, adc 4.99 ns, apb 1.24 ns (func); shift seq 7.65, adc 6.12, apb 4.10 ns | scripts/clock_tree.tcl on run 7's tree, placement parasitics |
-| Skew within a domain, ss | 0.6 ns | seq 2.08 ns, adc 1.11 ns, apb 0.02 ns | same |
+| Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | seq -0.078 ns (19 endpoints), adc +1.73 ns, apb +14.93 ns, test_clk +17.90 ns (flow constraints, both test inputs free) | run 8 detailed placement, 1899788 |
+| Setup after the clock tree and repair, ss | 0 | 0.000 ns (flow constraints, estimated wires) | run 8 clock tree stage, 1899788 |
+| Hold after the clock tree and repair, both corners | 0 (repaired to 0.1 ns margin) | +0.100 ns | run 8 clock tree stage, 1899788 |
+| Insertion delay, clock pin to flops and SRAM clock pins, ss | 3.5 ns | func seq 6.89 ns, adc 4.72 ns, apb 1.15 ns; shift seq 7.39, adc 5.21, apb 4.84 ns; capture as func, apb 4.84 ns | scripts/clock_tree.tcl on run 8's tree (4_1_cts, placement parasitics), 1899788 |
+| Skew within a domain, ss | 0.6 ns | seq 1.87 ns, adc 1.19 ns, apb 0.01 ns | same |
 | OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2, 12.000 and 10.000 ns apart, in 6 captures, at 55 sinks | scripts/occ_sim.py on run 7's netlist after the clock tree, 259f61c; not yet run on a final netlist |
 | Scan shift through every chain | every bit | 26 chains, 12,749 flops flushed bit for bit | scripts/scan_flush.py on run 7's netlist after the clock tree, 259f61c; not yet run on a final netlist |
 | Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 7's synthesized netlist, 259f61c (Icarus does not elaborate the RTL) |
