@@ -677,7 +677,7 @@ Soft blockages cover every macro channel, the read channels included, so
 that the placer puts no logic there and only repair and clock buffers enter.
 The capture flops are placed before global placement, each in the first free
 site of the nearest row beside the dout1 pin that it samples, and are held
-FIRM and kept from resizing. With the read channels open, the placer had
+FIRM until global placement is done. With the read channels open, the placer had
 filled the southern one with the stream buffers and the output select, whose
 wires then overflowed its west mouth.
 
