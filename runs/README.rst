@@ -112,11 +112,38 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
    * - run 7, global route at 0.2, congestion let through
      - 259f61c with a7ad7fe
-     - global route, third round of extra iterations at landing
+     - global route, stopped at the end of the session in its third round of extra iterations
      - 
      - 
      - 
      - 
+     - 
+     - 
+   * - run 8, new floorplan, capture flops placed, clock trunk (release run)
+     - 1899788
+     - detailed placement
+     - -0.078 seq_clk, +1.728 adc_clk, +14.934 apb_clk, +17.901 test_clk
+     - -1.108 seq_clk
+     - 
+     - 
+     - 
+     - 
+   * - run 8, clock tree and repair
+     - 1899788
+     - clock tree (4_1_cts)
+     - 0.000
+     - 0
+     - +0.100 (margin 0.1, both corners)
+     - 
+     - 
+     - 
+   * - run 8, global route
+     - 1899788, route stage 546c448
+     - global route, 30 iterations, 5.6 minutes
+     - 
+     - 
+     - 
+     - 29 (8 gcells)
      - 
      - 
 
