@@ -117,9 +117,13 @@ $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/cts.done flow-keys-force
 	@{ cat $(FLOW_KEYS)/cts.key $(ROUTE_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Each round of antenna repair after detailed routing re-routes the whole
+# block (run 8: 33,393 violations again in its first pass, after 46 minutes
+# for the route itself), and nets that already hold diodes are repaired
+# again in every one of its five rounds, so it is left out here.
 $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
 	touch $@
 
 # fill, final report, netlist, SPEF and the merged GDS

@@ -1,5 +1,5 @@
 # Antenna repair here re-routes the repaired nets incrementally, which stops
 # on the first route's remaining overflow (GRT-0232 in run 8), so antennas
-# are only counted here and repaired after detailed routing.
+# are only counted here.
 check_placement -verbose
 check_antennas

@@ -16,7 +16,7 @@ append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
 # here is given -allow_congestion. The repair itself is skipped, since its
 # repair_design alone took 28 minutes, and timing is repaired after the
 # clock tree and by ECO. Antenna repair, whose own incremental route stopped
-# the same way, is left to the detailed route stage.
+# the same way, is skipped too.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(SKIP_ANTENNA_REPAIR) 1
 if {[info commands ::cbu_global_route] eq ""} {
