@@ -138,7 +138,7 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
      - 
    * - run 8, global route
-     - 1899788, route stage 546c448
+     - 1899788, route stage 084a31a
      - global route, 30 iterations, 5.6 minutes
      - 
      - 

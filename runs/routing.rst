@@ -138,3 +138,19 @@ congestion through:
 The skipped repair leaves the slew and capacitance violations that global
 route parasitics show, and the timing of the tree stage's repair, to the
 sign-off run and an ECO.
+
+The detailed route then ended clean:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 51058.    (first pass)
+   [INFO DRT-0199]   Number of violations = 3293.     (third)
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 2786 seconds: detailed_route ...
+
+Its antenna repair found 711 violations, inserted 1,395 diodes and started
+the whole route again (33,393 violations in the first pass), with up to five
+such rounds to come and some nets that already hold diodes left
+unrepaired. The stage was stopped, and 084a31a turns antenna repair after
+detailed routing off, so run 8's route stage ran a third time without any
+antenna repair. Its antenna figures are those of the sign-off run.

@@ -23,13 +23,14 @@ analog front in cyan.
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
 (outline and areas in the plan, Floorplan), with one later change (259f61c).
 Run 8 is the release run (`make signoff` from a clean checkout; commit
-1899788 for synthesis to the clock tree, 546c448 for the route stage). Its
+1899788 for synthesis to the clock tree, 084a31a for the route stage). Its
 new floorplan (150 um column gap, capture flops placed beside their pins,
 every channel blocked) took global routing from thousands of overflows in
 run 7 to 29 (runs/routing.rst), and its clock tree has a designed trunk from
 each OCC (runs/clock_tree.rst). Three steps of the flow's global route stage
-stopped on those 29 overflows, so run 8 routes without the flow's repair
-after global routing and repairs antennas after detailed routing only.
+stopped on those 29 overflows, and antenna repair after detailed routing
+re-routed the whole block in each of up to five rounds, so run 8 routes
+without the flow's repair after global routing and without antenna repair.
 Each figure below names its run and commit; runs/README.rst has the run
 table and records, and signoff/pending lists the open sign-off items.
 
