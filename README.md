@@ -10,9 +10,9 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![layout of run 8 after the clock tree, cells coloured by unit](runs/layout.png)
+![final layout of run 8, cells coloured by unit](runs/layout.png)
 
-The picture is run 8 after the clock tree (scripts/layout_picture.py):
+The picture is run 8's routed layout (scripts/layout_picture.py, cells only):
 SRAMs hatched in the north-east, the condition tree in green, the sequencer
 control in red, the stream buffers in blue in the west band and south of the
 array, the capture registers in the read channels, the loader in orange, the
