@@ -811,7 +811,8 @@ trunk's last net. It moves the driver of every net that it is given to the
 centre of that net's sinks, so without the trunk it moved the multiplexer
 1.6 mm from its gate. The trunk is made of plain buffers, because the tree step
 skips a net that a clock buffer drives. The free-running port nets of seq_clk
-and adc_clk reach only the OCC beside the pin and are left unbuffered. In
+and adc_clk reach only the OCC beside the pin, and get a small tree of their
+own so that the OCC's control registers see a buffered clock. In
 shift the apb domain's 96 registers sat on a tree about 3 ns ahead of the
 seq and adc trees, which broke hold on the register-access paths and at the
 apb outputs, so two dlygate4sd3_1 cells delay the test_clk input of the apb

@@ -43,9 +43,11 @@ source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 # The tree builder stops at the clock multiplexers of the OCCs and of the apb
 # domain and left the 4,437 sinks behind the seq_clk multiplexer on one net.
 # Every net that carries a clock is therefore named to it, the multiplexer
-# outputs and the gated nets included, except the trunks and the two
-# free-running port nets, whose few sinks sit beside their pins.
-set skipped [concat $::cbu_trunk_nets seq_clk adc_clk]
+# outputs and the gated nets included, except the trunks. Run 8 also kept
+# the free-running port nets from it, which left the OCC's control registers
+# on the port with 211 ps of clock slew and failed the bench's capture test
+# on the final netlist, so those nets get their tree again.
+set skipped $::cbu_trunk_nets
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
   if {[$net getName] ni $skipped} {
