@@ -5,8 +5,9 @@ Integration notes
 delivered to chip integration as a hard block on sky130_fd_sc_hd, with its
 eight sky130_sram_2kbyte_1rw1r_32x512_8 macros inside. The block is not
 signed off yet. Figures in these notes that depend on the layout are the
-plan's estimates, and the measured values will come from the runs recorded in
-runs/. Until sign-off passes, every open item stands in signoff/pending.
+plan's estimates unless a run is named, and the measured values are in the
+README and runs/. Until sign-off passes, every open item stands in
+signoff/pending.
 
 Ports
 -----
@@ -99,9 +100,10 @@ relation. seq_clk must have a duty cycle of 50%, because the SRAM read data
 follows its falling edge and the constraints assume that edge at 6.0 ns.
 
 The insertion delay from each block clock pin through the OCC to every flop
-and SRAM clock pin is held to 3.5 ns in all three modes, so that it can be
-balanced with the formatter. The as-built latency is given by the Liberty
-view and the run records.
+and SRAM clock pin is specified at 3.5 ns in all three modes, so that it can
+be balanced with the formatter. Run 8 misses it: its seq_clk sinks lie
+between 5.1 and 7.1 ns and its adc_clk sinks between 3.3 and 4.6 ns at ss in
+func. The as-built latency is given by the Liberty view and the run records.
 
 Resets
 ------
@@ -177,8 +179,9 @@ Hand-off views
 --------------
 
 ``make`` (or ``make views``) builds every view from a clean checkout into
-build/views. None of them is committed, and none has been built yet, since
-the block has not been routed.
+build/views. None of them is committed. They were first built from run 8,
+which is routed but not signed off (README), so its Liberty views carry that
+run's timing misses.
 
 .. list-table::
    :header-rows: 1
