@@ -146,6 +146,15 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 29 (8 gcells)
      - 
      - 
+   * - run 8, detailed route, fill, GDS and sign-off run
+     - 1899788, route stage 084a31a
+     - sign-off (``make signoff`` from a clean checkout)
+     - -1.126 func and capture at ss, extracted
+     - -78.75
+     - -0.563 (apb outputs in shift), -0.043 at ff
+     - 29 at global route
+     - 0 in the detailed router; sign-off DRC not finished at landing
+     - 3,133,108 (856,800 of cells, fill aside)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -154,3 +154,24 @@ such rounds to come and some nets that already hold diodes left
 unrepaired. The stage was stopped, and 084a31a turns antenna repair after
 detailed routing off, so run 8's route stage ran a third time without any
 antenna repair. Its antenna figures are those of the sign-off run.
+
+With antenna repair off, the route stage's third run gave the same clean
+detailed route (0 violations, 51 minutes), and the block was filled and its
+GDS merged. The sign-off run of the same ``make signoff`` then read it:
+
+::
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 711 nets break an antenna rule: ... adc_flags[2] on met2 at u_flag_cdc/_272_/B (ratio 552.42, at most 400.00) ...
+   FAIL  electrical   9 of 28 items passed
+           fail slew/func/ss_100C_1v60: 6773 pins over; worst u_sequencer/u_cond_tree/_09129_/B1 2.23 ns (at most 0.5) ...
+   FAIL  slack        55 of 66 items passed
+           fail setup/func/ss_100C_1v60: -1.1258 ns (at least 0), u_sequencer/u_loader/read_pointer$_DFF_PN0_/Q to
+           u_sequencer/u_loader/write_enable[0]$_DFF_P_/D; 251 of 29780 endpoints miss, by 78.75 ns in all
+
+The antenna, slew and setup misses are those that the skipped repairs would
+have addressed (the flow's repair at global route had found 1,507 slew
+violations with route parasitics). They stand in signoff/pending, and an ECO
+stage on the routed database is the next step.
