@@ -172,8 +172,10 @@ The static drop inside the block is held to 3% of the supply (48 mV at
 1.60 V) on each net, counted from the block's own supply pins at the slow
 corner, with 6 mW for each SRAM macro. This is the block's share. The chip's
 own drop up to those pins adds to it, and the chip's limit must cover both.
-The plan estimates the block's power at about 83 mW (52 mA) at the slow corner
-and its drop at about 12 mV. The sign-off run gives the measured figures.
+The plan estimated the block's power at about 83 mW (52 mA) at the slow
+corner and its drop at about 12 mV. Run 8's sign-off run gives 160 mW with
+the bench's workload activity and 6 mW for each macro, and a static drop of
+0.30% on VPWR and 0.29% on VGND.
 
 Hand-off views
 --------------

@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at ss_100C_1v60 with
 5% OCV and 3% setup uncertainty, from the flow's report at the stage
 reached, with ideal clocks up to placement. An empty cell means that the
-stage reached does not give the figure. Records: trial_synthesis.rst,
+stage reached does not give the figure. runs/signoff.csv is written by
+``signoff run --record`` (run 8, with the size, power and IR checks only) and
+holds the figures that the sign-off record check compares. Records: trial_synthesis.rst,
 placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
 
 .. list-table::
@@ -153,7 +155,7 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - -78.75
      - -0.563 (apb outputs in shift), -0.043 at ff
      - 29 at global route
-     - 0 in the detailed router; sign-off DRC not finished at landing
+     - 0 (detailed router and sign-off DRC)
      - 3,133,108 (856,800 of cells, fill aside)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,

@@ -163,6 +163,7 @@ GDS merged. The sign-off run of the same ``make signoff`` then read it:
 
    PASS  routing      6 of 6 items passed
    PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 3085 s
    FAIL  antenna      0 of 1 items passed
            fail nets: 711 nets break an antenna rule: ... adc_flags[2] on met2 at u_flag_cdc/_272_/B (ratio 552.42, at most 400.00) ...
    FAIL  electrical   9 of 28 items passed
@@ -171,7 +172,9 @@ GDS merged. The sign-off run of the same ``make signoff`` then read it:
            fail setup/func/ss_100C_1v60: -1.1258 ns (at least 0), u_sequencer/u_loader/read_pointer$_DFF_PN0_/Q to
            u_sequencer/u_loader/write_enable[0]$_DFF_P_/D; 251 of 29780 endpoints miss, by 78.75 ns in all
 
-The antenna, slew and setup misses are those that the skipped repairs would
+The run ended ``SIGNOFF FAIL cbu (not signed off): 23 passed; failed:
+gatesim, antenna, slack, clocks, electrical, record``. The antenna, slew and
+setup misses are those that the skipped repairs would
 have addressed (the flow's repair at global route had found 1,507 slew
 violations with route parasitics). They stand in signoff/pending, and an ECO
 stage on the routed database is the next step.

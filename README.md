@@ -32,14 +32,17 @@ stopped on those 29 overflows, and antenna repair after detailed routing
 re-routed the whole block in each of up to five rounds, so run 8 routes
 without the flow's repair after global routing and without antenna repair.
 Its detailed route is clean (0 violations after 46 minutes), and it has a
-filled, merged GDS and hand-off views. Its sign-off run passed design, size,
-structure, equivalence, bench, crossings, placement, coverage, grid,
-parasitics, corners, power, macros, rtl, IR drop, constraints, exceptions,
-sdc, routing, LVS and mutants, and failed antenna, electrical, slack, clocks
-and gatesim, each with a row in signoff/pending; DRC was still running when
-this was written. The project's scan flush, OCC and four-state simulations
-pass on run 8's netlists; its clock script reports the insertion and skew
-misses.
+filled, merged GDS and hand-off views. Its sign-off run ended SIGNOFF FAIL:
+it passed design, size, structure, equivalence, bench, crossings, placement,
+coverage, grid, parasitics, corners, power, macros, rtl, IR drop, DRC (SRAMs
+as black boxes, density not checked), constraints, exceptions, sdc, routing,
+LVS, goals and mutants, and failed antenna, electrical, slack, clocks and
+gatesim, each with a row in signoff/pending, and record, for want of
+runs/signoff.csv, which a later `--record` run then wrote. Of the project's
+scripts, the scan flush, OCC and four-state simulations pass on run 8's
+netlists, the clock script reports the insertion and skew misses, and the
+final layout check failed on its own fault (it counted filler cells), since
+fixed.
 Each figure below names its run and commit; runs/README.rst has the run
 table and records, and signoff/pending lists the open sign-off items.
 
@@ -72,7 +75,7 @@ table and records, and signoff/pending lists the open sign-off items.
 | Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 8's synthesized netlist (Icarus does not elaborate the RTL) |
 | Static IR drop per rail | 3% | VPWR 0.30%, VGND 0.29% (6 mW a macro, fed at both ends of every met5 strap) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
 | Routing layers | signals met1 to met4, grid met4 and met5 | routing check passes | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| DRC, LVS, antennas | clean | LVS clean; 711 nets break an antenna rule (no antenna repair in run 8); DRC still running when this was written | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
+| DRC, LVS, antennas | clean | DRC clean (SRAMs as black boxes, density not checked), LVS clean; 711 nets break an antenna rule (no antenna repair in run 8) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
 
 ## Closed and open
 
