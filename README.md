@@ -31,7 +31,7 @@ each OCC (runs/clock_tree.rst). Three steps of the flow's global route stage
 stopped on those 29 overflows, and antenna repair after detailed routing
 re-routed the whole block in each of up to five rounds, so run 8 routes
 without the flow's repair after global routing and without antenna repair.
-Its detailed route is clean (0 violations after 46 minutes), and it has a
+Its detailed route is clean (0 violations after 51 minutes), and it has a
 filled, merged GDS and hand-off views. Its sign-off run ended SIGNOFF FAIL:
 it passed design, size, structure, equivalence, bench, crossings, placement,
 coverage, grid, parasitics, corners, power, macros, rtl, IR drop, DRC (SRAMs
@@ -42,7 +42,8 @@ runs/signoff.csv, which a later `--record` run then wrote. Of the project's
 scripts, the scan flush, OCC and four-state simulations pass on run 8's
 netlists, the clock script reports the insertion and skew misses, and the
 final layout check failed on its own fault (it counted filler cells), since
-fixed.
+fixed. Commits after 084a31a change documents, the final layout check and
+the clock tree on the port nets (7b1aa54), which no run has used yet.
 Each figure below names its run and commit; runs/README.rst has the run
 table and records, and signoff/pending lists the open sign-off items.
 
