@@ -54,9 +54,9 @@ table and records, and signoff/pending lists the open sign-off items.
 | Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 259f61c |
 | ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | bench +test=workload, 259f61c |
 | Bench runs | all pass | 17 of 17 items, 11 runs | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Line and branch coverage | 90% | 99.7% lines, 99.3% branches | signoff coverage, cf8107e |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | signoff mutants, cf8107e |
-| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions | signoff size on run 7's synthesis, 259f61c |
+| Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 50,172 placed cells after the tree | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
 | Bench on the netlists | all runs pass | synthesized netlist 11 of 11; final netlist 10 of 11, the capture test fails with 4 seeds (signoff/pending) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
 | Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 514 a chain | floorplan check on run 8's routed layout, 1899788 |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan check on run 8's routed layout |
