@@ -9,16 +9,11 @@ set_global_routing_layer_adjustment met1-met4 0.2
 # router to resolve, rather than stopping the flow.
 append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
 
-# The flow's incremental routes, after its repair and around power
-# recovery, do not allow congestion. They stopped run 8 with GRT-0232 and
-# GRT-0116 on the 29 overflows (8 gcells along an SRAM pin edge) that the
-# first route left, even with no net changed, so every global_route call
-# here is given -allow_congestion. The repair itself is skipped, since its
-# repair_design alone took 28 minutes, and timing is repaired after the
-# clock tree and by ECO. Antenna repair, whose own incremental route stopped
-# the same way, is skipped too.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-set ::env(SKIP_ANTENNA_REPAIR) 1
+# The flow's incremental routes, after its repair, around power recovery and
+# in antenna repair, stop on any overflow (GRT-0232 and GRT-0116 in run 8, on
+# the 29 overflows that the first route left along one SRAM pin edge, with no
+# net changed), so every global_route and repair_antennas call here is given
+# -allow_congestion. The detailed router resolved those overflows in run 8.
 if {[info commands ::cbu_global_route] eq ""} {
   rename ::global_route ::cbu_global_route
   proc ::global_route {args} {
@@ -26,5 +21,21 @@ if {[info commands ::cbu_global_route] eq ""} {
       lappend args -allow_congestion
     }
     ::cbu_global_route {*}$args
+  }
+}
+
+# Diodes go in before detailed routing, since each round of antenna repair
+# after it re-routed the whole block in run 8. The margin covers the longer
+# wires that the detailed router makes.
+if {[info commands ::cbu_repair_antennas] eq ""} {
+  rename ::repair_antennas ::cbu_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 30
+    }
+    ::cbu_repair_antennas {*}$args
   }
 }
