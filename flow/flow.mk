@@ -32,10 +32,11 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLO
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
 CTS_INPUTS = $(addprefix flow/scripts/,clock_leaves.tcl clock_trunk.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
+ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
 	$(addprefix flow/scripts/,capture_flops.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
-.PHONY: synth floorplan global-place place cts route final flow-keys-force
+.PHONY: synth floorplan global-place place cts route eco final flow-keys-force
 
 synth: $(FLOW_KEYS)/synth.done
 floorplan: $(FLOW_KEYS)/floorplan.done
@@ -43,6 +44,7 @@ global-place: $(FLOW_KEYS)/global_place.done
 place: $(FLOW_KEYS)/place.done
 cts: $(FLOW_KEYS)/cts.done
 route: $(FLOW_KEYS)/route.done
+eco: $(FLOW_KEYS)/eco.done
 final: $(FLOW_KEYS)/final.done
 
 # run-time copies of the SRAM views
@@ -126,8 +128,21 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
 	touch $@
 
+# repair on the routed database with extracted parasitics, then an
+# incremental route of the nets that it touched; writes 5_route.odb
+$(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
+	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # fill, final report, netlist, SPEF and the merged GDS
-$(FLOW_KEYS)/final.done: $(FLOW_KEYS)/route.done
+$(FLOW_KEYS)/final.done: $(FLOW_KEYS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@

@@ -1,0 +1,110 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(CBU_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+proc cbu_report {label} {
+  puts "eco $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  report_check_types -max_slew -max_capacitance
+}
+
+# pins and places of every net before the edits
+proc cbu_net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]
+    }
+    foreach term [$net getBTerms] {
+      lappend pins [$term getName]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+remove_fillers
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+cbu_report "before repair"
+
+set shapes_before [cbu_net_shapes $block]
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The router records the nets that the edits below touch.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+global_route -start_incremental -allow_congestion
+
+# Slew and capacitance first, then setup and hold. Nets that repair does not
+# touch keep their extracted parasitics.
+repair_design -verbose -slew_margin 10 -cap_margin 10
+repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
+
+# Only new and resized cells are legalized, so that routed neighbours stay.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# re-route every net whose pins changed or moved
+set shapes_after [cbu_net_shapes $block]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [dict get $shapes_after $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco nets to route: $changed"
+
+global_route -end_incremental -allow_congestion
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+cbu_report "after repair, estimated parasitics on the changed nets"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
