@@ -100,7 +100,46 @@ puts "eco nets to route: $changed"
 
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a net whose wiring now blocks it, though its own pins did not move. The
+# wiring of those nets is removed and the route repeated, at most three times.
+proc cbu_inaccessible_pins {log_file start} {
+  set channel [open $log_file r]
+  seek $channel $start
+  set pins {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  flush stdout
+  set start [file size $log_file]
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  flush stdout
+  set pins [cbu_inaccessible_pins $log_file $start]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set wire [[$term getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco detailed route $attempt stopped on [llength $pins] pins without an access point, routed again"
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
