@@ -96,14 +96,31 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "eco nets to route: $changed"
+
+# The detailed router lost the access to flop reset pins on untouched reset
+# nets in every ECO trial (DRT-1231 on RESET_B of sdfrtp cells, a few pins a
+# pass, different ones each time), so the reset nets are routed again too.
+set resets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "RESET_B"} {
+      odb::dbWire_destroy [$net getWire]
+      incr resets
+      break
+    }
+  }
+}
+puts "eco nets to route: $changed with changed pins, $resets reset nets"
 
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net whose wiring now blocks it, though its own pins did not move. The
-# wiring of those nets is removed and the route repeated, at most three times.
+# wiring of those nets is removed and the route repeated, at most four times.
 proc cbu_inaccessible_pins {log_file start} {
   set channel [open $log_file r]
   seek $channel $start
@@ -126,7 +143,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   flush stdout
   set pins [cbu_inaccessible_pins $log_file $start]
-  if {$attempt == 3 || [llength $pins] == 0} {
+  if {$attempt == 4 || [llength $pins] == 0} {
     error $message
   }
   foreach pin $pins {
