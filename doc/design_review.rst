@@ -69,8 +69,8 @@ the same way and adds its rows here.
      - Every SRAM clock pin has its own leaf buffer within about 20 um, and
        the SRAM reach is about 4 mm of trunk (0.8 + 2.0 + 0.3 ns).
      - sign-off clock slew, insertion-delay script. The leaves are placed by
-       flow/scripts/clock_leaves.tcl (runs 7 and 8); the slew is read by the
-       sign-off run of run 8.
+       flow/scripts/clock_leaves.tcl (runs 7 to 9); the slew is read by the
+       sign-off runs of runs 8 and 9.
    * - R6
      - The locked figure of 68,000 cells lets the synthesized netlist reach
        102,000 cells before the size check fails.
@@ -110,9 +110,9 @@ the same way and adds its rows here.
      - The test_clk pin sits between the seq and adc OCCs with a leg of at
        most 0.2 ns, and functional insertion is held to 3.3 ns.
      - sign-off clock slew, insertion-delay script in all three modes. On
-       run 8's tree, with the trunk from each OCC, the script reads 6.89 ns
-       in func and 7.39 ns in shift for seq_clk (placement parasitics), a
-       miss listed in signoff/pending.
+       run 9's routed tree, with the trunk from each OCC, the script reads
+       7.61 ns in func and 7.63 ns in shift for seq_clk, a miss listed in
+       signoff/pending.
    * - R11
      - Channel 0 outside only at sample 2n and channel 1 only at 2n+1 make
        one entry with both flags set, and an alternating channel always

@@ -101,8 +101,8 @@ follows its falling edge and the constraints assume that edge at 6.0 ns.
 
 The insertion delay from each block clock pin through the OCC to every flop
 and SRAM clock pin is specified at 3.5 ns in all three modes, so that it can
-be balanced with the formatter. Run 8 misses it: its seq_clk sinks lie
-between 5.1 and 7.1 ns and its adc_clk sinks between 3.3 and 4.6 ns at ss in
+be balanced with the formatter. Run 9 misses it: its seq_clk sinks lie
+between 5.5 and 7.6 ns and its adc_clk sinks between 3.7 and 5.0 ns at ss in
 func. The as-built latency is given by the Liberty view and the run records.
 
 Resets
@@ -173,15 +173,15 @@ The static drop inside the block is held to 3% of the supply (48 mV at
 corner, with 6 mW for each SRAM macro. This is the block's share. The chip's
 own drop up to those pins adds to it, and the chip's limit must cover both.
 The plan estimated the block's power at about 83 mW (52 mA) at the slow
-corner and its drop at about 12 mV. Run 8's sign-off run gives 160 mW with
-the bench's workload activity and 6 mW for each macro, and a static drop of
-0.30% on VPWR and 0.29% on VGND.
+corner and its drop at about 12 mV. Run 9's sign-off run gives 163 mW with
+the bench's workload activity and 6 mW for each macro (85 mW in the macros,
+25 mW in the clock tree), and a static drop of 0.30% on each net.
 
 Hand-off views
 --------------
 
 ``make`` (or ``make views``) builds every view from a clean checkout into
-build/views. None of them is committed. They were first built from run 8,
+build/views. None of them is committed. They were last built from run 9,
 which is routed but not signed off (README), so its Liberty views carry that
 run's timing misses.
 

@@ -820,6 +820,38 @@ clock mux (about 2.9 ns at ss). The apb_clk input is not delayed.
 Measured insertion and skew are in the README and in runs/clock_tree.rst;
 both still miss the targets above, mostly in the tree step's own levels.
 
+Routing and repair
+------------------
+
+Signals route on met1 to met4 and clock nets on met3 and met4, with the
+platform's derating of 0.2 on every layer. The first global route leaves a
+few overflows, one wire each, in gcells along an SRAM pin edge that the macro
+blocks (29 in run 8), and the detailed router resolves them. Every
+incremental global route of the route stage, and its antenna repair, is
+therefore allowed to finish with that congestion instead of stopping the
+flow.
+
+After global routing, slew, capacitance, setup and hold are repaired with the
+global router's parasitics, and diodes are inserted where a net breaks an
+antenna rule, with a ratio margin of 30%, before detailed routing. The SRAM
+LEF has no antenna data, so the flow's run-time copy gives each input pin a
+gate area of 0.06 um2, which lets the repair see the nets into the macros.
+Antenna repair after detailed routing is not used, because each of its rounds
+routed the whole block again.
+
+The ECO stage (flow/scripts/eco.tcl) works on the routed database. It
+extracts the routed wires and repairs slew and capacitance, then setup and
+hold with margins of 50 ps, legalizes only the new and resized cells, removes
+the wiring of every net whose pins changed or moved, and routes those nets
+again before fill. Extraction orders the database's wires in place, and the
+detailed router misreads some of the reordered wires (DRT-1010), so the
+parasitics come from a session of their own (flow/scripts/eco_extract.tcl).
+The router also lost the access to flop reset pins on reset nets that the
+repair had not touched (DRT-1231), so every net with a RESET_B pin is routed
+again with the touched nets, and the route is repeated if a pin still has no
+access point. The stage checks antennas but does not yet repair them. Its
+log gives slack and the slew and capacitance violations before and after.
+
 Power grid and IR drop
 ----------------------
 

@@ -5,8 +5,9 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 5% OCV and 3% setup uncertainty, from the flow's report at the stage
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. runs/signoff.csv is written by
-``signoff run --record`` (run 8, with the size, power and IR checks only) and
-holds the figures that the sign-off record check compares. Records: trial_synthesis.rst,
+``signoff run --record`` and holds the figures that the sign-off record
+check compares (run 9, with the bench, size, placement, routing, power,
+slack, exceptions and constrained checks). Records: trial_synthesis.rst,
 placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
 
 .. list-table::
@@ -157,6 +158,42 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 29 at global route
      - 0 (detailed router and sign-off DRC)
      - 3,133,108 (856,800 of cells, fill aside)
+   * - run 9, repair after global routing, antenna repair, ECO stage (release run)
+     - e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO
+     - global route and repair (46 minutes)
+     - -0.172 (vload_ready, global route parasitics)
+     - -0.2
+     - +0.100
+     - 37 (first route)
+     - 
+     - 
+   * - run 9, detailed route
+     - same
+     - detailed route, 56 minutes
+     - 
+     - 
+     - 
+     - 
+     - 0 (153 antenna nets)
+     - 
+   * - run 9, ECO stage
+     - same
+     - ECO (repair, 6,301 nets re-routed in 21 minutes)
+     - -0.728 extracted before, -0.451 after (estimated)
+     - -30.8 before, -6.5 after
+     - -1.048 before, +0.051 after
+     - 
+     - 0 (227 antenna nets)
+     - 
+   * - run 9, sign-off run
+     - same
+     - sign-off (``make signoff``)
+     - -8.380 func and capture at ss (through an ECO buffer, see routing.rst)
+     - -134.9
+     - -0.610 (apb outputs in shift), -0.046 at ff
+     - 
+     - 0 (sign-off DRC), 227 antenna nets
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -178,3 +178,140 @@ setup misses are those that the skipped repairs would
 have addressed (the flow's repair at global route had found 1,507 slew
 violations with route parasitics). They stand in signoff/pending, and an ECO
 stage on the routed database is the next step.
+
+Run 9: repair at global route and the ECO stage
+-----------------------------------------------
+
+Run 9 repeats run 8's stages up to the clock tree from a clean checkout
+(commit e83f982, which adds only the port-net trees of 7b1aa54 to run 8's
+settings) and routes with c0d32db. With every incremental global route and
+repair_antennas call allowed to finish with congestion, the flow's repair
+after global routing and its antenna repair ran to the end:
+
+::
+
+   Total          2789955        788843           28.27%             1 /  2 / 37
+   [INFO RSZ-0034] Found 1536 slew violations.
+   [INFO RSZ-0038] Inserted 713 buffers in 1410 nets.
+   Took 1640 seconds: repair_design -verbose
+   [INFO RSZ-0094] Found 69 endpoints with setup violations.
+       0* | ... |   -0.735 |  ... | u_sequencer/u_ctrl/target_rank\[7\]$_SDFFE_PP0P_/D
+   final | ... |   -0.172 |  ... |  1 | u_sequencer/u_loader/vload_ready$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   [INFO GRT-0012] Found 1355 antenna violations.
+   [INFO GRT-0015] Inserted 2291 diodes.   (then 400, 154, 57 and 40)
+   [INFO ANT-0002] Found 2 net violations.
+
+The detailed route ended clean in 56 minutes (54,210 violations in the first
+pass, 0 at the end). Its own antenna check found 153 nets (178 pins) over
+the ratio, against run 8's 711, since the detailed router's wires differ from
+the global route's.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The ECO stage was first tried on run 8's routed database (8 threads for the
+flow, 6 for the trial). With extracted parasitics the repair behaved as
+expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow constraints, both corners)
+     - Before
+     - After repair (estimated wires on changed nets)
+   * - Setup WNS, TNS
+     - -0.899 ns, -39.7 ns
+     - -0.351 ns (37 endpoints)
+   * - Hold WNS
+     - -1.141 ns
+     - +0.052 ns (21 buffers)
+   * - Slew and capacitance violations
+     - 4,612 and 7
+     - 2,802 repaired (486 buffers, 2,317 cells resized)
+
+Routing the 8,794 nets that the repair touched took three changes before the
+detailed router ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stop
+     - Change
+   * - extraction, repair and route in one session
+     - DRT-1010 (non-orthogonal wire) on 152 nets, 10% into the first pass
+     - extraction orders the wires in place, and the router misreads some of
+       the reordered wires; eco_extract.tcl extracts in a session of its own
+   * - the same, after removing the wiring of every net whose wire starts
+       with an extended point
+     - DRT-1010 on 65 other nets
+     - (the same fix; this guess at the pattern was wrong)
+   * - extraction in its own session
+     - DRT-1231 on two flop reset pins, 8 minutes in, on nets the repair had
+       not touched
+     - the route is repeated after removing those nets' wiring
+   * - run 9's database, with the repeat
+     - DRT-1231 on one reset pin, then on four others in the repeat
+     - every net with a RESET_B pin is routed again with the touched nets
+
+With the reset nets routed again as well, run 9's ECO stage (6a29cb2) ran
+through:
+
+::
+
+   eco before repair
+   worst slack max -0.728
+   worst slack min -1.048
+   tns max -30.842
+   slew violations 1820, capacitance violations 3
+   [INFO RSZ-0038] Inserted 371 buffers in 896 nets.
+   final | ... |   -0.451 | ... |     40 | u_sequencer/u_loader/slot\[197\]$_DFFE_PN_/D
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   eco nets to route: 5769 with changed pins, 532 reset nets
+   [INFO DRT-0199]   Number of violations = 37590.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:26:25, elapsed time = 00:20:34
+   [INFO ANT-0002] Found 227 net violations.
+   eco after repair, estimated parasitics on the changed nets
+   worst slack max -0.451
+   worst slack min 0.051
+   tns max -6.496
+   slew violations 214, capacitance violations 3
+
+The incremental detailed route took 21 minutes and ended clean, with no
+stop. Its antenna count rose from 153 to 227 nets, because the stage
+checks antennas but does not repair them; a repair round inside the stage
+(repair_antennas on the routed wires, then another incremental route) is
+the next step. The remaining setup miss is in the loader, whose slot
+registers take a select from one read_pointer flop across the loader, with
+the seq_clk tree's skew on top. The figures above are the flow's, with the
+flow's constraints; the sign-off figures of run 9 are in the README.
+
+Run 9's sign-off run (``make signoff`` on the same build) then read the
+ECO stage's layout:
+
+::
+
+   OPEN  electrical   10 of 28 items passed
+           fail slew/func/ss_100C_1v60: 1831 pins over; worst ANTENNA_183/DIODE 12.28 ns (at most 0.5)
+           fail capacitance/func/ss_100C_1v60: 67 pins over; worst u_sequencer/u_cond_tree/wire14075/X 764.7 fF (at most 181.3)
+   OPEN  slack        59 of 66 items passed
+           fail setup/func/ss_100C_1v60: -8.3801 ns (at least 0), u_sequencer/read_address[3]$_DFFE_PP_/Q to
+           u_sequencer/u_cond_tree/config_rdata[27]$_DFF_P_/D; 233 of 29994 endpoints miss, by 134.9 ns in all
+        5  642.8781   11.8309    7.7398   18.7289 ^ wire14083/X (sky130_fd_sc_hd__clkbuf_1)
+   OPEN  antenna      227 nets break an antenna rule
+
+Slew pins fell from 6,773 to 1,831, but the worst nets are new ones. The
+buffers wire14075 and wire14083 are not in the route stage's database, so
+the ECO's repair_design inserted them. wire14075 (clkbuf_2) sits beside the
+mux4 that drove u_cond_tree/_06297_ and now drives the single a32oi pin
+280 um south of it through 765 fF, several times the capacitance of a
+direct route. The repair sizes a new buffer for the wire length that it
+estimates from placement, and the router then detoured the new net through
+the crowded condition tree (run 8 showed the same kind of detour on a
+270 um two-pin net at 281 fF). Why the router detours these nets so far was
+not examined in this run. The ECO stage therefore
+needs its new nets checked with routed parasitics before it is accepted, and
+the condition tree needs room for direct routes. Both are open, and
+signoff/pending carries the figures.

@@ -10,9 +10,9 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![final layout of run 8, cells coloured by unit](runs/layout.png)
+![final layout of run 9, cells coloured by unit](runs/layout.png)
 
-The picture is run 8's routed layout (scripts/layout_picture.py, cells only):
+The picture is run 9's routed layout (scripts/layout_picture.py, cells only):
 SRAMs hatched in the north-east, the condition tree in green, the sequencer
 control in red, the stream buffers in blue in the west band and south of the
 array, the capture registers in the read channels, the loader in orange, the
@@ -22,61 +22,61 @@ analog front in cyan.
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
 (outline and areas in the plan, Floorplan), with one later change (259f61c).
-Run 8 is the release run (`make signoff` from a clean checkout; commit
-1899788 for synthesis to the clock tree, 084a31a for the route stage). Its
-new floorplan (150 um column gap, capture flops placed beside their pins,
-every channel blocked) took global routing from thousands of overflows in
-run 7 to 29 (runs/routing.rst), and its clock tree has a designed trunk from
-each OCC (runs/clock_tree.rst). Three steps of the flow's global route stage
-stopped on those 29 overflows, and antenna repair after detailed routing
-re-routed the whole block in each of up to five rounds, so run 8 routes
-without the flow's repair after global routing and without antenna repair.
-Its detailed route is clean (0 violations after 51 minutes), and it has a
-filled, merged GDS and hand-off views. Its sign-off run ended SIGNOFF FAIL:
-it passed design, size, structure, equivalence, bench, crossings, placement,
-coverage, grid, parasitics, corners, power, macros, rtl, IR drop, DRC (SRAMs
-as black boxes, density not checked), constraints, exceptions, sdc, routing,
-LVS, goals and mutants, and failed antenna, electrical, slack, clocks and
-gatesim, each with a row in signoff/pending, and record, for want of
-runs/signoff.csv, which a later `--record` run then wrote. Of the project's
-scripts, the scan flush, OCC and four-state simulations pass on run 8's
+Run 9 is the release run (`make signoff` from a clean checkout; commit
+e83f982 for synthesis to the clock tree, c0d32db for the route stage,
+6a29cb2 for the ECO stage). Its route stage ran the flow's repair after
+global routing and its antenna repair for the first time (every incremental
+route now lets the first route's few overflows through), and the detailed
+route ended clean. The new ECO stage then repaired the routed database with
+extracted parasitics and routed the 6,301 touched nets again, clean, in 21
+minutes (runs/routing.rst). Its sign-off run ended SIGNOFF FAIL: it
+passed design, size, structure, equivalence, bench, placement, grid,
+coverage, crossings, macros, power, parasitics, corners, rtl, IR drop, LVS,
+constraints, exceptions, sdc, mutants, routing and DRC (SRAMs as black
+boxes, density not checked), left antenna, electrical, slack, clocks and
+gatesim open, each with a row in signoff/pending, and failed record, since
+runs/signoff.csv held only run 8's size, power and IR figures; a later
+`--record` run rewrote it RECORD_NOTE. Slew pins fell from 6,773 (run 8) to 1,831, but a few
+buffers that the ECO inserted drive nets that the router detoured through
+the condition tree (765 fF on a 280 um two-pin net), which puts setup at
+-8.38 ns; run 8, with no repair after global routing, was at -1.13 ns. Of the project's
+scripts, the scan flush, OCC and four-state simulations pass on run 9's
 netlists, the clock script reports the insertion and skew misses, and the
-final layout check failed on its own fault (it counted filler cells), since
-fixed. Commits after 084a31a change documents, the final layout check and
-the clock tree on the port nets (7b1aa54), which no run has used yet.
-Each figure below names its run and commit; runs/README.rst has the run
-table and records, and signoff/pending lists the open sign-off items.
+final layout check finds 7 capture flops that are no longer driven directly
+by their SRAM pin; both stand in signoff/pending. Each figure below names its run and commit;
+runs/README.rst has the run table and records, and signoff/pending lists the
+open sign-off items.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, 259f61c |
-| Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | bench +test=workload, 259f61c |
-| Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | bench +test=workload, 259f61c |
-| ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | bench +test=workload, 259f61c |
-| Bench runs | all pass | 17 of 17 items, 11 runs | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 50,172 placed cells after the tree | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Bench on the netlists | all runs pass | synthesized netlist 11 of 11; final netlist 10 of 11, the capture test fails with 4 seeds (signoff/pending) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 514 a chain | floorplan check on run 8's routed layout, 1899788 |
-| Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | floorplan check on run 8's routed layout |
-| Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros); 49.9% on the routed layout, fill aside | run 8 global placement (CI check) and routed layout |
-| West pin order | as the neighbour's | 446 pins in order, north to south | floorplan check on run 8's routed layout |
-| Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | seq -0.078 ns (19 endpoints), adc +1.73 ns, apb +14.93 ns, test_clk +17.90 ns (flow constraints, both test inputs free) | run 8 detailed placement, 1899788 |
-| Setup after the clock tree and repair, ss | 0 | 0.000 ns (flow constraints, estimated wires) | run 8 clock tree stage, 1899788 |
-| Hold after the clock tree and repair, both corners | 0 (repaired to 0.1 ns margin) | +0.100 ns | run 8 clock tree stage, 1899788 |
-| Setup at sign-off, ss, extracted | 0 | func and capture -1.126 ns (251 of 29,780 endpoints, loader read_pointer to write_enable); shift met | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Hold at sign-off, all corners | 0 | output hold -0.563 ns in shift on the apb outputs; -0.029 ns at ff on vout_data[65]; -0.043 ns at ff in shift from pcap_data[0] | same |
-| Slew, capacitance | Liberty and SDC limits | 6,773 pins over 0.5 ns at ss, 8 pins over their capacitance limit (no repair after global routing in run 8) | same |
+| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
+| Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | same |
+| Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | same |
+| ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | same |
+| Bench runs | all pass | 17 of 17 items, 11 runs | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
+| Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | same |
+| Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | same |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 54,286 placed cells after the ECO stage | same |
+| Bench on the netlists | all runs pass | synthesized netlist 11 of 11; final netlist 10 of 11, the capture test fails with 4 seeds (signoff/pending) | same |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 514 a chain | floorplan check on run 9's routed layout |
+| Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
+| Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros) at global placement; 51.5% on run 9's routed layout (892,741 um2 of cells, fill aside) | run 9 global placement (CI check) and run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
+| Capture flops driven directly by their SRAM pin | all 256 | 249; 7 have a cell between (signoff/pending) | final layout check on run 9 |
+| Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | seq -0.078 ns (19 endpoints), adc +1.73 ns, apb +14.93 ns, test_clk +17.90 ns (flow constraints, both test inputs free) | run 9 detailed placement, e83f982 (as run 8) |
+| Setup and hold after the clock tree and repair | 0 (hold repaired to 0.1 ns margin) | setup -0.01 ns, hold +0.100 ns (estimated wires) | run 9 clock tree stage, e83f982 |
+| Setup and hold after repair at global route | 0 | setup -0.172 ns (vload_ready), hold +0.100 ns (global route parasitics) | run 9 route stage, c0d32db |
+| Setup at sign-off, extracted | 0 | ss func and capture -8.380 ns (233 of 29,994 endpoints, through a buffer of the ECO stage); tt +0.41 ns, ff +2.79 ns; shift met | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
+| Hold at sign-off, all corners | 0 | func and capture met; shift output hold -0.610 ns at ss on the apb outputs (-0.339 ns at ff); -0.046 ns at ff from pcap_data[0] | same |
+| Slew, capacitance | Liberty and SDC limits | 1,831 pins over 0.5 ns at ss (run 8: 6,773), 67 pins over their capacitance limit; clock pins 264 ps at tt on 36 pins against 150 ps | same |
 | Equivalence, RTL to final netlist | equal | equal (with scan_en = 0) | same |
-| Insertion delay, clock pin to flops and SRAM clock pins, ss | 3.5 ns | func seq 7.10 ns, adc 4.57 ns, apb 1.09 ns; shift seq 7.43, adc 4.97, apb 4.58 ns; capture as func, apb 4.58 ns | scripts/clock_tree.tcl on run 8's routed database and SPEF, 1899788 |
-| Skew within a domain, ss | 0.6 ns | seq 1.96 ns, adc 1.25 ns, apb 0.01 ns | same |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on run 8's final netlist |
-| Scan shift through every chain | every bit | 26 chains, 12,749 flops flushed bit for bit | scripts/scan_flush.py on run 8's final netlist |
-| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 8's synthesized netlist (Icarus does not elaborate the RTL) |
-| Static IR drop per rail | 3% | VPWR 0.30%, VGND 0.29% (6 mW a macro, fed at both ends of every met5 strap) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| Routing layers | signals met1 to met4, grid met4 and met5 | routing check passes | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
-| DRC, LVS, antennas | clean | DRC clean (SRAMs as black boxes, density not checked), LVS clean; 711 nets break an antenna rule (no antenna repair in run 8) | run 8 sign-off run (`make signoff`), 1899788 to the clock tree, 084a31a route |
+| Insertion delay, clock pin to flops and SRAM clock pins, ss | 3.5 ns | func seq 7.61 ns, adc 4.98 ns, apb 1.11 ns; shift seq 7.63, adc 5.06, apb 4.54 ns; capture as func | scripts/clock_tree.tcl on run 9's routed database and SPEF |
+| Skew within a domain, ss | 0.6 ns | seq 2.08 ns, adc 1.24 ns, apb 0.01 ns | same |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on run 9's final netlist |
+| Scan shift through every chain | every bit | 26 chains, 12,749 flops flushed bit for bit | scripts/scan_flush.py on run 9's final netlist |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 9's synthesized netlist (Icarus does not elaborate the RTL) |
+| Static IR drop per rail | 3% | VPWR 0.30%, VGND 0.30% (6 mW a macro, fed at both ends of every met5 strap) | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
+| Routing layers | signals met1 to met4, grid met4 and met5 | routing check passes | same |
+| DRC, LVS, antennas | clean | DRC clean (SRAMs as black boxes, density not checked), LVS clean; 227 nets break an antenna rule | same |
 
 ## Closed and open
 
@@ -84,37 +84,36 @@ Closed: the interface specification and plan, the design review table, the
 stream pipeline model (`make model`), the full RTL at 24 conditions and its
 freeze, the self-checking testbench (all runs pass), the constraints of the
 three modes, coverage and mutants, the floorplan (with the column gap and
-placed capture flops of run 8), the flow through detailed routing with a
-converged global route and a clean detailed route, a filled GDS with LVS
-clean and the hand-off views (run 8), the clock trunk from each OCC, the
+placed capture flops of run 8), the flow through detailed routing with the
+flow's repair and antenna repair after global routing, an ECO stage on the
+routed database that routes clean, a filled GDS with LVS clean and the
+hand-off views (run 9), the clock trunk from each OCC, the
 floorplan and scan check in CI, and the project's scan flush, OCC and four-state
 simulation scripts and clock insertion and skew script, each seen failing on
 its case under tests/cases.
 
 Open:
 
-- Timing, slew, capacitance and antennas of run 8 (signoff/pending): the
-  flow's repair after global routing and its antenna repair were left out,
-  because they stopped on the global route's 29 remaining overflows or
-  re-routed the whole block (runs/routing.rst). The fix is an ECO stage on
-  the routed database (repair_design, repair_timing and repair_antennas with
-  an incremental detailed route), which does not exist yet. The 29
-  overflows lie along the top edge of the bank 1 upper row, whose port 0
-  pins meet gcells of capacity 0.
-- Clock insertion delay and skew (above, signoff/pending). The trunk took
-  the seq_clk tree's root from 3.1 to 1.0 ns after the clock pin; the tree
+- The ECO stage (flow/scripts/eco.tcl) routes clean, but its repair sizes
+  new buffers from estimated wire lengths, and a few of their nets were
+  routed with several times the direct length, which made run 9's setup
+  (-8.38 ns) and worst slew worse than before the stage. Its new nets need
+  routed parasitics and a second repair before the result is taken, and the
+  condition tree needs room for direct routes.
+- Antennas: 227 nets in run 9. The route stage's repair after global
+  routing left 153 after detailed routing, and the ECO stage checks antennas
+  without repairing them.
+- Clock insertion delay and skew (signoff/pending). The trunk took the
+  seq_clk tree's root from 3.1 to 1.0 ns after the clock pin; the tree
   step's own levels and the condition words' clock gates still put the
-  latest seq_clk sink at 7.1 ns.
-- The capture test fails on run 8's final netlist. Run 8 kept the tree off
-  the free-running clock port nets, which left the OCC's control registers
-  and gate on the port with no buffer; commit 7b1aa54 gives those nets
-  their tree again, which no run has tried yet.
-- The project's final layout check counted the filler cells in run 8's
-  sign-off run (97.3% utilization); the script now leaves them out and
-  reports 49.9% on the same layout.
+  latest seq_clk sink near 7 ns.
+- The capture test fails on the final netlist in the sign-off command's
+  zero-delay simulation (runs 8 and 9), while the project's OCC simulation
+  with flop delays passes. Run 9 put a tree on the clock port nets, which
+  did not change it, so its cause is still open.
 - One mutant survives (the read copy's enable inverted in
   rtl/cbu_sequencer.sv), which no port shows, since the copy settles before
-  the request is seen; the mutants check passes at 29 of 30.
+  the request is seen; the mutants check passes.
 
 ## Using the repository
 
@@ -129,7 +128,7 @@ model` only), and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
 | `make signoff` | the flow to GDS, `signoff run signoff/cbu.toml` with every check, then the project's scripts (`make signoff-scripts`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, results in build/flow; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, results in build/flow; a stage reruns when the content of its inputs changes; `eco` repairs the routed database and routes the touched nets again |
 | `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty for the slow and fast corners (one corner a session), netlist, SPEF, SDC |
 | `make scan-flush`, `occ-sim`, `xcheck`, `clock-tree` | the project's own checks on the final netlist and database; `sim-cases` and `clock-tree-case` run their failing cases |
 | `make bench`, `make sim` | the testbench under `signoff`, or in Verilator alone |
