@@ -36,7 +36,8 @@ constraints, exceptions, sdc, mutants, routing and DRC (SRAMs as black
 boxes, density not checked), left antenna, electrical, slack, clocks and
 gatesim open, each with a row in signoff/pending, and failed record, since
 runs/signoff.csv held only run 8's size, power and IR figures; a later
-`--record` run rewrote it RECORD_NOTE. Slew pins fell from 6,773 (run 8) to 1,831, but a few
+`--record` run on run 9 (bench, size, placement, routing, power,
+slack, exceptions and constrained) rewrote it with all 21 figures. Slew pins fell from 6,773 (run 8) to 1,831, but a few
 buffers that the ECO inserted drive nets that the router detoured through
 the condition tree (765 fF on a 280 um two-pin net), which puts setup at
 -8.38 ns; run 8, with no repair after global routing, was at -1.13 ns. Of the project's
