@@ -22,9 +22,9 @@ analog front in cyan.
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
 (outline and areas in the plan, Floorplan), with one later change (259f61c).
-Run 9 is the release run (`make signoff` from a clean checkout; commit
-e83f982 for synthesis to the clock tree, c0d32db for the route stage,
-6a29cb2 for the ECO stage). Its route stage ran the flow's repair after
+Run 9 is the release run, built from a clean checkout stage by stage
+(`make cts` at e83f982, `make route` at c0d32db, `make final` at 6a29cb2,
+then `make signoff`, which found every stage current). Its route stage ran the flow's repair after
 global routing and its antenna repair for the first time (every incremental
 route now lets the first route's few overflows through), and the detailed
 route ended clean. The new ECO stage then repaired the routed database with
@@ -35,7 +35,7 @@ coverage, crossings, macros, power, parasitics, corners, rtl, IR drop, LVS,
 constraints, exceptions, sdc, mutants, routing and DRC (SRAMs as black
 boxes, density not checked), left antenna, electrical, slack, clocks and
 gatesim open, each with a row in signoff/pending, and failed record, since
-runs/signoff.csv held only run 8's size, power and IR figures; a later
+runs/signoff.csv held only run 8's power and cell count; a later
 `--record` run on run 9 (bench, size, placement, routing, power,
 slack, exceptions and constrained) rewrote it with all 21 figures. Slew pins fell from 6,773 (run 8) to 1,831, but a few
 buffers that the ECO inserted drive nets that the router detoured through
