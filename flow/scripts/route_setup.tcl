@@ -39,3 +39,18 @@ if {[info commands ::cbu_repair_antennas] eq ""} {
     ::cbu_repair_antennas {*}$args
   }
 }
+
+# SRAM read nets
+# The global router detours some dout1 nets around the crowded SRAM pin edge,
+# and repair then put buffers between pin and capture flop (7 in run 9), which
+# the plan does not allow. The nets are kept as they are.
+set capture_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_sequencer/u_prefetch/capture_data\\?\[\d+\\?\]} [$inst getName]]} {
+    [[$inst findITerm D] getNet] setDoNotTouch 1
+    incr capture_nets
+  }
+}
+if {$capture_nets != 256} {
+  utl::error FLW 960 "Expected 256 capture flops, found $capture_nets."
+}
