@@ -1412,18 +1412,18 @@ module cbu_tb;
     seq_cycles(60);
     apb_read(REG_ADC_SAMPLES, before_samples);
 
-    // shift, then a capture window, with test_clk stopped around it
+    // capture window, with test_clk stopped throughout
+    // In a scanned netlist every register with scan_en high takes its chain
+    // neighbour on any edge, so the bench gives no shift pulses, and scan_en
+    // is high only while test_mode is.
     @(negedge seq_clk);
     model.checking = 0;
     vload_checks = 0;
     adc_model_on = 0;
     scan_in = '0;
-    scan_en = 1;
-    #(1.3);
     test_mode = 1;
-    test_clk_run = 1;
-    #(8.0 * test_period);
-    test_clk_run = 0;
+    #(1.3);
+    scan_en = 1;
     #(2.0 * test_period);
     adc_run = 1;
     #(50.0);
@@ -1432,14 +1432,11 @@ module cbu_tb;
     scan_en = 0;
     #(40.0 * seq_period);
     after_vector = vout_data;
-    scan_en = 1;
     #(20.0);
     adc_run = 0;
     #(100.0);
     test_mode = 0;
-    #(2.3);
-    scan_en = 0;
-    #(200.0);
+    #(202.3);
 
     before_address = -1;
     after_address = -1;
