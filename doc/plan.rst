@@ -836,21 +836,35 @@ global router's parasitics, and diodes are inserted where a net breaks an
 antenna rule, with a ratio margin of 30%, before detailed routing. The SRAM
 LEF has no antenna data, so the flow's run-time copy gives each input pin a
 gate area of 0.06 um2, which lets the repair see the nets into the macros.
-Antenna repair after detailed routing is not used, because each of its rounds
-routed the whole block again.
+The route stage does not repair antennas after detailed routing, because
+each of the flow's rounds routed the whole block again. The ECO stage does
+it instead, on the nets that still break a rule.
 
 The ECO stage (flow/scripts/eco.tcl) works on the routed database. It
-extracts the routed wires and repairs slew and capacitance, then setup and
-hold with margins of 50 ps, legalizes only the new and resized cells, removes
-the wiring of every net whose pins changed or moved, and routes those nets
-again before fill. Extraction orders the database's wires in place, and the
-detailed router misreads some of the reordered wires (DRT-1010), so the
-parasitics come from a session of their own (flow/scripts/eco_extract.tcl).
-The router also lost the access to flop reset pins on reset nets that the
-repair had not touched (DRT-1231), so every net with a RESET_B pin is routed
-again with the touched nets, and the route is repeated if a pin still has no
-access point. The stage checks antennas but does not yet repair them. Its
-log gives slack and the slew and capacitance violations before and after.
+extracts the routed wires at the slow and fast corners with the kit's
+maximum and minimum rules and its contact resistances, repairs slew and
+capacitance, then setup and hold with margins of 50 ps, legalizes only the
+new and resized cells, removes the wiring of every net whose pins changed or
+moved, and routes those nets again. It then repairs antennas on the detailed
+wiring, in up to three rounds of diode insertion and incremental routing.
+Extraction orders the database's wires in place, and the detailed router
+misreads some of the reordered wires (DRT-1010), so the parasitics come from
+a session of their own (flow/scripts/eco_extract.tcl). Placement estimates
+lie under the extracted parasitics, so that a net made by the repair has a
+wire. Without them, run 9's repair sized buffers for no wire at all, and one
+clkbuf_1 then drove 643 fF. The router lost the access to flop reset pins on
+reset nets that the repair had not touched (DRT-1231), so every net with a
+RESET_B pin is routed again with the touched nets, and the route is repeated
+if a pin still has no access point. Repair leaves buffers in place, since
+removing one that repair_design has just inserted stops the incremental
+router (GRT-0703). The script takes its input and output databases and the
+number of antenna rounds from the environment, so that a second round can
+start from the first one's result. The log gives slack and the slew and
+capacitance violations before and after.
+
+The 256 SRAM read nets into the capture flops are do-not-touch from the route
+stage on. The global router detoured some of them around the crowded pin
+edge, and repair put buffers between pin and flop (7 in run 9).
 
 Power grid and IR drop
 ----------------------

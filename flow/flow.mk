@@ -128,16 +128,22 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
 	touch $@
 
-# repair on the routed database with extracted parasitics, then an
-# incremental route of the nets that it touched; writes 5_route.odb
+# repair on the routed database with extracted parasitics, an incremental
+# route of the nets that it touched, and antenna repair on the detailed
+# wiring; writes 5_route.odb
+ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+ECO_ARGS = ECO_ANTENNA_ROUNDS=3
+
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
-	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS) $(ECO_ARGS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
+		$(ECO_ARGS) ECO_OUTPUT_ODB=5_route.odb
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

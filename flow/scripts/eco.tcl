@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT_ODB) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CBU_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -39,7 +39,21 @@ proc cbu_net_shapes {block} {
 }
 
 remove_fillers
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# The router records the nets that the edits below touch.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+global_route -start_incremental -allow_congestion
+
+# Extracted parasitics replace the estimates on every routed net. Without the
+# estimates underneath, the nets that repair makes had no wire at all, and
+# run 9's repair drove 643 fF from a clkbuf_1 that it had sized for none.
+# Estimates from global routing stop repair here (GRT-0013 on a net that the
+# incremental router does not hold), so they come from placement.
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_fast.spef
 cbu_report "before repair"
 
 set shapes_before [cbu_net_shapes $block]
@@ -48,17 +62,13 @@ foreach inst [$block getInsts] {
   dict set insts_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The router records the nets that the edits below touch.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
-global_route -start_incremental -allow_congestion
-
-# Slew and capacitance first, then setup and hold. Nets that repair does not
-# touch keep their extracted parasitics.
+# Slew and capacitance first, then setup and hold. Removing a buffer that
+# repair_design has just inserted stops the incremental router (GRT-0703),
+# since that net has no global route yet.
 repair_design -verbose -slew_margin 10 -cap_margin 10
-repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
 
 # Only new and resized cells are legalized, so that routed neighbours stay.
 set held {}
@@ -116,7 +126,7 @@ foreach net [$block getNets] {
 puts "eco nets to route: $changed with changed pins, $resets reset nets"
 
 global_route -end_incremental -allow_congestion
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_repaired.odb
 
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net whose wiring now blocks it, though its own pins did not move. The
@@ -134,33 +144,46 @@ proc cbu_inaccessible_pins {log_file start} {
   return $pins
 }
 
-set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
-for {set attempt 1} {1} {incr attempt} {
-  flush stdout
-  set start [file size $log_file]
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  flush stdout
-  set pins [cbu_inaccessible_pins $log_file $start]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach pin $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set wire [[$term getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+proc cbu_detailed_route {block report} {
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set attempt 1} {1} {incr attempt} {
+    flush stdout
+    set start [file size $log_file]
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return
     }
+    flush stdout
+    set pins [cbu_inaccessible_pins $log_file $start]
+    if {$attempt == 4 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach pin $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set wire [[$term getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco detailed route $attempt stopped on [llength $pins] pins without an access point, routed again"
   }
-  puts "eco detailed route $attempt stopped on [llength $pins] pins without an access point, routed again"
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set drc_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt
+cbu_detailed_route $block $drc_report
+
+# antenna repair on the detailed wiring
+if {$::env(ECO_ANTENNA_ROUNDS) > 0} {
+  for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+    repair_antennas -ratio_margin 10
+    cbu_detailed_route $block $drc_report
+  }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 cbu_report "after repair, estimated parasitics on the changed nets"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
