@@ -174,6 +174,11 @@ set drc_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt
 cbu_detailed_route $block $drc_report
 
 # antenna repair on the detailed wiring
+# A diode on a do-not-touch net stops the repair (ODB-0373), so the SRAM read
+# nets are released here, once timing repair is over.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 if {$::env(ECO_ANTENNA_ROUNDS) > 0} {
   for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     repair_antennas -ratio_margin 10

@@ -36,7 +36,21 @@ if {[info commands ::cbu_repair_antennas] eq ""} {
     if {"-ratio_margin" ni $args} {
       lappend args -ratio_margin 30
     }
-    ::cbu_repair_antennas {*}$args
+
+    # A diode on a do-not-touch net stops the repair (ODB-0373), so the SRAM
+    # read nets below are released while it runs.
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held $net
+      }
+    }
+    set result [::cbu_repair_antennas {*}$args]
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    return $result
   }
 }
 
