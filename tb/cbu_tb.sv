@@ -1222,6 +1222,52 @@ module cbu_tb;
     untaken = model.figure_conditional_untaken - u0;
   endtask
 
+  // decisions on flags from before an adc reset
+
+  real decision_edge = -1.0;
+  real decision_target = -1.0;
+  bit decision_target_seen = 0;
+  real flags_zero_from = 0.0;
+  real flags_zero_until = -1.0;
+
+  always @(negedge seq_clk) begin
+    if (evt_valid) begin
+      decision_edge = seq_edge_time;
+      if (seq_edge_time > decision_target - 1.0 && seq_edge_time < decision_target + 1.0) decision_target_seen = 1;
+      if (seq_edge_time > flags_zero_from && seq_edge_time <= flags_zero_until && evt_entry < 6 && evt_taken)
+        tb_fail($sformatf("entry %0d taken at %0t on flags from before the adc reset released at %0t",
+                          evt_entry, seq_edge_time, flags_zero_from));
+    end
+  end
+
+  // The chain decides every 8 cycles, and the decision at edge d takes the
+  // flags loaded at edge d-2. adc_rst_n rises 1 ns before edge d-4, so the
+  // flag reader may leave reset by edge d-2, 25 ns later, while no pair taken
+  // after the release can arrive before 40 ns.
+  task automatic release_before_decision();
+    real decision, rise;
+    for (int i = 0; i < 4; i++) begin
+      seq_cycles(40);
+      decision = decision_edge;
+      rise = decision - 4.0 * seq_period - 1.0;
+      while (rise - reset_length - 10.0 < $realtime) begin
+        decision += 8.0 * seq_period;
+        rise += 8.0 * seq_period;
+      end
+      #(rise - reset_length - 10.0 - $realtime);
+      assert_resets(0, 1, 0);
+      #(rise - $realtime);
+      release_resets(0, 1, 0);
+      decision_target = decision;
+      decision_target_seen = 0;
+      flags_zero_from = rise;
+      flags_zero_until = rise + 30.0 * seq_period;
+      seq_cycles(30);
+      require(decision_target_seen, $sformatf("no decision at %0t, four cycles after the adc reset", decision));
+      apb_write(REG_RAW_WINDOW, {4'h0, 12'd3000, 4'h0, 12'd1000});
+    end
+  endtask
+
   task automatic test_flags();
     longint taken, untaken;
     logic [55:0] both_raw;
@@ -1260,6 +1306,7 @@ module cbu_tb;
       count_decisions(100, taken, untaken);
       require(taken > 0, "flags did not return after the adc reset");
     end
+    release_before_decision();
 
     // seq reset alone while the flags are set
     for (int i = 0; i < 4; i++) begin
