@@ -1075,6 +1075,113 @@ module cbu_tb;
     check_counts();
   endtask
 
+  // a start that reaches the sequencer at the edge after a halt
+
+  typedef int event_list_t[$];
+
+  bit event_log_on = 0;
+  event_list_t event_log;
+  real first_vector_edge = -1.0;
+
+  always @(negedge seq_clk) begin
+    if (event_log_on) begin
+      if (vout_valid && first_vector_edge < 0.0) first_vector_edge = seq_edge_time;
+      if (evt_valid) event_log.push_back(2 * int'(evt_entry) + int'(evt_taken));
+    end
+  end
+
+  // entry 0 loops inside entry 1, then entry 2 halts; each event is entry * 2 + taken
+  function automatic event_list_t nested_loop_events(int inner, int outer);
+    event_list_t events;
+    for (int pass = 0; pass <= outer; pass++) begin
+      repeat (inner) events.push_back(1);
+      events.push_back(0);
+      events.push_back(pass < outer ? 3 : 2);
+    end
+    events.push_back(4);
+    return events;
+  endfunction
+
+  function automatic string events_text(event_list_t events, int from, int count);
+    string text;
+    text = "";
+    for (int i = from; i < from + count && i < events.size(); i++)
+      text = {text, $sformatf(" %0d%s", events[i] / 2, events[i] % 2 ? "T" : "N")};
+    return text;
+  endfunction
+
+  // The second CTRL.start is timed to reach the sequencer at the edge after
+  // the halt: the request rises 1.5 apb_clk periods after psel, and the start
+  // strobe acts at the fifth seq_clk edge after that. The start may be taken
+  // or not there, so the model stands aside until a seq reset.
+  task automatic start_after_halt();
+    int inner_first, inner_second, outer, vectors, timed, started;
+    real issue;
+    bit found;
+    event_list_t first_run, second_run;
+    inner_first = 1;
+    inner_second = 3;
+    outer = 1;
+    timed = 0;
+    started = 0;
+    model.checking = 0;
+    first_run = nested_loop_events(inner_first, outer);
+    second_run = nested_loop_events(inner_second, outer);
+    for (int j = 0; j < 8 && timed < 2; j++) begin
+      clear_program();
+      set_entry(0, 7, 0, KIND_LOOP, 0, 0, 0);
+      set_entry(1, 15, 0, KIND_LOOP, 0, 0, 1);
+      set_entry(2, 23 + j % 4, 0, KIND_HALT, 0, 0, 0);
+      reloads[0] = inner_first;
+      reloads[1] = outer;
+      load_program();
+      vectors = (outer + 1) * (8 * inner_first + 16) + 8 + j % 4;
+      event_log.delete();
+      first_vector_edge = -1.0;
+      event_log_on = 1;
+      start_sequence();
+      for (int n = 0; n < 100 && first_vector_edge < 0.0; n++) @(negedge seq_clk);
+      require(first_vector_edge >= 0.0, "no first vector after CTRL.start");
+      apb_write(REG_LOOP_RELOAD, 32'(inner_second));
+
+      // with no idle cycle the halt is loaded at edge vectors - 1 after the first vector
+      @(negedge apb_clk);
+      found = 0;
+      issue = $realtime;
+      for (int k = 1; k <= 12 && !found; k++) begin
+        issue = $realtime + real'(k) * apb_period;
+        found = int'($floor((issue + 1.5 * apb_period - first_vector_edge) / seq_period)) + 5 == vectors;
+      end
+      if (found) begin
+        timed++;
+        #(issue - apb_period + 1.0 - $realtime);
+        apb_write(REG_CTRL, 32'h1);
+        seq_cycles(200);
+        event_log_on = 0;
+        if (event_log.size() < first_run.size()
+            || events_text(event_log, 0, first_run.size()) != events_text(first_run, 0, first_run.size())) begin
+          tb_fail($sformatf("nested loops with reload %0d gave events%s", inner_first,
+                            events_text(event_log, 0, event_log.size())));
+        end else if (event_log.size() > first_run.size()) begin
+          started++;
+          if (events_text(event_log, first_run.size(), event_log.size()) != events_text(second_run, 0, second_run.size()))
+            tb_fail($sformatf("start at the edge after the halt, inner reload %0d: events%s", inner_second,
+                              events_text(event_log, first_run.size(), event_log.size())));
+        end
+      end
+      event_log_on = 0;
+      stop_sequence();
+    end
+    $display("start after halt: %0d of %0d timed starts taken", started, timed);
+
+    // clear of the falling edge, at which the bench samples vload_ready
+    @(posedge seq_clk);
+    #(seq_period / 4.0);
+    pulse_resets(1, 0, 0);
+    seq_cycles(10);
+    model.checking = 1;
+  endtask
+
   task automatic test_registers();
     bring_up();
     register_sweep();
@@ -1087,6 +1194,7 @@ module cbu_tb;
     load_vectors(0, 63);
     start_checks();
     writes_while_running();
+    start_after_halt();
   endtask
 
   // a reset of each domain in every cycle of a transfer
