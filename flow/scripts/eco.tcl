@@ -144,12 +144,14 @@ proc cbu_inaccessible_pins {log_file start} {
   return $pins
 }
 
+# At most 20 router iterations: the first trial on run 9's database needed
+# 8, and a route that has not converged by then is left to sign-off's DRC.
 proc cbu_detailed_route {block report} {
   set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
   for {set attempt 1} {1} {incr attempt} {
     flush stdout
     set start [file size $log_file]
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
       return
     }
     flush stdout
