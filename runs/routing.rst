@@ -315,3 +315,67 @@ not examined in this run. The ECO stage therefore
 needs its new nets checked with routed parasitics before it is accepted, and
 the condition tree needs room for direct routes. Both are open, and
 signoff/pending carries the figures.
+
+ECO with estimates under the extracted parasitics (run 10)
+----------------------------------------------------------
+
+Run 9's ECO log warned ``EST-0027 no estimated parasitics. Using wire load
+models`` three times: after read_spef the only parasitics were the SPEF's,
+so a net that repair_design made had no wire at all, and the buffers were
+sized for their pins alone. The stage now extracts slow and fast SPEFs
+(maximum and minimum rules, with the kit's contact resistances) and reads
+them over placement estimates. Estimates from global routing were tried
+first and stopped repair_design (GRT-0013, a net that the incremental
+router does not hold), and buffer removal in repair_timing stopped on a
+fresh buffer (GRT-0703), so repair_timing now keeps buffers.
+
+The stage was tried on run 9's routed database (5_3_fillcell.odb) at 4
+threads, with its new extraction:
+
+::
+
+   eco before repair
+   worst slack max -0.953
+   worst slack min -1.243
+   tns max -73.086
+   slew violations 3921, capacitance violations 3
+   [INFO RSZ-0039] Resized 1718 instances.
+   [INFO RSZ-0038] Inserted 480 buffers in 1422 nets.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 59 hold buffers.
+   eco nets to route: 7856 with changed pins, 499 reset nets
+   [INFO DRT-0199]   Number of violations = 46500.   (first pass)
+   [INFO DRT-0199]   Number of violations = 22.      (5th and 6th passes)
+   [INFO DRT-0199]   Number of violations = 0.       (7th pass)
+   eco after repair, estimated parasitics on the changed nets
+   worst slack max -0.994
+   worst slack min 0.050
+   tns max -10.635
+   slew violations 270, capacitance violations 1
+
+The extraction with the kit's rules and contact resistances reads worse
+than run 9's (setup -0.953 against -0.728 ns, 3,921 slew pins against
+1,820). Setup repair did not move the worst endpoint (vload_ready, an input
+port path). The detailed route took about 65 minutes at 4 threads.
+
+The result was extracted again and read by a second round:
+
+::
+
+   eco before repair
+   worst slack max -3.472
+   worst slack min -0.004
+   tns max -206.604
+   slew violations 1779, capacitance violations 9
+   u_sequencer/u_cond_tree/_16771_/A       0.50    4.80   -4.30 (VIOLATED)
+   wire11062/X                             0.50    0.78   -0.28 (VIOLATED)
+
+The placement estimates were far from the routed result. wire11062, a
+buffer of the route stage, drives two fanout buffers of a 28-pin data net
+within a box of 310 by 38 um, yet its routed net carries 780 fF, which is
+several millimetres of wire. Its net was routed again because a sink had
+been resized. The incremental global route finds the condition tree full
+and detours such nets far around it, and the detailed router follows. The
+ECO stage can only repair this in further rounds, each of which makes new
+detours. Room for direct routes in the condition tree is the fix, and it
+belongs to placement.

@@ -183,7 +183,7 @@ foreach net [$block getNets] {
 }
 if {$::env(ECO_ANTENNA_ROUNDS) > 0} {
   for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin 10 -allow_congestion
     cbu_detailed_route $block $drc_report
   }
 }
