@@ -194,6 +194,33 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
      - 0 (sign-off DRC), 227 antenna nets
      - 
+   * - run 10, route stage (release run)
+     - 65d7c04 to the clock tree (as run 9), 4122c6f route
+     - global route and repair (42 minutes)
+     - -0.193 (vload_ready, global route parasitics)
+     - -42.5
+     - +0.100
+     - 37 (first route)
+     - 
+     - 
+   * - run 10, detailed route
+     - same
+     - detailed route, 51 minutes
+     - 
+     - 
+     - 
+     - 
+     - 0 (165 antenna nets)
+     - 
+   * - run 10, ECO stage
+     - ced1590 ECO
+     - ECO (repair, 8,402 nets re-routed clean in about 35 minutes, then antenna rounds)
+     - -0.926 extracted before, -1.009 after (vload_ready, estimated)
+     - -81.0 before, -48.7 after
+     - -1.232 before, +0.051 after
+     - 
+     - 0 before the antenna rounds (271 antenna nets)
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -379,3 +379,26 @@ and detours such nets far around it, and the detailed router follows. The
 ECO stage can only repair this in further rounds, each of which makes new
 detours. Room for direct routes in the condition tree is the fix, and it
 belongs to placement.
+
+The detour is made by the incremental global route, not by the detailed
+router. After round 1 of the trial, 72 of the 8,376 re-routed nets had
+guides whose bounding box was more than twice their pins' half-perimeter
+plus 100 um, and net11035 (pins within 310 by 38 um) had 263 guide boxes
+reaching from x = 0 to 1,214 um. A second trial replaced the guides of
+those 72 nets by one box over their pins, two gcells wider on each side, on
+li1 to met4, and ran the detailed route again from round 1's repaired
+database (3 threads):
+
+::
+
+   replaced guides of 72 nets
+   [INFO DRT-0199]   Number of violations = 45188.   (first pass)
+   [INFO DRT-0199]   Number of violations = 82.      (20th pass, the cap)
+   [INFO GRT-0240] Net net11035 detailed route wire length: 367.83um   (4,267 um before)
+   [INFO GRT-0240] Net net11014 detailed route wire length: 359.50um
+
+The boxed nets routed at about their pins' span, but the route did not
+converge in 20 passes (62 shorts and 20 spacing violations left), since two
+gcells around the pins leave the router too little room in the condition
+tree. A wider box, or a global route that sees the real use of the routed
+wires, is the next trial; neither is in run 10.

@@ -22,31 +22,38 @@ analog front in cyan.
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
 (outline and areas in the plan, Floorplan), with one later change (259f61c).
-Run 9 is the release run, built from a clean checkout stage by stage
-(`make cts` at e83f982, `make route` at c0d32db, `make final` at 6a29cb2,
-then `make signoff`, which found every stage current). Its route stage ran the flow's repair after
-global routing and its antenna repair for the first time (every incremental
-route now lets the first route's few overflows through), and the detailed
-route ended clean. The new ECO stage then repaired the routed database with
-extracted parasitics and routed the 6,301 touched nets again, clean, in 21
-minutes (runs/routing.rst). Its sign-off run ended SIGNOFF FAIL: it
-passed design, size, structure, equivalence, bench, placement, grid,
-coverage, crossings, macros, power, parasitics, corners, rtl, IR drop, LVS,
-constraints, exceptions, sdc, mutants, routing and DRC (SRAMs as black
+The figures below are run 9's, the last run whose sign-off ended in a
+verdict, unless a row names run 10.
+
+Run 9 was built from a clean checkout stage by stage (`make cts` at
+e83f982, `make route` at c0d32db, `make final` at 6a29cb2, then `make
+signoff`, which found every stage current). Its sign-off run ended SIGNOFF
+FAIL: it passed design, size, structure, equivalence, bench, placement,
+grid, coverage, crossings, macros, power, parasitics, corners, rtl, IR drop,
+LVS, constraints, exceptions, sdc, mutants, routing and DRC (SRAMs as black
 boxes, density not checked), left antenna, electrical, slack, clocks and
-gatesim open, each with a row in signoff/pending, and failed record, since
-runs/signoff.csv held only run 8's power and cell count; a later
-`--record` run on run 9 (bench, size, placement, routing, power,
-slack, exceptions and constrained) rewrote it with all 21 figures. Slew pins fell from 6,773 (run 8) to 1,831, but a few
-buffers that the ECO inserted drive nets that the router detoured through
-the condition tree (765 fF on a 280 um two-pin net), which puts setup at
--8.38 ns; run 8, with no repair after global routing, was at -1.13 ns. Of the project's
-scripts, the scan flush, OCC and four-state simulations pass on run 9's
-netlists, the clock script reports the insertion and skew misses, and the
-final layout check finds 7 capture flops that are no longer driven directly
-by their SRAM pin; both stand in signoff/pending. Each figure below names its run and commit;
-runs/README.rst has the run table and records, and signoff/pending lists the
-open sign-off items.
+gatesim open, each with a row in signoff/pending, and failed record, which a
+later `--record` run fixed. Its ECO stage had read one SPEF and no
+estimates, so the nets that its repair made had no wire; a clkbuf_1 sized
+for none then drove 643 fF and put setup at -8.38 ns.
+
+Run 10 is the release run of this state, started from a clean checkout
+(`make cts` at 65d7c04, then one `make signoff` from 4122c6f, with the ECO
+fixes of ac99149 and ced1590 and the bench changes of 9996f42 pulled in
+before the stages that read them). Its route stage keeps the 256 SRAM read
+nets out of repair, and its ECO stage repairs with extracted slow and fast
+parasitics over placement estimates, routes 8,402 nets again clean, and
+then repairs antennas on the detailed wiring (runs/routing.rst). It was
+still in the ECO stage's first antenna round (271 nets, 800 diodes) when
+these documents were written, so none of its sign-off figures are here
+yet. A trial of the same ECO on run 9's database showed that its result
+read -3.47 ns and 1,779 slew pins once extracted, since the incremental
+global route detours some re-routed nets by millimetres through the
+condition tree. The capture test's failure on the final netlist was traced
+to the test itself, which expected functional state to survive a scan
+shift; it now opens its capture window without shifting (9251bdf). Each figure below names its run and commit; runs/README.rst
+has the run table and records, and signoff/pending lists the open sign-off
+items.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -55,10 +62,13 @@ open sign-off items.
 | Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | same |
 | ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | same |
 | Bench runs | all pass | 17 of 17 items, 11 runs | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
-| Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | same |
+| Bench runs, current bench | all pass | 17 of 17 items on the RTL | `signoff run --only lock,design,bench` at 9996f42 |
+| Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 75% (15 of 20) | same |
-| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 54,286 placed cells after the ECO stage | same |
+| Mutants caught, current bench | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 85% (17 of 20) | `signoff run --only mutants` on the bench of 9996f42 (run on its branch, e8745f0, same bench) |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 54,286 placed cells after the ECO stage | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
 | Bench on the netlists | all runs pass | synthesized netlist 11 of 11; final netlist 10 of 11, the capture test fails with 4 seeds (signoff/pending) | same |
+| Capture test on run 9's final netlist, current test | passes | passes with the four starts, in a Verilator build of the sign-off command's own flattened netlist; the sign-off gatesim check has not yet run on it | diagnosis build on run 9, test of 9251bdf |
 | Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, 96 to 514 a chain | floorplan check on run 9's routed layout |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
 | Starting utilization | 46% | 46.0% (609,850 um2 of cells, 2,276,308 um2 of macros) at global placement; 51.5% on run 9's routed layout (892,741 um2 of cells, fill aside) | run 9 global placement (CI check) and run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
@@ -66,6 +76,7 @@ open sign-off items.
 | Setup at placement, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | within 5% of the period (-0.6 ns seq, -0.5 ns adc) | seq -0.078 ns (19 endpoints), adc +1.73 ns, apb +14.93 ns, test_clk +17.90 ns (flow constraints, both test inputs free) | run 9 detailed placement, e83f982 (as run 8) |
 | Setup and hold after the clock tree and repair | 0 (hold repaired to 0.1 ns margin) | setup -0.01 ns, hold +0.100 ns (estimated wires) | run 9 clock tree stage, e83f982 |
 | Setup and hold after repair at global route | 0 | setup -0.172 ns (vload_ready), hold +0.100 ns (global route parasitics) | run 9 route stage, c0d32db |
+| Setup and hold after repair at global route, run 10 | 0 | setup -0.193 ns (vload_ready), hold +0.100 ns (global route parasitics) | run 10 route stage, 4122c6f |
 | Setup at sign-off, extracted | 0 | ss func and capture -8.380 ns (233 of 29,994 endpoints, through a buffer of the ECO stage); tt +0.41 ns, ff +2.79 ns; shift met | run 9 sign-off run (`make signoff`), e83f982 to the clock tree, c0d32db route, 6a29cb2 ECO |
 | Hold at sign-off, all corners | 0 | func and capture met; shift output hold -0.610 ns at ss on the apb outputs (-0.339 ns at ff); -0.046 ns at ff from pcap_data[0] | same |
 | Slew, capacitance | Liberty and SDC limits | 1,831 pins over 0.5 ns at ss (run 8: 6,773), 67 pins over their capacitance limit; clock pins 264 ps at tt on 36 pins against 150 ps | same |
@@ -95,26 +106,37 @@ its case under tests/cases.
 
 Open:
 
-- The ECO stage (flow/scripts/eco.tcl) routes clean, but its repair sizes
-  new buffers from estimated wire lengths, and a few of their nets were
-  routed with several times the direct length, which made run 9's setup
-  (-8.38 ns) and worst slew worse than before the stage. Its new nets need
-  routed parasitics and a second repair before the result is taken, and the
-  condition tree needs room for direct routes.
-- Antennas: 227 nets in run 9. The route stage's repair after global
-  routing left 153 after detailed routing, and the ECO stage checks antennas
-  without repairing them.
+- Run 10's ECO stage, final stage and sign-off run were still running when
+  these documents were written (build in a folder of the build machine, not
+  in the repository); its figures are to be recorded.
+- The ECO stage's incremental global route detours some re-routed nets by
+  millimetres through the condition tree (on run 9's database, 72 of 8,376
+  nets had guides more than twice their pins' span; net11035 took 4,267 um
+  for pins 350 um apart), so its result reads far worse extracted than its
+  estimate (-3.47 ns and 1,779 slew pins against -0.99 ns and 270). Guides
+  boxed to the pins routed those nets at their span but left 82 violations
+  after 20 passes. A wider box, or a global route that sees the real use of
+  the routed wires, and room in the condition tree are the next steps
+  (runs/routing.rst).
+- Setup at vload_ready and the loader's slot registers (-1.0 ns in the
+  flow): the vload input ports sit about 2.5 mm from the loader, and their
+  budget counts from the mean seq_clk arrival (7.4 ns in the flow), while
+  these registers are clocked at 5.7 ns.
 - Clock insertion delay and skew (signoff/pending). The trunk took the
   seq_clk tree's root from 3.1 to 1.0 ns after the clock pin; the tree
   step's own levels and the condition words' clock gates still put the
-  latest seq_clk sink near 7 ns.
-- The capture test fails on the final netlist in the sign-off command's
-  zero-delay simulation (runs 8 and 9), while the project's OCC simulation
-  with flop delays passes. Run 9 put a tree on the clock port nets, which
-  did not change it, so its cause is still open.
-- One mutant survives (the read copy's enable inverted in
-  rtl/cbu_sequencer.sv), which no port shows, since the copy settles before
-  the request is seen; the mutants check passes.
+  latest seq_clk sink near 7 ns. In shift the apb domain's test_clk arrives
+  about 1.7 ns before the seq and adc domains' mean, which breaks output
+  hold on the apb outputs (-0.61 ns at ss in run 9): a third delay cell on
+  the apb shift leg is the likely fix. The branch-table registers behind the
+  entry clock gates have 264 ps of clock slew at tt.
+- Four mutants survive: the read copy's enable in rtl/cbu_sequencer.sv and
+  three in the APB bridge's read data and the prefetch tag, each of which
+  changes a value only in cycles where the specification leaves it
+  undefined or unused; the mutants check passes.
+- The capture test now gives no scan shift before its window, and it still
+  changes test_mode while the bench's free-running clocks run, which the
+  integration guide forbids for the chip's test controller.
 
 ## Using the repository
 
