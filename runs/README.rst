@@ -219,7 +219,7 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - -81.0 before, -48.7 after
      - -1.232 before, +0.051 after
      - 
-     - 0 before the antenna rounds (271 antenna nets)
+     - 0 before the antenna rounds (271 antenna nets), 0 after each round (31 and 4 antenna nets)
      - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,

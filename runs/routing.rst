@@ -402,3 +402,38 @@ converge in 20 passes (62 shorts and 20 spacing violations left), since two
 gcells around the pins leave the router too little room in the condition
 tree. A wider box, or a global route that sees the real use of the routed
 wires, is the next trial; neither is in run 10.
+
+Run 10's ECO stage
+------------------
+
+Run 10 (route stage at 4122c6f, ECO at ced1590, 8 threads) ran the stage
+with its antenna rounds:
+
+::
+
+   eco before repair
+   worst slack max -0.926
+   worst slack min -1.232
+   tns max -80.991
+   slew violations 4013, capacitance violations 2
+   [INFO RSZ-0039] Resized 1717 instances.
+   [INFO RSZ-0038] Inserted 481 buffers in 1439 nets.
+   final | ... |   -1.009 |      -48.7 | ... | u_sequencer/u_loader/vload_ready$_DFF_
+   [INFO RSZ-0032] Inserted 61 hold buffers.
+   eco nets to route: 7901 with changed pins, 501 reset nets
+   [INFO DRT-0199]   Number of violations = 0.     (about 35 minutes)
+   [INFO ANT-0002] Found 271 net violations.
+   [INFO GRT-0015] Inserted 800 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 31 net violations.
+   [INFO GRT-0015] Inserted 113 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 4 net violations.
+   [INFO GRT-0015] Inserted 37 diodes.
+
+Each antenna round re-ran the router's first passes over the whole block
+(about 20 minutes a round at 8 threads) and ended clean. The worst setup
+endpoint, vload_ready, is an input port path: the vload_valid port lies
+about 2.5 mm from the loader behind a chain of nine buffers, and its budget
+counts from the mean seq_clk arrival (7.4 ns in the flow), while the
+register's clock arrives at 5.7 ns. Repair cannot recover that skew.
