@@ -216,10 +216,10 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - ced1590 ECO
      - ECO (repair, 8,402 nets re-routed clean in about 35 minutes, then antenna rounds)
      - -0.926 extracted before, -1.009 after (vload_ready, estimated)
-     - -81.0 before, -48.7 after
+     - -81.0 before, -11.6 after
      - -1.232 before, +0.051 after
      - 
-     - 0 before the antenna rounds (271 antenna nets), 0 after each round (31 and 4 antenna nets)
+     - 0 before the antenna rounds (271 antenna nets), 0 after each of three rounds (31, 4 and 3 antenna nets)
      - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,

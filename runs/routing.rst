@@ -430,6 +430,13 @@ with its antenna rounds:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 4 net violations.
    [INFO GRT-0015] Inserted 37 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 3 net violations.
+   eco after repair, estimated parasitics on the changed nets
+   worst slack max -1.009
+   worst slack min 0.051
+   tns max -11.591
+   slew violations 273, capacitance violations 2
 
 Each antenna round re-ran the router's first passes over the whole block
 (about 20 minutes a round at 8 threads) and ended clean. The worst setup

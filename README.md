@@ -43,11 +43,12 @@ fixes of ac99149 and ced1590 and the bench changes of 9996f42 pulled in
 before the stages that read them). Its route stage keeps the 256 SRAM read
 nets out of repair, and its ECO stage repairs with extracted slow and fast
 parasitics over placement estimates, routes 8,402 nets again clean, and
-then repairs antennas on the detailed wiring (runs/routing.rst). Its antenna
-rounds took the nets that break a rule from 271 to 31 (800 diodes) and to 4
-(113 diodes), each round routing clean, and it was in its third round (37
-diodes) when these documents were written, so none of its sign-off figures
-are here yet. A trial of the same ECO on run 9's database showed that its result
+then repairs antennas on the detailed wiring (runs/routing.rst). Its three antenna
+rounds took the nets that break a rule from 271 to 31, 4 and 3 (950
+diodes), each round routing clean, and the stage ended at -1.009 ns setup
+and +0.051 ns hold with 273 slew pins (estimated on the changed nets). Its
+sign-off run was still running when these documents were written, so none
+of its sign-off figures are here yet. A trial of the same ECO on run 9's database showed that its result
 read -3.47 ns and 1,779 slew pins once extracted, since the incremental
 global route detours some re-routed nets by millimetres through the
 condition tree. The capture test's failure on the final netlist was traced
