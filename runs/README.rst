@@ -221,6 +221,15 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
      - 0 before the antenna rounds (271 antenna nets), 0 after each of three rounds (31, 4 and 3 antenna nets)
      - 
+   * - run 10, sign-off run
+     - ced1590 ECO and sign-off
+     - sign-off (``make signoff``)
+     - -2.659 func and capture at ss (through an ECO buffer on a detoured net)
+     - -128.6
+     - -0.510 (apb outputs in shift), -0.037 at ff
+     - 
+     - 0 (sign-off DRC), 3 antenna nets
+     - 6,389,800 die; 901,110 of cells
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
