@@ -102,8 +102,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CBU_SDC_FILE := $(SDC_FILE)
 # trunk buffers from each OCC to the centre of its domain
 export CLOCK_TRUNK_SPACING = 800
-# delay cells on the test_clk leg of the apb clock mux
-export CLOCK_APB_SHIFT_DELAYS = 2
+# Delay cells on the test_clk leg of the apb clock mux. With two, run 10's apb
+# registers were clocked about 1.7 ns ahead of the seq and adc domains in
+# shift and the apb outputs missed hold by 0.51 ns; a third cell adds about
+# 1.1 ns at ss.
+export CLOCK_APB_SHIFT_DELAYS = 3
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # report_checks -from scan_en does not end while scan_en gates the OCC clocks
 export SKIP_REPORT_METRICS = 1
