@@ -128,6 +128,120 @@ puts "eco nets to route: $changed with changed pins, $resets reset nets"
 global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_repaired.odb
 
+# detoured nets
+# The incremental global route counts the routed wires as full and sent some
+# re-routed nets millimetres round the condition tree (net11035 of run 9 took
+# 4,267 um for pins 350 um apart, and run 10 signed off at -2.66 ns through
+# such a net). A net whose guides span more than twice its pins' half
+# perimeter plus 100 um is given guides over its pins' box widened by six
+# gcells, less the macros, on every layer, and the detailed router finds room
+# there. With two gcells and the macros inside the box, 82 violations were
+# left after 20 passes.
+proc cbu_overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+proc cbu_widen_detoured_guides {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [ord::get_db_tech]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set guide_layers {}
+  foreach name {li1 met1 met2 met3 met4} {
+    lappend guide_layers [$tech findLayer $name]
+  }
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+
+  set widened 0
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $guides] == 0} {
+      continue
+    }
+    set x_values {}
+    set y_values {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend x_values [$box xMin] [$box xMax]
+      lappend y_values [$box yMin] [$box yMax]
+    }
+    set guide_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] \
+      + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+    set pins [$net getTermBBox]
+    set pin_span [expr {[$pins xMax] - [$pins xMin] + [$pins yMax] - [$pins yMin]}]
+    set column_first [expr {max(0, [$pins xMin] / $gcell - 6)}]
+    set column_last [expr {[$pins xMax] / $gcell + 6}]
+    set row_first [expr {max(0, [$pins yMin] / $gcell - 6)}]
+    set row_last [expr {[$pins yMax] / $gcell + 6}]
+    set inside [expr {[tcl::mathfunc::min {*}$x_values] >= $column_first * $gcell \
+      && [tcl::mathfunc::max {*}$x_values] <= ($column_last + 1) * $gcell \
+      && [tcl::mathfunc::min {*}$y_values] >= $row_first * $gcell \
+      && [tcl::mathfunc::max {*}$y_values] <= ($row_last + 1) * $gcell}]
+    if {$inside || $guide_span <= 2 * $pin_span + 100 * $dbu} {
+      continue
+    }
+
+    # gcell rows of the widened box, cut where a macro lies unless a pin is there
+    set pin_boxes {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      lappend pin_boxes [$term getBBox]
+    }
+    set rows {}
+    for {set row $row_first} {$row <= $row_last} {incr row} {
+      set y0 [expr {$row * $gcell}]
+      set y1 [expr {$y0 + $gcell}]
+      set start -1
+      for {set column $column_first} {$column <= $column_last + 1} {incr column} {
+        set x0 [expr {$column * $gcell}]
+        set x1 [expr {$x0 + $gcell}]
+        set free [expr {$column <= $column_last}]
+        if {$free} {
+          foreach box $macro_boxes {
+            if {[cbu_overlaps $box $x0 $y0 $x1 $y1]} {
+              set free 0
+              break
+            }
+          }
+        }
+        if {!$free && $column <= $column_last} {
+          foreach box $pin_boxes {
+            if {[cbu_overlaps $box $x0 $y0 $x1 $y1]} {
+              set free 1
+              break
+            }
+          }
+        }
+        if {$free && $start < 0} {
+          set start $x0
+        } elseif {!$free && $start >= 0} {
+          lappend rows [odb::new_Rect $start $y0 $x0 $y1]
+          set start -1
+        }
+      }
+    }
+
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach box $rows {
+      for {set index 0} {$index < [llength $guide_layers]} {incr index} {
+        set layer [lindex $guide_layers $index]
+        odb::dbGuide_create $net $layer $layer $box 0
+        if {$index + 1 < [llength $guide_layers]} {
+          odb::dbGuide_create $net $layer [lindex $guide_layers [expr {$index + 1}]] $box 0
+        }
+      }
+    }
+    incr widened
+  }
+  puts "eco nets given widened guides: $widened"
+}
+
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net whose wiring now blocks it, though its own pins did not move. The
 # wiring of those nets is removed and the route repeated, at most four times.
@@ -151,6 +265,7 @@ proc cbu_detailed_route {block report} {
   for {set attempt 1} {1} {incr attempt} {
     flush stdout
     set start [file size $log_file]
+    cbu_widen_detoured_guides $block
     if {![catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
       return
     }
