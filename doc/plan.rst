@@ -804,21 +804,36 @@ Port registers are kept near the mean arrival of their domain, as the port
 budgets assume.
 
 As built, each OCC sits beside its clock pin with its gate next to its
-multiplexer, and the multiplexer drives a trunk of buf_16 cells placed every
-0.8 mm or less on a line north and then across to the centre of the domain's
-sinks (flow/scripts/clock_trunk.tcl). The tree step builds the rest from the
-trunk's last net. It moves the driver of every net that it is given to the
-centre of that net's sinks, so without the trunk it moved the multiplexer
-1.6 mm from its gate. The trunk is made of plain buffers, because the tree step
-skips a net that a clock buffer drives. The free-running port nets of seq_clk
-and adc_clk reach only the OCC beside the pin, and get a small tree of their
-own so that the OCC's control registers see a buffered clock. In
-shift the apb domain's 96 registers sat on a tree about 3 ns ahead of the
+multiplexer. Each clock port drives the cells beside it (the OCC's gate and
+control registers, or the OCC multiplexers and the apb shift leg on
+test_clk) through one clkbuf_16 at their centre. The multiplexer drives a
+trunk of buf_16 cells placed every 0.8 mm or less on a line north and then
+across towards the centre of the domain's sinks, and the trunk ends one
+spacing short of the centre, where the tree step puts its root buffer
+(flow/scripts/clock_trunk.tcl). The tree step moves the driver of every net
+that it is given to the centre of that net's sinks, so without the trunk it
+moved the multiplexer 1.6 mm from its gate. The trunk is made of plain
+buffers, because the tree step skips a net that a clock buffer drives.
+
+Each register clock gate drives its 24 to 56 registers through one clkbuf_16
+at their centre, and the tree step builds the rest with latency balancing
+(flow/scripts/clock_leaves.tcl). Balancing hangs every gate higher in the
+tree than its registers, so after the tree a clock delay cell (clkdlybuf4s15,
+s25 or s50) goes in front of each gate whose registers lead the median of the
+domain's ungated registers by more than 0.2 ns at ss (flow/scripts/post_cts.tcl).
+The SRAM leaf buffers are held out of the tree step, which would gather them
+into a tree of their own on long branches near the root, and are joined
+afterwards to the net one level above the clock net of their macro's capture
+flops, so that each macro and its capture flops are clocked from one branch.
+In shift the apb domain's 96 registers sat on a tree about 3 ns ahead of the
 seq and adc trees, which broke hold on the register-access paths and at the
-apb outputs, so two dlygate4sd3_1 cells delay the test_clk input of the apb
-clock mux (about 2.9 ns at ss). The apb_clk input is not delayed.
-Measured insertion and skew are in the README and in runs/clock_tree.rst;
-both still miss the targets above, mostly in the tree step's own levels.
+apb outputs, so three dlygate4sd3_1 cells delay the test_clk input of the apb
+clock mux (about 3.7 ns at ss). The apb_clk input is not delayed.
+Measured insertion and skew are in the README and in runs/clock_tree.rst.
+The insertion delay misses 3.5 ns by about 3 ns: the OCC and trunk take
+2.3 ns before the tree's root, and every clkbuf_16 level below it costs 0.3
+to 0.45 ns at ss, so the single leaf level of the budget above is not
+reached.
 
 Routing and repair
 ------------------

@@ -186,3 +186,104 @@ with wires estimated from placement:
    * - capture
      - not read
      - 0.024
+
+Balanced tree with gate leaves
+------------------------------
+
+Run 10's routed tree put the seq_clk sinks between 5.50 and 7.43 ns and the
+adc_clk sinks between 3.75 and 4.99 ns. Its latest seq_clk path shows where
+the time goes (ss, extracted):
+
+::
+
+   0.467 ^ clkbuf_0_seq_clk/X          two tree levels on the port net
+   0.668 ^ clkbuf_1_0__f_seq_clk/X
+   1.241 ^ u_seq_occ/u_mux/u_cell/X
+   2.544 ^ clock_trunk_seq_212377/X    last trunk buffer, 8 fF of load
+   2.879 ^ clkbuf_0_seq_clock/X        the tree's root, beside it
+   5.569 ^ clkbuf_leaf_303_seq_clock/X seven levels below the root
+   5.900 ^ g_entry[3].u_gate/u_cell/GCLK
+   6.706 ^ clkbuf_2_0__f_..entry_clk/X two more levels behind the gate
+
+Every clkbuf_16 stage costs 0.3 to 0.45 ns at ss, however light its load.
+Trials on run 10's placement changed one thing at a time and ran only the
+tree step. The figures are scripts/clock_tree.tcl in func at ss, with wires
+estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - seq_clk sinks (ns)
+     - adc_clk sinks (ns)
+   * - run 10's tree step
+     - 5.47 to 7.34 (1.87)
+     - 4.00 to 5.18 (1.19)
+   * - gated nets left to their gates, sdlclkp_4
+     - 5.47 to 7.78 (2.31)
+     - 4.00 to 5.03 (1.03)
+   * - clusters of 40 sinks within 120 um
+     - 5.32 to 7.35 (2.03)
+     - 4.03 to 5.35 (1.32)
+   * - clusters of 64 sinks within 180 um
+     - 5.56 to 7.68 (2.12)
+     - 4.03 to 5.29 (1.26)
+   * - one clkbuf_16 on each clock port net
+     - 5.25 to 7.13 (1.87)
+     - 3.77 to 4.96 (1.19)
+   * - and latency balancing on
+     - 5.22 to 6.72 (1.50)
+     - 3.94 to 4.21 (0.26)
+   * - and no trunk buffer at the root
+     - 5.04 to 6.53 (1.50)
+     - 3.76 to 4.03 (0.26)
+   * - and one clkbuf_16 behind each clock gate
+     - 5.04 to 6.48 (1.44)
+     - 3.64 to 4.03 (0.39)
+   * - and SRAM leaves joined after the tree, on the capture flops' net
+     - 5.03 to 6.81 (1.79)
+     - 3.64 to 4.03 (0.39)
+   * - the same, one level above that net
+     - 5.03 to 6.56 (1.54)
+     - 3.64 to 4.03 (0.39)
+   * - the same, two levels above
+     - 5.59 to 7.15 (1.57)
+     - 3.75 to 4.13 (0.38)
+   * - no balancing, clock gates moved two levels up after the tree
+     - 4.87 to 6.74 (1.87)
+     - 3.64 to 3.95 (0.31)
+   * - balancing, gate leaves, SRAM leaves one level up, gate delay cells
+     - 5.67 to 6.56 (0.90)
+     - 3.75 to 4.13 (0.38)
+
+Latency balancing had been turned off in run 5 because it padded the
+free-running port nets with 339 delay buffers. With those nets ending at
+their port buffers and kept from the tree step, it inserted none. It then
+hung the SRAM leaves, which it gathers into a tree of their own, on a
+branch near the root with wires of 2 mm: one clkbuf_16 there drove 0.93 pF
+for 1.2 ns, and the condition words on the same branch came 1.3 ns late.
+Held out of the tree and joined afterwards one level above their capture
+flops' clock net, the SRAM clock pins land at 6.18 to 6.41 ns. Balancing
+also hangs every clock gate too high: the gated registers led the ungated
+ones by 0.5 to 1.0 ns. A clock delay cell (clkdlybuf4s15, s25 or s50 by the
+lead) now goes in front of each gate whose registers lead the median of the
+domain's ungated registers by more than 0.2 ns, which 224 of the 232 gates
+did.
+
+Bigger clusters and gates without a tree made things worse, and so did
+moving the gates up by hand, which loaded the upper nets. The last row is
+what flow/scripts/clock_leaves.tcl, clock_trunk.tcl and post_cts.tcl now
+build. The seq_clk skew of 0.90 ns comes from the ungated registers
+themselves (prefetch and loader 5.67 to 6.56 ns, control 6.03 to 6.32 ns)
+and still misses 0.6 ns. The insertion delay misses 3.5 ns by about 3 ns:
+the OCC and trunk take 2.3 ns before the root, and the tree below it has
+five to seven clkbuf_16 levels.
+
+The flow's own tree step with these scripts, on run 11's placement (commit
+after 198168e), gave the same figures before its repair (func at ss, wires
+estimated from placement): seq_clk 5.68 to 6.57 ns (0.90), adc_clk 3.75 to
+4.13 ns (0.38), apb_clk 1.14 ns; in shift the apb registers move to 5.93 ns
+with three delay cells, against seq 5.73 to 6.62 and adc 3.80 to 4.18 ns.
+Its repair then found 304 hold endpoints and inserted 383 hold buffers, where
+run 11's own tree step found 3,676 and inserted 576, and ended at +0.01 ns
+setup and +0.10 ns hold (run 11: -0.01 and +0.10).

@@ -444,3 +444,55 @@ endpoint, vload_ready, is an input port path: the vload_valid port lies
 about 2.5 mm from the loader behind a chain of nine buffers, and its budget
 counts from the mean seq_clk arrival (7.4 ns in the flow), while the
 register's clock arrives at 5.7 ns. Repair cannot recover that skew.
+
+Widened guides for detoured nets
+--------------------------------
+
+Run 10 signed off at -2.66 ns through a net that the ECO's incremental
+global route had sent round the condition tree. The boxed-guide trial on run
+9's database had kept the guides to the pins' box plus two gcells, macros
+included, and 82 violations were left, all shorts and spacing against SRAM
+obstructions on met1 and met2 (nets net4538, net12035 and net13750, whose
+pins lie beside a macro). A second trial on run 10's repaired database
+(5_4_eco_repaired.odb, after the incremental global route, before detailed
+routing) widened the box to six gcells on each side and left out every
+gcell over a macro unless a pin of the net lies in it:
+
+::
+
+   replaced guides of 60 nets with 22041 guides, margin 6 gcells
+   [INFO DRT-0199]   Number of violations = 45488.     (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   elapsed time = 00:53:03 (4 threads)
+
+Both databases were then extracted as the ECO stage does (maximum and
+minimum rules, contact resistances) and timed in func with the flow's
+constraints, both corners loaded. Run 10's ECO result reproduces its
+sign-off figures, so the comparison holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS, ss (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Slew pins over
+     - Capacitance pins over
+   * - run 10, after the ECO's antenna rounds
+     - -2.659
+     - -135.7
+     - 0.028
+     - 1,275
+     - 13
+   * - widened guides, before antenna rounds (trial)
+     - -1.250
+     - -57.9
+     - 0.021
+     - 1,409
+     - 2
+
+The ECO stage now widens the guides of such nets before each of its
+detailed routes (198168e). The slew count rose by 134 pins, which was not
+examined; the trial has no antenna rounds and run 10's row has 950 diodes,
+so the two rows differ in more than the guides.

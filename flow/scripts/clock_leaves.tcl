@@ -40,24 +40,70 @@ puts "SRAM clock leaves: $leaves"
 
 source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 
+proc cbu_sink_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+  }
+  return [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+}
+
+# gate leaves
+# Each register clock gate drives its 24 to 56 registers through one clkbuf_16
+# at their centre. The tree builder gave each gated net a tree of two levels,
+# one more than the group needs.
+set ::cbu_fixed_nets {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  lassign [cbu_sink_centre $net] x y
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_gate_leaf_$gates -net_name clock_gate_leaf_net_$gates
+  lappend ::cbu_fixed_nets [$net getName] [[[$inst findITerm GCLK] getNet] getName]
+  incr gates
+}
+puts "clock gate leaves: $gates"
+
+# The tree builder gathers the SRAM leaves into a tree of their own. With
+# latency balancing on, it hung that tree high up with 2 mm branches, and a
+# clkbuf_16 there drove 0.93 pF for 1.2 ns. The leaves are therefore held out
+# of the tree and joined to it afterwards, next to their capture flops
+# (flow/scripts/post_cts.tcl).
+set ::cbu_sram_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match *sram_clock_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_8"} {
+    [$inst findITerm A] disconnect
+    lappend ::cbu_sram_leaves [$inst getName]
+  }
+}
+
 # The tree builder stops at the clock multiplexers of the OCCs and of the apb
 # domain and left the 4,437 sinks behind the seq_clk multiplexer on one net.
-# Every net that carries a clock is therefore named to it, the multiplexer
-# outputs and the gated nets included, except the trunks. Run 8 also kept
-# the free-running port nets from it, which left the OCC's control registers
-# on the port with 211 ps of clock slew and failed the bench's capture test
-# on the final netlist, so those nets get their tree again.
-set skipped $::cbu_trunk_nets
+# Every other net that carries a clock is therefore named to it, the
+# multiplexer outputs included. The trunks, the port buffers and the gate
+# leaves are built already and are left out.
+set skipped [concat $::cbu_trunk_nets $::cbu_fixed_nets]
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
   if {[$net getName] ni $skipped} {
     lappend clock_nets [$net getName]
   }
 }
-# Latency balancing across the nets of one clock put 339 delay buffers on
-# the free-running seq_clk net ahead of the OCC control flops (87 ns of
-# latency there), so it is turned off. The OCC's own flops only time
-# against its gate, which sits on the same net.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# With the free-running port nets named as well, latency balancing put 339
+# delay buffers ahead of the OCC control flops (run 5). Those nets now end at
+# the port buffers and are left out, so balancing is on: it hangs each clock
+# gate higher in the tree than its registers.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
 puts "clock nets for the tree: [llength $clock_nets]"

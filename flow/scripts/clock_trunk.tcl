@@ -2,8 +2,8 @@
 # centre of that net's sinks. Left to it, the OCC's multiplexer went 1.6 mm
 # from its gate, which then drove the whole distance (1.3 ns, 1.5 ns of slew).
 # Each OCC output therefore gets a trunk of buf_16 cells, the first beside
-# the multiplexer and the last at the centre of the domain's sinks, and the
-# trunk's own nets are kept from the tree builder. The builder skips a net
+# the multiplexer and the last one spacing short of the centre of the
+# domain's sinks, and the trunk's own nets are kept from the tree builder. The builder skips a net
 # that a clock buffer drives, so the trunk is made of plain buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,13 +39,15 @@ foreach {domain mux_name} {seq u_seq_occ/u_mux/u_cell adc u_adc_occ/u_mux/u_cell
   set end_y [expr {$sum_y / $sinks}]
   lassign [cbu_center $mux] start_x start_y
 
-  # north from the multiplexer, then across, one buffer a spacing
+  # North from the multiplexer, then across, one buffer a spacing. The tree's
+  # root buffer goes at the centre, so the trunk ends one spacing short of it
+  # with a wire (run 10 had a buffer there that drove 8 fF for 0.32 ns).
   set rise [expr {abs($end_y - $start_y)}]
   set run [expr {abs($end_x - $start_x)}]
   set length [expr {$rise + $run}]
   set segments [expr {max(1, int(ceil($length / double($trunk_spacing))))}]
   set points {}
-  for {set index 0} {$index <= $segments} {incr index} {
+  for {set index 0} {$index < $segments} {incr index} {
     set along [expr {$length * $index / double($segments)}]
     if {$along <= $rise} {
       set x $start_x
@@ -88,3 +90,26 @@ for {set index 0} {$index < $::env(CLOCK_APB_SHIFT_DELAYS)} {incr index} {
     -buffer_name apb_shift_delay_$index -net_name apb_shift_delay_net_$index
 }
 utl::info FLW 963 "apb test_clk leg: $::env(CLOCK_APB_SHIFT_DELAYS) delay cells"
+
+# port buffers
+# A clock port drives only the cells beside it (the OCC's gate and control
+# registers, or the OCC multiplexers and the apb shift leg on test_clk), through one clkbuf_16 at
+# their centre. The tree builder gave each port net two levels (0.58 ns).
+foreach port {seq_clk adc_clk test_clk} {
+  set net [$block findNet $port]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    lassign [cbu_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [expr {$sum_x / $sinks / double($dbu)}] [expr {$sum_y / $sinks / double($dbu)}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer [[lindex [$port_net getITerms] 0] getInst]
+  lappend ::cbu_trunk_nets [$port_net getName] [[[$buffer findITerm X] getNet] getName]
+}
