@@ -279,11 +279,24 @@ and still misses 0.6 ns. The insertion delay misses 3.5 ns by about 3 ns:
 the OCC and trunk take 2.3 ns before the root, and the tree below it has
 five to seven clkbuf_16 levels.
 
-The flow's own tree step with these scripts, on run 11's placement (commit
-after 198168e), gave the same figures before its repair (func at ss, wires
+The flow's own tree step with these scripts (043a012), on run 11's placement,
+gave the same figures before its repair (func at ss, wires
 estimated from placement): seq_clk 5.68 to 6.57 ns (0.90), adc_clk 3.75 to
 4.13 ns (0.38), apb_clk 1.14 ns; in shift the apb registers move to 5.93 ns
 with three delay cells, against seq 5.73 to 6.62 and adc 3.80 to 4.18 ns.
 Its repair then found 304 hold endpoints and inserted 383 hold buffers, where
 run 11's own tree step found 3,676 and inserted 576, and ended at +0.01 ns
 setup and +0.10 ns hold (run 11: -0.01 and +0.10).
+
+Global routing and its repair on that tree (6 threads) left 39 overflows
+(run 11: 28) and met setup, where run 11 ended at -0.068 ns on vload_ready:
+
+::
+
+   0* | ... |   -0.524 |      -52.7 |      -11.1 |     53 | u_sequencer/u_ctrl/target_rank\[7\]$_SDFFE_PP0P_/D
+   final | 32 | 19 | 26 | 1 | 5 | -0.0% |    0.000 |      -42.3 |        0.0 |      0 | ...config_rdata\[21\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 90 endpoints with hold violations.
+   final |       6 |       0 |            0 |    +0.0% |   0.020 |   0.000 | ...word_bits[4]$_DFF_PN0_/SCD
+
+Hold ends at +0.020 ns there, short of the flow's 0.1 ns margin but not
+negative (run 11: +0.101 ns).
