@@ -861,7 +861,7 @@ maximum and minimum rules and its contact resistances, repairs slew and
 capacitance, then setup and hold with margins of 50 ps, legalizes only the
 new and resized cells, removes the wiring of every net whose pins changed or
 moved, and routes those nets again. It then repairs antennas on the detailed
-wiring, in up to three rounds of diode insertion and incremental routing.
+wiring, in up to five rounds of diode insertion and incremental routing.
 Extraction orders the database's wires in place, and the detailed router
 misreads some of the reordered wires (DRT-1010), so the parasitics come from
 a session of their own (flow/scripts/eco_extract.tcl). Placement estimates

@@ -133,7 +133,10 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 # wiring; writes 5_route.odb
 ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
-ECO_ARGS = ECO_ANTENNA_ROUNDS=3
+# Each diode_2 raises a met4 side-area limit by about 174, and one repair adds
+# at most 11 diodes a pin. Run 10's last three SRAM data nets, with long met4
+# runs up the macro channel, were short by 11 to 19 diodes after three rounds.
+ECO_ARGS = ECO_ANTENNA_ROUNDS=5
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
 	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS) $(ECO_ARGS)'; } | sha256sum >$@.new
