@@ -230,6 +230,33 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
      - 0 (sign-off DRC), 3 antenna nets
      - 6,389,800 die; 901,110 of cells
+   * - run 11, route stage (release run)
+     - 5c1a705 (run 10's flow with a third apb shift delay cell)
+     - global route and repair
+     - -0.068 (vload_ready, global route parasitics)
+     - -42.4 at startpoints, -0.1 at endpoints
+     - +0.101
+     - 28 (first route)
+     - 
+     - 
+   * - run 11, detailed route
+     - same
+     - detailed route, 56 minutes
+     - 
+     - 
+     - 
+     - 
+     - 0 (141 antenna nets)
+     - 
+   * - trial: new clock tree on run 11's placement
+     - 043a012 tree step, route stage as run 11
+     - global route and repair (44 minutes at 6 threads)
+     - 0.000 (global route parasitics)
+     - -42.3 at startpoints, 0.0 at endpoints
+     - +0.020
+     - 39 (first route)
+     - 
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
