@@ -24,6 +24,9 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_
 # the platform sets LIB_FILES to the typical corner; synthesis maps at the slow one
 override export LIB_FILES = $(SLOW_LIB_FILES)
 
+# wire estimates correlated to the kit's extraction at the slow corner
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 export PWR_NETS_VOLTAGES = VPWR 1.60
 export GND_NETS_VOLTAGES = VGND 0.0
 

@@ -28,7 +28,7 @@ SRAM_LIB = $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slow.lib
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
-	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl) \
+	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl layer_rc.tcl) \
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
 CTS_INPUTS = $(addprefix flow/scripts/,clock_leaves.tcl clock_trunk.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)

@@ -496,3 +496,54 @@ The ECO stage now widens the guides of such nets before each of its
 detailed routes (198168e). The slew count rose by 134 pins, which was not
 examined; the trial has no antenna rounds and run 10's row has 950 diodes,
 so the two rows differ in more than the guides.
+
+Wire estimates against extraction
+---------------------------------
+
+Run 11's route stage ended its repair at -0.068 ns with almost no slew
+misses on global-route estimates, and the ECO stage then read -0.981 ns and
+4,175 slew pins on the same wiring, extracted. The two were compared net by
+net on 47,872 signal nets (global-route estimates on 5_1_grt.odb with the
+platform's layer values, against 5_4_eco_slow.spef on 5_3_fillcell.odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed length
+     - Wire capacitance, extracted / estimated
+     - Resistance
+     - Elmore delay
+     - Routed / global-route length
+   * - under 20 um
+     - 0.61
+     - 0.74
+     - 0.85
+     - 0.51
+   * - 100 to 200 um
+     - 1.12
+     - 1.18
+     - 1.59
+     - 0.79
+   * - 500 to 1000 um
+     - 1.17
+     - 1.48
+     - 1.56
+     - 0.88
+   * - over 1000 um
+     - 1.15
+     - 1.62
+     - 1.60
+     - 0.92
+
+A least-squares fit per layer gives met1 and met2 1.65 ohm/um, 1.86 times
+the platform's 0.89 (its value is the nominal sheet resistance, the kit's
+maximum rules give 1.665), and capacitance 1.09, 1.29, 1.12 and 1.46 times
+the platform's on met1 to met4, about half of it coupling. The routed wire
+is 0.81 times the global route's length, and no net of 100 um or more is
+longer than 1.2 times its global route, so detours are not the cause. The
+new slew misses are long nets (median 190 um, 68% of the wire on met1 and
+met2) that repair had sized to 0.40 to 0.50 ns on the estimates. With the
+fitted values the estimates on 5_1_grt.odb read -0.927 ns and 3,809 slew
+pins, against -0.981 ns and 4,175 extracted (about 400 of those are diode
+pins). flow/scripts/layer_rc.tcl now sets them for the slow corner; the fast
+corner keeps the platform's values. This is not yet in a run.
