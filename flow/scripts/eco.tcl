@@ -141,6 +141,8 @@ proc cbu_overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
 }
 
+set ::cbu_original_guides [dict create]
+
 proc cbu_widen_detoured_guides {block} {
   set dbu [$block getDbUnitsPerMicron]
   set tech [ord::get_db_tech]
@@ -160,7 +162,8 @@ proc cbu_widen_detoured_guides {block} {
   set widened 0
   foreach net [$block getNets] {
     set guides [$net getGuides]
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $guides] == 0} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $guides] == 0
+        || [dict exists $::cbu_original_guides [$net getName]]} {
       continue
     }
     set x_values {}
@@ -225,9 +228,14 @@ proc cbu_widen_detoured_guides {block} {
       }
     }
 
+    set original {}
     foreach guide $guides {
+      set box [$guide getBox]
+      lappend original [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
       odb::dbGuide_destroy $guide
     }
+    dict set ::cbu_original_guides [$net getName] $original
     foreach box $rows {
       for {set index 0} {$index < [llength $guide_layers]} {incr index} {
         set layer [lindex $guide_layers $index]
@@ -240,6 +248,41 @@ proc cbu_widen_detoured_guides {block} {
     incr widened
   }
   puts "eco nets given widened guides: $widened"
+}
+
+# A widened net that the router could not finish inside its box (run 11:
+# one net in the gap between the macro columns, 132 shorts against an SRAM)
+# gets its global route's guides back and is routed again along them.
+proc cbu_restore_failed_widenings {block report} {
+  set channel [open $report r]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    lappend names $name
+  }
+  close $channel
+  set restored 0
+  foreach name [lsort -unique $names] {
+    if {![dict exists $::cbu_original_guides $name] || [dict get $::cbu_original_guides $name] eq "restored"} {
+      continue
+    }
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach item [dict get $::cbu_original_guides $name] {
+      lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set ::cbu_original_guides $name restored
+    incr restored
+  }
+  puts "eco widened nets given their global route back: $restored"
+  return $restored
 }
 
 # The detailed router can stop on a pin without an access point (DRT-1231)
@@ -267,6 +310,9 @@ proc cbu_detailed_route {block report} {
     set start [file size $log_file]
     cbu_widen_detoured_guides $block
     if {![catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
+      if {$attempt < 4 && [cbu_restore_failed_widenings $block $report] > 0} {
+        continue
+      }
       return
     }
     flush stdout
