@@ -248,6 +248,24 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - 
      - 0 (141 antenna nets)
      - 
+   * - run 11, ECO stage
+     - 198168e ECO (widened guides)
+     - ECO (72 nets given widened guides; 8,381 nets re-routed; three antenna rounds)
+     - -0.981 extracted before, -0.613 after (estimated)
+     - -72.5 before, -10.0 after
+     - -0.085 before, +0.054 after
+     - 
+     - 74 after the first route, 132, 194 and 258 after the antenna rounds, all on u_vmem/net9692 (200, 17, 3 and 1 antenna nets)
+     - 
+   * - run 11, sign-off run
+     - same
+     - sign-off (``make signoff``)
+     - -1.249 func and capture at ss
+     - -44.2
+     - -0.022 at ff in capture (apb_paddr[2]), -0.020 at ff in shift
+     - 
+     - 35 (sign-off DRC, all on u_vmem/net9692), 1 antenna net
+     - 6,389,764 die; 899,854 of cells
    * - trial: new clock tree on run 11's placement
      - 043a012 tree step, route stage as run 11
      - global route and repair (44 minutes at 6 threads)

@@ -547,3 +547,30 @@ fitted values the estimates on 5_1_grt.odb read -0.927 ns and 3,809 slew
 pins, against -0.981 ns and 4,175 extracted (about 400 of those are diode
 pins). flow/scripts/layer_rc.tcl now sets them for the slow corner; the fast
 corner keeps the platform's values. This is not yet in a run.
+
+Run 11's ECO stage
+------------------
+
+Run 11 (route stage at 5c1a705, ECO at 198168e) widened the guides of 72
+nets and re-routed 7,886 nets with changed pins and 495 reset nets. The
+first detailed route stopped at its 20-pass cap with 74 violations, every
+one on u_vmem/net9692, a net whose driver and loads lie 440 um apart along
+the gap between the macro columns; its widened box took it along the east
+edge of SRAM g_bank[1].g_field[1], where the router shorted it to the
+macro's met1, to VPWR and to VGND in every pass (132, 194 and 258 after the
+three antenna rounds). Sign-off then failed routing, DRC (35) and LVS on
+that net alone:
+
+::
+
+   fail shorts: 3 shorts: VPWR to u_sequencer/u_vmem/net9692 on met3 at 1512.940 2113.470 um, ...
+   fail rule/m1.2: 22 of 'm1.2 : min. m1 spacing : 0.14um' at (1513.75, 2054.91) in cbu, ...
+   fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 277 faults at the macro's edge
+
+The ECO stage now keeps each widened net's original guides, reads the nets
+of the router's violation report after each detailed route, gives those
+nets their global route's guides back, removes their wiring and routes
+again (22720d0). On run 11's repaired database the net's 38 guides come back
+unchanged; the full stage has not run with it. Everything else improved on
+run 10: setup -1.249 ns (run 10 -2.659 ns), 44.2 ns in all (128.6), 1,073
+slew pins (1,276), 2 capacitance pins (13) and one antenna net (3).
