@@ -245,8 +245,14 @@ The seq_clk register file reads from its own copy of the address, which
 loads while the synchronized request is high, through a registered readback
 of the branch table, of the condition words and of the low block, and then a
 final select. A target takes the read data two edges after its access
-strobe, which leaves the copy and the readback one edge each. Writes decode
-the bridge's address directly at the access strobe.
+strobe. The copy loads at the strobe and again, with the same address, at
+the next edge. The readback of the condition words, whose select reaches
+configuration registers across the whole tree region (run 11: -1.249 ns at
+sign-off), is therefore constrained as a two-cycle path from the copy, and
+an assertion in the sequencer checks in every bench run that the copy does
+not change at the edge after the strobe. The branch table and the low block
+keep one edge each. Writes decode the bridge's address directly at the
+access strobe.
 
 Flag crossing
 -------------
@@ -483,7 +489,11 @@ An APB input and an APB output together take the whole 40 ns period, so no
 combinational path may run from an APB input to an APB output, and the
 bridge registers every output. Every input holds for 0 ns, so an input path
 must be longer than the hold time of its register plus 50 ps and the
-register's offset from the mean arrival. The loader registers sit up to
+register's offset from the mean arrival. In shift and capture the port
+registers are clocked by test_clk or through the OCCs, so the implementation
+flow, which runs without a mode, times every port against test_clk as well
+and repairs those hold paths too (run 11 missed them by 20 ps at ff). The
+loader registers sit up to
 about 1.2 mm of wire south of the vload pins (see Clock tree), which the
 6.24 ns share covers with buffering.
 

@@ -89,6 +89,15 @@ module cbu_sequencer #(
     end
   end
 
+  // The SDC gives the readback from read_address into u_cond_tree's
+  // config_rdata two cycles. That holds because the copy loads the same
+  // address again at the edge after the access strobe.
+  always @(posedge clk) begin
+    if (reg_access && read_enable) begin
+      assert (reg_addr == read_address);
+    end
+  end
+
   cbu_seq_regs #(
     .NUM_CONDITIONS(NUM_CONDITIONS)
   ) u_regs (

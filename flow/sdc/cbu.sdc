@@ -86,37 +86,44 @@ set_max_transition 0.5 [current_design]
 set_max_fanout 24 [current_design]
 
 # vector load, vector out, pin capture and events
-if {$mode eq "shift"} {
-  set seq_port_clock test_clk
-} else {
-  set seq_port_clock seq_clk
+# Without a mode the ports are timed against test_clk as well, so that the
+# flow repairs the hold paths that shift mode has at the ports.
+switch $mode {
+  shift { set seq_port_clocks test_clk }
+  "" { set seq_port_clocks {seq_clk test_clk} }
+  default { set seq_port_clocks seq_clk }
 }
-set outside [at_mean_arrival $seq_port_clock]
 
-set_input_delay {*}$outside -max 5.4 [get_ports {vload_valid vload_addr[*] vload_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {vload_valid vload_addr[*] vload_data[*]}]
-set_output_delay {*}$outside -max 5.4 [get_ports vload_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports vload_ready]
+foreach clock $seq_port_clocks {
+  set outside [concat [at_mean_arrival $clock] -add_delay]
 
-set_output_delay {*}$outside -max 4.8 [get_ports {vout_valid vout_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {vout_valid vout_data[*]}]
+  set_input_delay {*}$outside -max 5.4 [get_ports {vload_valid vload_addr[*] vload_data[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {vload_valid vload_addr[*] vload_data[*]}]
+  set_output_delay {*}$outside -max 5.4 [get_ports vload_ready]
+  set_output_delay {*}$outside -min 0.0 [get_ports vload_ready]
 
-set_input_delay {*}$outside -max 6.0 [get_ports {pcap_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {pcap_data[*]}]
+  set_output_delay {*}$outside -max 4.8 [get_ports {vout_valid vout_data[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {vout_valid vout_data[*]}]
 
-set_output_delay {*}$outside -max 6.0 [get_ports {evt_valid evt_taken evt_entry[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {evt_valid evt_taken evt_entry[*]}]
+  set_input_delay {*}$outside -max 6.0 [get_ports {pcap_data[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {pcap_data[*]}]
+
+  set_output_delay {*}$outside -max 6.0 [get_ports {evt_valid evt_taken evt_entry[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {evt_valid evt_taken evt_entry[*]}]
+}
 
 # adc samples
-if {$mode eq "shift"} {
-  set adc_port_clock test_clk
-} else {
-  set adc_port_clock adc_clk
+switch $mode {
+  shift { set adc_port_clocks test_clk }
+  "" { set adc_port_clocks {adc_clk test_clk} }
+  default { set adc_port_clocks adc_clk }
 }
-set outside [at_mean_arrival $adc_port_clock]
 
-set_input_delay {*}$outside -max 4.0 [get_ports {adc_valid adc_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {adc_valid adc_data[*]}]
+foreach clock $adc_port_clocks {
+  set outside [concat [at_mean_arrival $clock] -add_delay]
+  set_input_delay {*}$outside -max 4.0 [get_ports {adc_valid adc_data[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {adc_valid adc_data[*]}]
+}
 
 # apb
 if {$mode in {shift capture}} {
@@ -124,14 +131,20 @@ if {$mode in {shift capture}} {
 } else {
   set apb_domain_clock apb_clk
 }
-set outside [at_mean_arrival $apb_domain_clock]
+set apb_port_clocks $apb_domain_clock
+if {$mode eq ""} {
+  lappend apb_port_clocks test_clk
+}
 
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$outside -max 20.0 $apb_inputs
-set_input_delay {*}$outside -min 0.0 $apb_inputs
-set_output_delay {*}$outside -max 20.0 $apb_outputs
-set_output_delay {*}$outside -min 0.0 $apb_outputs
+foreach clock $apb_port_clocks {
+  set outside [concat [at_mean_arrival $clock] -add_delay]
+  set_input_delay {*}$outside -max 20.0 $apb_inputs
+  set_input_delay {*}$outside -min 0.0 $apb_inputs
+  set_output_delay {*}$outside -max 20.0 $apb_outputs
+  set_output_delay {*}$outside -min 0.0 $apb_outputs
+}
 
 # scan
 set outside [at_mean_arrival test_clk]
@@ -193,3 +206,14 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks seq_clk]
 # reader hold flag into its synchronizer on the writer side
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks seq_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks seq_clk] -to [get_clocks adc_clk]
+
+# configuration readback
+set readback_address [get_cells {*u_sequencer*read_address*}]
+set readback_data [get_cells {*u_cond_tree*config_rdata*}]
+
+# The condition tree's readback mux is a two-cycle path. read_address loads
+# at the access strobe and again, unchanged, at the next edge (an assertion
+# in cbu_sequencer checks this in every bench run), and the register target
+# uses the value that config_rdata captures two edges after the strobe.
+set_multicycle_path -setup 2 -from $readback_address -to $readback_data
+set_multicycle_path -hold 1 -from $readback_address -to $readback_data
