@@ -8,7 +8,8 @@ stage reached does not give the figure. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures that the sign-off record
 check compares (run 9, with the bench, size, placement, routing, power,
 slack, exceptions and constrained checks). Records: trial_synthesis.rst,
-placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
+placement.rst, placement_repair.rst, clock_tree.rst, routing.rst and
+readback.rst.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,33 @@ placement.rst, placement_repair.rst, clock_tree.rst and routing.rst.
      - -42.3 at startpoints, 0.0 at endpoints
      - +0.020
      - 39 (first route)
+     - 
+     - 
+   * - run 12, route stage (release run)
+     - 955e599 (new clock tree, fitted wire estimates, guide fallback, five antenna rounds)
+     - global route and repair (63 minutes), detailed route (41 minutes)
+     - -0.098 (u_loader write_enable[0], global route parasitics)
+     - -42.5 at startpoints, -0.1 at endpoints
+     - +0.067
+     - 20 (first route)
+     - 0 (109 antenna nets)
+     - 
+   * - run 12, ECO stage, before repair
+     - same
+     - ECO, extracted
+     - -0.209
+     - -0.5
+     - -0.018
+     - 
+     - 
+     - 
+   * - trial: readback in two cycles, ports against test_clk without a mode
+     - a4205a4 (4 threads)
+     - global route and repair
+     - -0.118 (u_loader write_enable[0], global route parasitics)
+     - -53.4 at startpoints, -0.1 at endpoints
+     - +0.053
+     - 22 (first route)
      - 
      - 
 
