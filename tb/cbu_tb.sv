@@ -95,6 +95,10 @@ module cbu_tb;
   // clocks
 
   bit test_clk_run = 0;
+  bit clocks_run = 1;
+  bit seq_clk_parked = 0;
+  bit adc_clk_parked = 0;
+  bit apb_clk_parked = 0;
 
   initial begin
     real seq_phase, adc_phase, apb_phase;
@@ -111,6 +115,12 @@ module cbu_tb;
       begin
         #(seq_phase);
         forever begin
+          if (!clocks_run) begin
+            seq_clk_parked = 1;
+            wait (clocks_run);
+            seq_clk_parked = 0;
+            #(seq_phase);
+          end
           seq_clk = 1;
           #(seq_period / 2.0);
           seq_clk = 0;
@@ -120,6 +130,12 @@ module cbu_tb;
       begin
         #(adc_phase);
         forever begin
+          if (!clocks_run) begin
+            adc_clk_parked = 1;
+            wait (clocks_run);
+            adc_clk_parked = 0;
+            #(adc_phase);
+          end
           adc_clk = 1;
           #(adc_period / 2.0);
           adc_clk = 0;
@@ -129,6 +145,12 @@ module cbu_tb;
       begin
         #(apb_phase);
         forever begin
+          if (!clocks_run) begin
+            apb_clk_parked = 1;
+            wait (clocks_run);
+            apb_clk_parked = 0;
+            #(apb_phase);
+          end
           apb_clk = 1;
           #(apb_period / 2.0);
           apb_clk = 0;
@@ -146,6 +168,19 @@ module cbu_tb;
       end
     join_none
   end
+
+  // A stopped clock parks low at the end of a whole period, so no pulse is
+  // cut short, and restarts after its own phase offset. test_clk is left
+  // stopped.
+  task automatic stop_clocks();
+    clocks_run = 0;
+    test_clk_run = 0;
+    wait (seq_clk_parked && adc_clk_parked && apb_clk_parked && !test_clk);
+  endtask
+
+  task automatic start_clocks();
+    clocks_run = 1;
+  endtask
 
   // resets
 
@@ -1567,19 +1602,25 @@ module cbu_tb;
     seq_cycles(60);
     apb_read(REG_ADC_SAMPLES, before_samples);
 
-    // capture window, with test_clk stopped throughout
+    // test mode entry
     // In a scanned netlist every register with scan_en high takes its chain
     // neighbour on any edge, so the bench gives no shift pulses, and scan_en
-    // is high only while test_mode is.
+    // is high only while test_mode is. test_mode changes only with every
+    // block clock stopped low.
     @(negedge seq_clk);
     model.checking = 0;
     vload_checks = 0;
     adc_model_on = 0;
     scan_in = '0;
+    stop_clocks();
     test_mode = 1;
     #(1.3);
     scan_en = 1;
+    #(5.0);
+    start_clocks();
     #(2.0 * test_period);
+
+    // capture window, with test_clk stopped throughout
     adc_run = 1;
     #(50.0);
     before_vector = vout_data;
@@ -1590,9 +1631,15 @@ module cbu_tb;
     #(20.0);
     adc_run = 0;
     #(100.0);
+
+    // test mode exit
+    stop_clocks();
     test_mode = 0;
+    #(5.0);
+    start_clocks();
     #(202.3);
 
+    // seq_clk pulses
     before_address = -1;
     after_address = -1;
     match_count = 0;
@@ -1607,13 +1654,37 @@ module cbu_tb;
     require(before_address >= 0 && match_count == 1, "vout_data before the capture is no loaded vector");
     require(after_address == (before_address >= 289 ? before_address - 279 : before_address + 2),
             $sformatf("seq_clk registers did not take exactly two pulses (vector %0d to %0d)", before_address, after_address));
+
+    // adc_clk pulses
+    // Read the sample count before the resets clear it, in place of a scan
+    // unload, since no port shows the adc domain. Nothing was shifted, so the
+    // registers still hold the captured count.
     model.adc_add_samples(2, $realtime);
     apb_check(REG_ADC_SAMPLES);
     apb_read(REG_ADC_SAMPLES, after_vector[31:0]);
     require(after_vector[31:0] == before_samples + 2,
             $sformatf("adc_clk registers took %0d pulses", after_vector[31:0] - before_samples));
-    apb_write(REG_CTRL, 32'h2);
-    seq_cycles(20);
+
+    // resets after test mode
+    assert_resets(1, 1, 1);
+    model.checking = 1;
+    vload_checks = 1;
+    adc_model_on = 1;
+    #(reset_length);
+    release_resets(1, 1, 1);
+    seq_cycles(8);
+
+    // Load the table again, since the resets cleared it. The vector memory
+    // keeps its contents through every reset.
+    check_counts();
+    apb_check(REG_ADC_SAMPLES);
+    apb_check(REG_START_ADDR);
+    load_program();
+    start_sequence();
+    wait_first_vector();
+    seq_cycles(60);
+    stop_sequence();
+    check_counts();
   endtask
 
   // directed corner cases
