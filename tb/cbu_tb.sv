@@ -182,6 +182,15 @@ module cbu_tb;
     clocks_run = 1;
   endtask
 
+  // test_mode protocol
+  logic test_mode_last = 0;
+
+  always @(test_mode) begin
+    if (test_mode != test_mode_last && (!(seq_clk_parked && adc_clk_parked && apb_clk_parked) || test_clk_run || test_clk))
+      tb_fail("test_mode changed while a block clock ran");
+    test_mode_last = test_mode;
+  end
+
   // resets
 
   real seq_fall_time = -1.0e9;
@@ -1904,18 +1913,22 @@ module cbu_tb;
   // APB in capture mode
 
   // The register domains are held in reset, since their clocks stop in
-  // capture, and the slave must still end every access. The mode changes
-  // while apb_clk and test_clk are both low.
+  // capture, and the slave must still end every access.
   task automatic capture_access();
     logic [31:0] r;
     bit e, c;
     assert_resets(1, 1, 0);
     #(reset_length);
-    @(negedge apb_clk);
-    #(1.0);
+
+    // test mode entry
+    stop_clocks();
     test_mode = 1;
     apb_on_test_clk = 1;
+    #(5.0);
+    start_clocks();
     test_clk_run = 1;
+
+    // accesses on test_clk
     for (int i = 0; i < 4; i++) begin
       logic [11:0] address;
       address = i[0] ? REG_RAW_WINDOW + 12'(8 * i) : REG_START_ADDR;
@@ -1923,13 +1936,25 @@ module cbu_tb;
       require(!c && e && r == 0, $sformatf("%s of %03h in capture mode: cut %0b, pslverr %0b, apb_prdata %08h",
                                            i[1] ? "write" : "read", address, c, e, r));
     end
-    test_clk_run = 0;
-    #(2.0 * test_period);
-    @(negedge apb_clk);
-    #(1.0);
+
+    // test mode exit
+    stop_clocks();
     test_mode = 0;
     apb_on_test_clk = 0;
-    release_resets(1, 1, 0);
+    #(5.0);
+
+    // resets after test mode
+    // The reset time counts from the first edge of the last clock to restart,
+    // since every clock must run through all of it.
+    assert_resets(0, 0, 1);
+    start_clocks();
+    fork
+      @(posedge seq_clk);
+      @(posedge adc_clk);
+      @(posedge apb_clk);
+    join
+    #(reset_length);
+    release_resets(1, 1, 1);
     seq_cycles(8);
     apb_check(REG_START_ADDR);
     apb_check(REG_RAW_WINDOW + 12'h008);
