@@ -294,6 +294,24 @@ readback.rst.
      - 
      - 
      - 
+   * - run 12, ECO stage, after repair
+     - same
+     - ECO (29 nets given widened guides; five antenna rounds, 157 to 1 antenna nets)
+     - +0.081 (estimated on the changed nets)
+     - 0.0
+     - +0.050
+     - 
+     - 0 after every detailed route
+     - 
+   * - run 12, sign-off run
+     - same
+     - sign-off (``make signoff``), SIGNOFF FAIL on three stale pending rows
+     - -0.238 func and capture at ss (vload_data[46] to a loader slot)
+     - -3.12
+     - -0.026 at ff in shift (scan_in[14]), -0.019 at ff in capture
+     - 
+     - 0 (sign-off DRC), 1 antenna net
+     - 6,389,764 die; 878,135 of cells
    * - trial: readback in two cycles, ports against test_clk without a mode
      - a4205a4 (4 threads)
      - global route and repair
@@ -301,6 +319,15 @@ readback.rst.
      - -53.4 at startpoints, -0.1 at endpoints
      - +0.053
      - 22 (first route)
+     - 
+     - 
+   * - trial: readback in two cycles, detailed route, ECO stage before repair
+     - a4205a4 (4 threads)
+     - detailed route, extracted (ECO stopped after its first timing report)
+     - -0.061
+     - -0.1
+     - +0.029
+     - 
      - 
      - 
 

@@ -300,3 +300,29 @@ Global routing and its repair on that tree (6 threads) left 39 overflows
 
 Hold ends at +0.020 ns there, short of the flow's 0.1 ns margin but not
 negative (run 11: +0.101 ns).
+
+Run 12
+------
+
+Run 12 (955e599) is the first release run with this tree. At sign-off the
+port-register skew on seq_clk came down from 0.985 to 0.577 ns at ss (64 of
+447 port registers over 0.5 ns, met at tt), and test_clk in shift from
+2.428 to 1.990 ns. The clock slew check failed far more widely than in
+run 11:
+
+::
+
+   fail slew/func/tt_025C_1v80: 477.94 ps (at most 150),
+     u_sequencer/u_ctrl/g_entry[10].control_word[7]$_DFFE_PN0P_/CLK; 5734 of 12759 pins over
+   fail fanout/func/ss_100C_1v60: 112 pins over; worst
+     u_sequencer/u_cond_tree/g_condition[0].g_word[0].u_gate/clock_gate_leaf_2412265/X 32 (at most 24)
+
+Of the 5,734 pins, 5,160 are configuration registers of the condition tree,
+496 the branch table and 78 the adc register file, all behind clock gates.
+The tree gives each gate one clkbuf_16 leaf, and that net is kept from the
+tree builder, so a leaf drives up to 32 registers over the whole spread of
+its group. In run 11 the tree builder buffered those nets, and only 22 pins
+missed. The slew was not measured in the trials above, which judged
+insertion and skew alone. The gated nets need the tree builder's buffering
+below the leaf, or leaves in clusters of fewer registers, while the delay
+cells in front of the gates keep their registers level with the domain.

@@ -84,3 +84,8 @@ already had the 0.1 ns margin. At global route the trial's repair found 42
 hold endpoints (run 12: 38) and ended at setup -0.118 ns on the loader's
 write enable, as run 12 did with -0.098 ns. The trial ran at 4 threads and
 run 12 at 8, so the two differ in their placement too.
+
+The trial went on through detailed routing, and the ECO stage's first
+report, on extracted parasitics without a mode, gave setup -0.061 ns (TNS
+0.061 ns) and hold +0.029 ns, where run 12 at the same point read
+-0.209 ns (TNS 0.519 ns) and -0.018 ns. The trial's ECO was stopped there.

@@ -574,3 +574,38 @@ again (22720d0). On run 11's repaired database the net's 38 guides come back
 unchanged; the full stage has not run with it. Everything else improved on
 run 10: setup -1.249 ns (run 10 -2.659 ns), 44.2 ns in all (128.6), 1,073
 slew pins (1,276), 2 capacitance pins (13) and one antenna net (3).
+
+Run 12's route and ECO stages
+-----------------------------
+
+Run 12 (955e599, clean checkout) is the first run with the wire estimates
+fitted to extraction. Global routing ended with 20 overflows and its repair
+at -0.098 ns (u_loader write_enable[0]); detailed routing took 41 minutes
+to 0 violations and 109 antenna nets. The ECO stage's first report on
+extracted parasitics read
+
+::
+
+   worst slack max -0.209
+   worst slack min -0.018
+   tns max -0.519
+   slew violations 2583, capacitance violations 3
+
+against run 11's -0.981 ns, TNS 72.5 ns and 4,175 slew pins at the same
+point. Its repair resized 1,170 cells and inserted 396 buffers on 912 nets,
+then 2 buffers and 19 resized cells for setup and 11 hold buffers. 29 nets
+got widened guides. Every detailed route of the stage ended with 0
+violations, so the guide fallback had nothing to do ("eco widened nets
+given their global route back: 0"). The five antenna rounds took the
+antenna nets from 157 to 18, 7, 4, 2 and 1, with 571, 126, 66, 35 and 22
+diodes. The stage's own estimate after repair was setup +0.081 ns and hold
++0.050 ns with 801 slew pins. Sign-off measured -0.238 ns, 1,293 slew pins
+and routing, DRC and LVS clean.
+
+The three SRAM read pins over their capacitance limit at sign-off (165.3 fF
+on g_bank[0].g_field[2] dout1[15]) each drive one capture flop beside the
+pin, and dout1[15] also carries 30 and more antenna diodes (run 11's worst,
+dout1[24], six). The SRAM's LEF gives its output pins no
+diffusion area, so antenna repair takes each read net as unprotected and
+adds diodes until the ratio holds. A diffusion area on the output pins of
+the run-time LEF copy is the fix, not yet made.

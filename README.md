@@ -10,9 +10,9 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![final layout of run 11, cells coloured by unit](runs/layout.png)
+![final layout of run 12, cells coloured by unit](runs/layout.png)
 
-The picture is run 11's routed layout (scripts/layout_picture.py, cells only):
+The picture is run 12's routed layout (scripts/layout_picture.py, cells only):
 SRAMs hatched in the north-east, the condition tree in green, the sequencer
 control in red, the stream buffers in blue in the west band and south of the
 array, the capture registers in the read channels, the loader in orange, the
@@ -21,72 +21,64 @@ analog front in cyan.
 ## Status
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
-(outline and areas in the plan, Floorplan), with one later change (259f61c).
-The figures below are run 11's unless a row names another run.
+(outline and areas in the plan, Floorplan), with two later changes (259f61c,
+and a4205a4, which adds an assertion only). The figures below are run 12's
+unless a row names another run.
 
-Run 11 is the release run of this state. It started from a clean checkout
-at 5c1a705 with one `make signoff`; the ECO script of 198168e (widened
-guides for nets that the incremental global route detours) was pulled in
-before the ECO stage read it. Its sign-off run ended SIGNOFF FAIL: setup
--1.249 ns at ss (run 10: -2.659 ns), 1,073 slew pins (1,276), one antenna
-net (3), and the apb output hold in shift met (run 10: -0.510 ns), but one
-net that the widened guides sent along an SRAM edge, u_vmem/net9692, kept
-its shorts through every router pass, and the routing and LVS checks fail
-on it, as does DRC (35 spacing and area faults along the same SRAM edge).
-Every other failure has a row in signoff/pending. The record check fails
-because runs/signoff.csv still holds run 9's figures. Of the project's
-scripts, the scan flush, OCC and four-state simulations and the final
-layout check pass, and the clock script reports the insertion and skew
-misses of run 11's tree.
+Run 12 is the release run of 955e599, the first with the new clock tree, the
+fitted wire estimates, the ECO's guide fallback and five antenna rounds. It
+started from a clean checkout with one `make signoff`. Its sign-off run
+ended SIGNOFF FAIL with every real miss on a row of signoff/pending: setup
+-0.238 ns at ss (run 11: -1.249 ns) on 40 endpoints, hold 19 to 26 ps short
+at ff on input ports in the test modes, 1,293 slew pins, one antenna net,
+port-register skew and a clock slew regression behind the clock gates. The
+verdict is FAIL and not OPEN because routing, DRC and LVS are now clean, and
+the rows that run 11 needed for them were still in that checkout's pending
+list ("nothing fails under the pending row cbu:lvs: remove the row"); they
+are removed now. The record check fails on runs/signoff.csv, which has been
+renewed from run 12 since. Of the project's scripts, the scan flush, OCC and
+four-state simulations and the final layout check pass, and the clock script
+reports the insertion misses at ss and a seq_clk skew of 1.15 ns.
 
-Four changes came after run 11 and are in no release run yet; each was
-judged at its own stage on run 10's or run 11's databases
-(runs/clock_tree.rst, runs/routing.rst):
+Changes after run 12, in no release run yet:
 
-- The clock tree (043a012): a clkbuf_16 on each clock port net, no trunk
-  buffer at the tree's root, one clkbuf_16 behind each clock gate, latency
-  balancing on, the SRAM leaves joined after the tree, and a clock delay cell
-  in front of each gate whose registers lead their domain. On run 11's
-  placement the tree step gives seq_clk 5.68 to 6.57 ns (skew 0.90) and
-  adc_clk 3.75 to 4.13 ns (skew 0.38, met), and global routing meets setup
-  (run 11: -0.068 ns). After detailed routing, extracted, setup reads
-  -0.800 ns and 15.5 ns in all against run 11's -0.981 and 72.5.
-- The ECO gives a widened net that the router cannot finish its global
-  route's guides back and routes it again (22720d0).
-- Up to five antenna rounds in the ECO (d20841d).
-- Wire estimates fitted to the kit's maximum extraction at the slow corner
-  (3d0aba2), which on run 11's wiring read -0.93 ns and 3,809 slew pins
-  where the extraction gives -0.98 ns and 4,175 and the platform's values
-  -0.53 ns and 921.
+- The condition readback is a two-cycle path in the constraints, with an
+  assertion in the sequencer that every bench run checks (a4205a4), and
+  without a mode the flow also times every port against test_clk, so that
+  it repairs the hold paths of the test modes. In a trial to the ECO
+  stage's first report, setup read -0.061 ns and hold +0.029 ns on extracted
+  parasitics, where run 12 read -0.209 and -0.018 ns (runs/readback.rst).
+- The capture and corners tests change test_mode only with every block clock
+  stopped low, and a bench monitor fails a run that changes it with a clock
+  running (3c69dcd, 28f459d). Bench, coverage and mutants pass as before.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, run 11 sign-off run (`make signoff`, 5c1a705, ECO 198168e) |
+| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, run 12 sign-off run (`make signoff`, 955e599) |
 | Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | same |
 | Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | same |
 | ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | same |
-| Bench runs | all pass | 17 of 17 items, 11 runs | run 11 sign-off run (`make signoff`, 5c1a705, ECO 198168e) |
+| Bench runs | all pass | 17 of 17 items, 11 runs | run 12 sign-off run (`make signoff`, 955e599) |
 | Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | same |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 85% (17 of 20); the four survivors change values only where the specification leaves them undefined | same |
 | Bench on the netlists | all runs pass | synthesized and final netlists, 22 of 22 items | same |
-| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 55,363 placed cells | same |
-| Equivalence, synthesized to final netlist | equal | equal (12,760 registers, 170 outputs) | same |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops, all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 11 |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 54,568 placed cells | same |
+| Equivalence, synthesized to final netlist | equal | equal | same |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops (96 to 514 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 12 |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
-| Starting utilization | 46% | 46.0% at global placement (609,850 um2 of cells, 2,276,308 um2 of macros); 899,854 um2 of cells on run 11's routed layout | run 9 global placement (CI check), run 11 sign-off run (`make signoff`, 5c1a705, ECO 198168e) |
-| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 11 |
-| Setup and hold after repair at global route | 0 | setup -0.068 ns (vload_ready), hold +0.101 ns; with the new tree setup 0.000 ns, hold +0.020 ns | run 11 route stage, 5c1a705; new tree 043a012 on run 11's placement |
-| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | func and capture -1.249 ns (162 of 29,953 endpoints, 44.2 ns in all; read_address[3] to the condition tree's readback register); tt +2.56 ns, ff +3.85 ns; shift met | run 11 sign-off run (`make signoff`, 5c1a705, ECO 198168e) |
-| Hold at sign-off, all corners | 0 | func met; -0.020 ns at ff in shift (pcap_data[0]); -0.022 ns at ff in capture (apb_paddr[2], 7 endpoints); apb outputs in shift met | same |
-| Slew, capacitance | Liberty and SDC limits | 1,073 pins over 0.5 ns at ss (110 at tt, 41 at ff); 2 SRAM read pins over 27.56 fF (101.8 and 60.5 fF); clock pins 316.6 ps at tt on 22 pins against 150 ps | same |
-| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | seq_clk 0.985 ns at ss, test_clk 2.428 ns in shift | same |
-| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | func seq 5.49 to 7.62 ns (skew 2.13), adc 3.73 to 4.99 ns (1.27), apb 1.09 to 1.11 ns; shift apb 5.67 ns | scripts/clock_tree.tcl on run 11's routed database and SPEF |
-| Insertion delay and skew, new tree, ss | 3.5 ns, 0.6 ns | func seq 5.68 to 6.57 ns (skew 0.90), adc 3.75 to 4.13 ns (0.38); placement estimates, before routing | scripts/clock_tree.tcl on the tree step of 043a012, run 11's placement |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on run 11's final netlist |
-| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 11's synthesized netlist (Icarus does not elaborate the RTL) |
-| Static IR drop per rail | 3% | VPWR 0.30%, VGND 0.30% (6 mW a macro, fed at both ends of every met5 strap) | run 11 sign-off run (`make signoff`, 5c1a705, ECO 198168e) |
-| Power | estimate | 162.7 mW at ss in func (SRAMs at 6 mW each) | same |
-| Routing, DRC, LVS, antennas | clean | one net (u_vmem/net9692) shorts an SRAM edge and both rails: routing, DRC (35) and LVS fail on it; 1 antenna net | same |
+| Starting utilization | 46% | 46.0% at global placement (609,850 um2 of cells, 2,276,308 um2 of macros); 878,135 um2 of cells on run 12's routed layout | run 9 global placement (CI check), run 12 sign-off run (`make signoff`, 955e599) |
+| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 12 |
+| Setup and hold after repair at global route | 0 | setup -0.098 ns (u_loader write_enable[0]), hold +0.067 ns | run 12 route stage, 955e599 |
+| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | func and capture -0.238 ns (40 of 30,059 endpoints, 3.12 ns in all; vload_data[46] to a loader slot); tt +2.78 ns, ff +4.03 ns; shift met (+4.87 ns) | run 12 sign-off run (`make signoff`, 955e599) |
+| Hold at sign-off, all corners | 0 | func met (+0.040 ns at ff); -0.026 ns at ff in shift (scan_in[14]); -0.019 ns at ff in capture (apb_paddr[2], 6 endpoints) | same |
+| Slew, capacitance, fanout | Liberty and SDC limits | 1,293 pins over 0.5 ns at ss (90 at tt, 12 at ff); 3 SRAM read pins over 27.56 fF (165.3 fF the worst); 112 clock gate leaves over a fanout of 24; clock pins 477.9 ps at tt on 5,734 pins against 150 ps | same |
+| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | seq_clk 0.577 ns at ss (met at tt), test_clk 1.990 ns in shift | same |
+| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | func seq 5.51 to 6.67 ns (skew 1.15), adc 3.53 to 3.90 ns (0.37, met), apb 1.11 to 1.13 ns; shift seq 5.55 to 6.70 ns, adc 3.70 to 4.07 ns, apb 5.69 to 5.71 ns | scripts/clock_tree.tcl on run 12's routed database and SPEF |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on run 12's final netlist |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on run 12's synthesized netlist (Icarus does not elaborate the RTL) |
+| Static IR drop per rail | 3% | 0.30% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 12 sign-off run (`make signoff`, 955e599) |
+| Power | estimate | 164.0 mW at ss in func (SRAMs at 6 mW each; clock 26.3 mW) | same |
+| Routing, DRC, LVS, antennas | clean | routing (0 router violations), DRC and LVS clean; 1 antenna net (an SRAM din0 net on met4) | same |
 
 ## Closed and open
 
@@ -98,38 +90,49 @@ placed capture flops of run 8), the flow through detailed routing with the
 flow's repair and antenna repair after global routing, an ECO stage on the
 routed database with extracted parasitics and antenna repair on the detailed
 wiring, a filled GDS and the hand-off views, SRAM read nets kept direct to
-their capture flops, the bench on both netlists, the apb shift leg (output
-hold met in run 11), the floorplan and scan check in CI, and the project's
-scan flush, OCC and four-state simulation scripts and clock insertion and
-skew script, each seen failing on its case under tests/cases.
+their capture flops, the bench on both netlists, routing, DRC and LVS clean
+(run 12), the apb shift leg (output hold met since run 11), the floorplan
+and scan check in CI, and the project's scan flush, OCC and four-state
+simulation scripts and clock insertion and skew script, each seen failing
+on its case under tests/cases.
 
 Open (each with a row in signoff/pending where sign-off judges it):
 
-- Setup at ss, -1.249 ns in run 11, on the condition tree's configuration
-  readback, and 1,073 slew pins. The route stage's wire
-  estimates had half the extracted resistance on met1 and met2, so its
-  repair left thousands of slew misses for the ECO stage; the fitted values
-  (3d0aba2) are the fix, not yet in a run.
-- Routing, DRC and LVS fail on one net of run 11 that the ECO's widened
-  guides sent along an SRAM edge; the ECO now restores the global route's
-  guides for such a net (22720d0), not yet in a run.
+- Setup at ss, -0.238 ns in run 12 on 40 endpoints: the loader's vload
+  inputs and write enable, the stream buffers' slots behind the bank phase,
+  and the condition readback, which has two cycles since a4205a4 (not yet in
+  a release run).
+- Hold at ff of 26 ps on scan_in[14] in shift and 19 ps on apb_paddr[2] in
+  capture. The flow now repairs the ports against test_clk as well
+  (a4205a4); the scan_in path was already timed in the flow and met its
+  0.05 ns margin there, which sign-off's extraction does not confirm.
+- 1,293 slew pins at ss, the worst on the vout_data ports, three SRAM read
+  pins over their capacitance through antenna diodes, and 112 clock gate
+  leaves over the fanout limit of 24.
+- Clock slew behind the clock gates, 477.9 ps at tt on 5,734 register pins
+  (run 11: 22 pins): the new tree gives each gated group one clkbuf_16,
+  which the tree builder does not buffer further. Port-register skew 0.577
+  ns on seq_clk and 1.99 ns on test_clk.
 - Clock insertion delay (3.5 ns) is missed by about 3 ns: the OCC and trunk
   take 2.3 ns before the tree's root, and each clkbuf_16 level costs 0.3 to
-  0.45 ns at ss. Skew, port-register skew and clock slew are missed in run
-  11; the new tree (043a012) meets the adc skew and halves the seq skew at
-  the tree step.
-- One antenna net in run 11 (1 of 200 after three rounds); five rounds are
-  now allowed (d20841d).
-- Hold at ff of 20 ps on pcap_data[0] in shift and 22 ps on apb_paddr[2] in
-  capture.
-- runs/signoff.csv holds run 9's figures; a `--record` run on run 11 was
-  stopped when the machine ran out of memory beside the sign-off run.
+  0.45 ns at ss.
+- One antenna net in run 12, an SRAM din0 net on met4.
+- The sign-off verdict of run 12 is FAIL, not OPEN, because its checkout
+  still listed routing, DRC and LVS rows that nothing failed under.
 - Four mutants survive: the read copy's enable in rtl/cbu_sequencer.sv and
   three in the APB bridge's read data and the prefetch tag, each of which
   changes a value only in cycles where the specification leaves it
   undefined or unused; the mutants check passes.
-- The capture test changes test_mode while the bench's free-running clocks
-  run, which the integration guide forbids for the chip's test controller.
+- The bench never shifts. test_clk gives no pulses in the capture test and
+  scan_en is raised with test_mode only to arm the OCCs, so the captured
+  state is read at vout_data and over APB (the ADC sample count) after
+  leaving test mode and before the resets, in place of a scan unload. The
+  corners test holds seq_rst_n and adc_rst_n low through capture mode, where
+  the test controller holds them high, to check that the APB slave ends every
+  access with pslverr while a register domain is in reset.
+- `make sim` builds the bench in Verilator with the kit's cell models at the
+  stock -Os, which took 98 minutes in this state; `make bench` builds it
+  in minutes under `signoff`.
 
 ## Using the repository
 
