@@ -6,8 +6,10 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures that the sign-off record
-check compares (run 9, with the bench, size, placement, routing, power,
-slack, exceptions and constrained checks). Records: trial_synthesis.rst,
+check compares: run 12's, recorded on its build at 955e599 with the size,
+placement, routing, power, slack, exceptions and constrained checks (the
+bench figures, which that run left as they were, are run 9's and equal run
+12's). Records: trial_synthesis.rst,
 placement.rst, placement_repair.rst, clock_tree.rst, routing.rst and
 readback.rst.
 

@@ -7,16 +7,16 @@ cbu,bench_branches_untaken,235
 cbu,bench_cycles,14417
 cbu,bench_vout_bubbles,0
 cbu,bench_vout_vectors,11233
-cbu,cell_area_um2,892741
+cbu,cell_area_um2,878135
 cbu,core_area_um2,6.27865e+06
 cbu,die_area_um2,6.38976e+06
-cbu,excepted_endpoints,74904
+cbu,excepted_endpoints,75152
 cbu,exceptions,26
-cbu,hold_slack_ns,-0.609892
+cbu,hold_slack_ns,-0.025632
 cbu,max_delays_ns,10
 cbu,period_ns,12
-cbu,power_mw,162.634
-cbu,setup_slack_ns,-8.38014
+cbu,power_mw,163.954
+cbu,setup_slack_ns,-0.237804
 cbu,synth_cells,37246
-cbu,timed_endpoints,113498
-cbu,wire_length_um,5.68097e+06
+cbu,timed_endpoints,113622
+cbu,wire_length_um,5.49243e+06

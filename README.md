@@ -35,8 +35,8 @@ port-register skew and a clock slew regression behind the clock gates. The
 verdict is FAIL and not OPEN because routing, DRC and LVS are now clean, and
 the rows that run 11 needed for them were still in that checkout's pending
 list ("nothing fails under the pending row cbu:lvs: remove the row"); they
-are removed now. The record check fails on runs/signoff.csv, which has been
-renewed from run 12 since. Of the project's scripts, the scan flush, OCC and
+are removed now. The record check fails on runs/signoff.csv, which held run 9's
+figures and has been recorded from run 12's build since. Of the project's scripts, the scan flush, OCC and
 four-state simulations and the final layout check pass, and the clock script
 reports the insertion misses at ss and a seq_clk skew of 1.15 ns.
 
@@ -118,7 +118,9 @@ Open (each with a row in signoff/pending where sign-off judges it):
   0.45 ns at ss.
 - One antenna net in run 12, an SRAM din0 net on met4.
 - The sign-off verdict of run 12 is FAIL, not OPEN, because its checkout
-  still listed routing, DRC and LVS rows that nothing failed under.
+  still listed routing, DRC and LVS rows that nothing failed under. The
+  pending list now holds only run 12's misses, and runs/signoff.csv its
+  figures; a4205a4 will move the slack figures of the next run.
 - Four mutants survive: the read copy's enable in rtl/cbu_sequencer.sv and
   three in the APB bridge's read data and the prefetch tag, each of which
   changes a value only in cycles where the specification leaves it
