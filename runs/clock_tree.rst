@@ -326,3 +326,12 @@ missed. The slew was not measured in the trials above, which judged
 insertion and skew alone. The gated nets need the tree builder's buffering
 below the leaf, or leaves in clusters of fewer registers, while the delay
 cells in front of the gates keep their registers level with the domain.
+
+A trial on run 12's placement (955e599 with one change to
+flow/scripts/clock_leaves.tcl, tree step only) named each gate leaf's
+output net to the tree builder instead of holding it back. At the tree step
+(ss, func, wires estimated from placement) the worst register clock slew was
+0.599 ns with 4,868 register clock pins over 0.25 ns, against 0.592 ns and
+4,794 on run 12's own tree step, so the builder left those nets as they
+were; it does not buffer a net that a clock buffer already drives. The
+change was not kept.
