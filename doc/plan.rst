@@ -825,12 +825,16 @@ that it is given to the centre of that net's sinks, so without the trunk it
 moved the multiplexer 1.6 mm from its gate. The trunk is made of plain
 buffers, because the tree step skips a net that a clock buffer drives.
 
-Each register clock gate drives its 24 to 56 registers through one clkbuf_16
-at their centre, and the tree step builds the rest with latency balancing
-(flow/scripts/clock_leaves.tcl). Balancing hangs every gate higher in the
-tree than its registers, so after the tree a clock delay cell (clkdlybuf4s15,
-s25 or s50) goes in front of each gate whose registers lead the median of the
-domain's ungated registers by more than 0.2 ns at ss (flow/scripts/post_cts.tcl).
+The tree step builds every other clock net with latency balancing, the
+nets behind the register clock gates included, and clusters their 24 to 56
+registers under its own leaf buffers (flow/scripts/clock_leaves.tcl). With a
+single clkbuf_16 behind each gate instead, a leaf drove up to 32 registers
+over the spread of its group and 5,734 register clock pins missed the slew
+limit (run 12). Balancing hangs every gate higher in the tree than its
+registers, so after the tree a clock delay cell (clkdlybuf4s15, s25 or s50)
+goes in front of each gate whose registers, by their median, lead the median
+of the domain's ungated registers by more than 0.2 ns at ss
+(flow/scripts/post_cts.tcl).
 The SRAM leaf buffers are held out of the tree step, which would gather them
 into a tree of their own on long branches near the root, and are joined
 afterwards to the net one level above the clock net of their macro's capture
@@ -860,7 +864,10 @@ After global routing, slew, capacitance, setup and hold are repaired with the
 global router's parasitics, and diodes are inserted where a net breaks an
 antenna rule, with a ratio margin of 30%, before detailed routing. The SRAM
 LEF has no antenna data, so the flow's run-time copy gives each input pin a
-gate area of 0.06 um2, which lets the repair see the nets into the macros.
+gate area of 0.06 um2, which lets the repair see the nets into the macros,
+and each output pin the diffusion area of a buf_2 output (0.4455 um2). The
+macro's own output drivers are larger than that, and without any diffusion
+area the repair took the read nets as undriven and loaded them with diodes.
 The route stage does not repair antennas after detailed routing, because
 each of the flow's rounds routed the whole block again. The ECO stage does
 it instead, on the nets that still break a rule.

@@ -55,11 +55,15 @@ $(MACRO_VIEWS)/$(SRAM)_%.lib: $(SRAM_LIB)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *( *\([A-Za-z0-9_]*\) *)/library (\1_$*)/' $< >$@
 
 # The macro LEF has no antenna data, so every input pin gets a gate area and the
-# router's antenna repair sees the nets into the macros.
+# router's antenna repair sees the nets into the macros. The output pins get
+# the diffusion area of a buf_2 output, the smallest driver that such a pin
+# can have. Without it the read nets counted as undriven, and run 12's repair
+# put over 30 diodes on some of them, which broke the pins' capacitance limit.
 $(MACRO_VIEWS)/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
 	mkdir -p $(@D)
 	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
-	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< >$@
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
+	    -e '/DIRECTION OUTPUT ;/a\      ANTENNADIFFAREA 0.4455 ;' $< >$@
 
 # content keys: a key file is rewritten only when the hash of its inputs changes,
 # so a stage reruns on changed content, never on a newer date alone

@@ -335,3 +335,43 @@ output net to the tree builder instead of holding it back. At the tree step
 4,794 on run 12's own tree step, so the builder left those nets as they
 were; it does not buffer a net that a clock buffer already drives. The
 change was not kept.
+
+Gated nets back to the tree builder
+-----------------------------------
+
+The clkbuf_16 behind each clock gate was then taken out, so that the tree
+builder clusters the gated registers under leaves of its own as it did in
+run 11, and the delay cells in front of the gates now take the median
+arrival of each gate's registers, found by walking down through the tree's
+buffers. A trial on the placement of a4205a4 ran the tree step alone (4
+threads) and was measured with wires estimated from placement, at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Worst register clock slew at ss
+     - Register clock pins over 0.25 ns at ss
+     - seq_clk sinks (ns)
+     - adc_clk sinks (ns)
+     - Hold buffers
+   * - run 12 (gate leaves)
+     - 0.592 ns
+     - 4,794
+     - 5.68 to 6.57 (0.90)
+     - 3.75 to 4.13 (0.38)
+     - 383
+   * - gated nets to the tree builder
+     - 0.207 ns
+     - 0
+     - 5.56 to 6.53 (0.97)
+     - 3.77 to 4.03 (0.26)
+     - 722
+
+The worst clock pin slew falls to about a third, and insertion and skew stay
+where they were. The 208 delay cells in front of the gates keep the gated
+registers level with the rest: the earliest and latest seq_clk sinks are
+both ungated stream-buffer registers. The repair after the tree found 661
+hold endpoints (run 12's tree step: 304) and added 722 hold buffers. Its
+setup ended at +0.03 ns and hold at +0.10 ns. The slew at the typical
+corner, which the sign-off check judges, was not read in this trial.

@@ -40,41 +40,6 @@ puts "SRAM clock leaves: $leaves"
 
 source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 
-proc cbu_sink_centre {net} {
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr sinks
-    }
-  }
-  return [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
-}
-
-# gate leaves
-# Each register clock gate drives its 24 to 56 registers through one clkbuf_16
-# at their centre. The tree builder gave each gated net a tree of two levels,
-# one more than the group needs.
-set ::cbu_fixed_nets {}
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [cbu_sink_centre $net] x y
-  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_gate_leaf_$gates -net_name clock_gate_leaf_net_$gates
-  lappend ::cbu_fixed_nets [$net getName] [[[$inst findITerm GCLK] getNet] getName]
-  incr gates
-}
-puts "clock gate leaves: $gates"
-
 # The tree builder gathers the SRAM leaves into a tree of their own. With
 # latency balancing on, it hung that tree high up with 2 mm branches, and a
 # clkbuf_16 there drove 0.93 pF for 1.2 ns. The leaves are therefore held out
@@ -91,9 +56,9 @@ foreach inst [$block getInsts] {
 # The tree builder stops at the clock multiplexers of the OCCs and of the apb
 # domain and left the 4,437 sinks behind the seq_clk multiplexer on one net.
 # Every other net that carries a clock is therefore named to it, the
-# multiplexer outputs included. The trunks, the port buffers and the gate
-# leaves are built already and are left out.
-set skipped [concat $::cbu_trunk_nets $::cbu_fixed_nets]
+# multiplexer outputs included. The trunks and the port buffers are built
+# already and are left out.
+set skipped $::cbu_trunk_nets
 set clock_nets {}
 foreach net [sta::find_all_clk_nets] {
   if {[$net getName] ni $skipped} {

@@ -47,12 +47,48 @@ estimate_parasitics -placement
 # ss. A clock delay cell goes in front of each gate whose registers lead the
 # median of the ungated registers by more than 0.2 ns. The arrivals are read
 # in functional mode.
+# The tree builder's dummy loads are clock buffers with no output net.
+proc cbu_gated_registers {net} {
+  set registers {}
+  if {$net eq "NULL"} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      lappend registers {*}[cbu_gated_registers [[$inst findITerm X] getNet]]
+    } else {
+      lappend registers [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $registers
+}
+
+proc cbu_median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set gate_registers [dict create]
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    set registers [cbu_gated_registers [[$inst findITerm GCLK] getNet]]
+    dict set gate_registers [$inst getName] $registers
+    foreach register $registers {
+      dict set gated [get_full_name $register] 1
+    }
+  }
+}
+
 set arrivals [dict create seq_clk {} adc_clk {}]
 foreach pin [all_registers -clock_pins] {
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match *clock_gate_leaf* [[$driver getInst] getName]]} {
+  if {[dict exists $gated [get_full_name $pin]]} {
     continue
   }
   set clock [get_name [get_property $pin clocks]]
@@ -62,29 +98,20 @@ foreach pin [all_registers -clock_pins] {
 }
 set medians [dict create]
 dict for {clock values} $arrivals {
-  set values [lsort -real $values]
-  dict set medians $clock [lindex $values [expr {[llength $values] / 2}]]
+  dict set medians $clock [cbu_median $values]
 }
 puts "ungated register clock medians at ss: $medians"
 
 set delay_cells {0.38 sky130_fd_sc_hd__clkdlybuf4s15_1 0.6 sky130_fd_sc_hd__clkdlybuf4s25_1 1e9 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set delayed 0
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-    continue
+dict for {name registers} $gate_registers {
+  set inst [$block findInst $name]
+  set clock [get_name [get_property [lindex $registers 0] clocks]]
+  set gate_arrivals {}
+  foreach register $registers {
+    lappend gate_arrivals [get_property $register arrival_max_rise]
   }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set register [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  set clock [get_name [get_property $register clocks]]
-  set lead [expr {[dict get $medians $clock] - [get_property $register arrival_max_rise]}]
+  set lead [expr {[dict get $medians $clock] - [cbu_median $gate_arrivals]}]
   if {$lead < 0.2} {
     continue
   }
