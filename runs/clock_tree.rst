@@ -375,3 +375,43 @@ both ungated stream-buffer registers. The repair after the tree found 661
 hold endpoints (run 12's tree step: 304) and added 722 hold buffers. Its
 setup ended at +0.03 ns and hold at +0.10 ns. The slew at the typical
 corner, which the sign-off check judges, was not read in this trial.
+
+Port registers in shift and func
+--------------------------------
+
+Run 12 put 155 of 726 test_clk port registers more than 1.2 ns from the
+mean test_clk arrival in shift (1.990 ns the worst, an adc register): the
+adc tree is about 2 ns shorter than the seq tree, and test_clk reaches both.
+Two dlygate4sd3_1 cells on the test_clk input of the adc OCC's multiplexer
+(CLOCK_ADC_SHIFT_DELAYS) move the adc registers next to the seq registers
+in shift and leave func and capture alone. After the tree, each port
+register that leads its domain's mean arrival by more than 0.3 ns at ss
+also gets a clock delay cell (30 cells, all seq).
+
+A trial on run 14's placement (a707b40 with these changes, tree step only,
+4 threads) was measured at ss with one corner loaded, wires estimated by
+the platform's settings and the arrival taken midway between early and
+late, as the port budgets take it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - seq_clk port registers from the mean, func (ns)
+     - test_clk port registers from the mean, shift (ns)
+     - test_clk port registers over 1.2 ns
+   * - a707b40
+     - -0.317 to +0.487
+     - -1.582 to +0.863
+     - 155 of 715
+   * - adc shift delays and port register delays
+     - -0.300 to +0.486
+     - -0.349 to +0.436
+     - 0 of 715
+
+In shift the adc sinks move from 3.8 to 4.1 ns to 6.0 to 6.3 ns, which is
+over the 3.5 ns insertion limit as before, and the seq sinks stay at 5.6 to
+6.6 ns. The port register delay cells changed the func figures little at
+this stage, where the spread is within 0.5 ns already; run 12 measured
+0.577 ns on its routed tree. The repair after the tree ended at +0.03 ns
+setup and +0.10 ns hold with 589 hold buffers (a707b40's tree step: 722).
