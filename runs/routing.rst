@@ -609,3 +609,43 @@ dout1[24], six). The SRAM's LEF gives its output pins no
 diffusion area, so antenna repair takes each read net as unprotected and
 adds diodes until the ratio holds. A diffusion area on the output pins of
 the run-time LEF copy is the fix, not yet made.
+
+Output buffers beside their pins
+--------------------------------
+
+Run 12's worst slew pins were the vout_data ports (1.742 ns at ss on
+vout_data[60]). The flow's port buffer for that pin, output647 (buf_16),
+stood 1.5 mm east of the pin, near its register, and drove 0.40 pF of wire
+to the west edge. A repair_design on run 12's final database left the net
+as it was, since repair does not buffer a net that drives a port. The port
+buffers go in before global placement, and the placer sets each output
+buffer anywhere on the line from its register to its pin.
+
+After the placement stage's own repair, flow/scripts/place_repair.tcl now
+moves each output port buffer to the core edge level with its pin, and
+repairs again, so that the register's side of the net gets its buffers. A
+trial of ce8cd61 with this change (4 threads, through the tree step) moved
+173 buffers; repair then found 171 slew violations and added 418 buffers.
+Measured at the tree step with the flow's wire estimates (slow and fast
+corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Worst output port slew
+     - Output ports over 0.5 ns
+     - Slew violations in all
+   * - a707b40 (run 14's design)
+     - 1.764 ns (scan_out[21])
+     - 76
+     - 1,306
+   * - output buffers at their pins
+     - 0.332 ns (vout_data[103])
+     - 0
+     - 1,076
+
+The tree step's repair ended at +0.01 ns setup and +0.09 ns hold. With this
+placement the seq_clk port registers lie between -0.28 and +0.63 ns of the
+mean at ss (11 over 0.5 ns, the latest loader slots), where ce8cd61's
+placement had -0.30 to +0.49 ns.
