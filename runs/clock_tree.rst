@@ -415,3 +415,10 @@ over the 3.5 ns insertion limit as before, and the seq sinks stay at 5.6 to
 this stage, where the spread is within 0.5 ns already; run 12 measured
 0.577 ns on its routed tree. The repair after the tree ended at +0.03 ns
 setup and +0.10 ns hold with 589 hold buffers (a707b40's tree step: 722).
+
+These two changes were taken out of the flow again, together with the
+output buffer change of runs/routing.rst, so that the flow's inputs equal
+run 14's (a707b40). The next release run then repeats run 14 at the same
+thread count, and its verdict shows the pending list and the recorded
+figures as they were written from run 14. The changes stand in commits
+ce8cd61 and 6355f75, to be applied again after that run.

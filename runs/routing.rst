@@ -649,3 +649,7 @@ The tree step's repair ended at +0.01 ns setup and +0.09 ns hold. With this
 placement the seq_clk port registers lie between -0.28 and +0.63 ns of the
 mean at ss (11 over 0.5 ns, the latest loader slots), where ce8cd61's
 placement had -0.30 to +0.49 ns.
+
+The change was taken out of the flow again with the clock tree changes of
+ce8cd61 (see runs/clock_tree.rst), so that the next release run repeats
+run 14. It stands in commit 6355f75.
