@@ -332,6 +332,42 @@ readback.rst.
      - 
      - 
      - 
+   * - trial: gated nets to the tree builder
+     - a707b40 tree step on a4205a4's placement (4 threads)
+     - tree step and its repair
+     - +0.03 (placement estimates)
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
+   * - run 14, route stage (release run)
+     - a707b40 (gated nets to the tree builder, SRAM output diffusion area, readback in two cycles, ports against test_clk)
+     - global route and repair (about 80 minutes), detailed route (60 minutes)
+     - -0.377 (u_loader write_enable[0], global route parasitics)
+     - -54.3 at startpoints, -0.4 at endpoints
+     - +0.101
+     - 43 (first route)
+     - 0 (133 antenna nets)
+     - 
+   * - trial: adc shift leg and port register delays
+     - ce8cd61 tree step on run 14's placement (4 threads)
+     - tree step and its repair
+     - +0.03 (placement estimates)
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
+   * - trial: output buffers beside their pins
+     - 6355f75 (4 threads)
+     - tree step and its repair
+     - +0.01 (placement estimates)
+     - 0.0
+     - +0.09
+     - 31 (first route)
+     - 
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -25,32 +25,43 @@ The block is **not signed off**. RTL freeze was declared at commit 51121ce
 and a4205a4, which adds an assertion only). The figures below are run 12's
 unless a row names another run.
 
-Run 12 is the release run of 955e599, the first with the new clock tree, the
-fitted wire estimates, the ECO's guide fallback and five antenna rounds. It
-started from a clean checkout with one `make signoff`. Its sign-off run
-ended SIGNOFF FAIL with every real miss on a row of signoff/pending: setup
--0.238 ns at ss (run 11: -1.249 ns) on 40 endpoints, hold 19 to 26 ps short
-at ff on input ports in the test modes, 1,293 slew pins, one antenna net,
-port-register skew and a clock slew regression behind the clock gates. The
-verdict is FAIL and not OPEN because routing, DRC and LVS are now clean, and
-the rows that run 11 needed for them were still in that checkout's pending
-list ("nothing fails under the pending row cbu:lvs: remove the row"); they
-are removed now. The record check fails on runs/signoff.csv, which held run 9's
-figures and has been recorded from run 12's build since. Of the project's scripts, the scan flush, OCC and
-four-state simulations and the final layout check pass, and the clock script
-reports the insertion misses at ss and a seq_clk skew of 1.15 ns.
+Run 12 is the release run of 955e599. Its sign-off run ended SIGNOFF FAIL
+with every real miss on a row of signoff/pending: setup -0.238 ns at ss on
+40 endpoints, hold 19 to 26 ps short at ff on input ports in the test modes,
+1,293 slew pins, one antenna net, port-register skew and a clock slew
+regression behind the clock gates (477.9 ps at tt on 5,734 register clock
+pins). The verdict was FAIL and not OPEN because the checkout still listed
+routing, DRC and LVS rows that nothing failed under.
 
-Changes after run 12, in no release run yet:
+Run 14 is the release run of a707b40: the readback in two cycles and the
+ports timed against test_clk (a4205a4), the gated clock nets given back to
+the tree builder, and a diffusion area on the SRAM output pins. Its flow
+reached global route at -0.377 ns (u_loader write_enable[0], global route
+parasitics; run 12: -0.098 ns) and hold +0.101 ns with 43 overflows, and
+the detailed route ended with no violations and 133 antenna nets. The ECO
+stage's first report on extracted parasitics read setup -0.186 ns (TNS
+-0.316 ns; run 12: -0.209 ns, -0.519 ns), hold +0.055 ns (run 12: -0.018
+ns), 2,361 slew and 3 capacitance pins, and its antenna rounds took the
+antenna nets from 178 to 18, 6 and 1. Run 14's sign-off run had not ended
+when this was written.
 
-- The condition readback is a two-cycle path in the constraints, with an
-  assertion in the sequencer that every bench run checks (a4205a4), and
-  without a mode the flow also times every port against test_clk, so that
-  it repairs the hold paths of the test modes. In a trial to the ECO
-  stage's first report, setup read -0.061 ns and hold +0.029 ns on extracted
-  parasitics, where run 12 read -0.209 and -0.018 ns (runs/readback.rst).
-- The capture and corners tests change test_mode only with every block clock
-  stopped low, and a bench monitor fails a run that changes it with a clock
-  running (3c69dcd, 28f459d). Bench, coverage and mutants pass as before.
+The sign-off run of a design that a4205a4 changes cannot pass the record
+check against runs/signoff.csv, which holds run 12's figures: a4205a4 adds
+two exceptions (26 to 28). The record is therefore renewed from run 14's
+build. The flow's inputs are kept equal to run 14's (edb146c), so that the
+next release run repeats run 14 at 8 threads and is judged against the
+pending list and the record written from it. Three flow changes made
+during run 14 wait in ce8cd61 and 6355f75 until then:
+
+- Two delay cells on the test_clk input of the adc OCC's multiplexer bring
+  the adc registers level with the seq registers in shift. At the tree step
+  the test_clk port registers lay within -0.35 to +0.44 ns of the mean
+  (run 14's tree step: -1.58 to +0.86 ns, 155 over 1.2 ns). Port registers
+  that lead their domain's mean by more than 0.3 ns get a clock delay cell
+  (runs/clock_tree.rst).
+- Each output port buffer is moved beside its pin before the placement
+  stage's repair, which then buffers the register's side. At the tree step
+  the output ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
