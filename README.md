@@ -41,16 +41,17 @@ parasitics; run 12: -0.098 ns) and hold +0.101 ns with 43 overflows, and
 the detailed route ended with no violations and 133 antenna nets. The ECO
 stage's first report on extracted parasitics read setup -0.186 ns (TNS
 -0.316 ns; run 12: -0.209 ns, -0.519 ns), hold +0.055 ns (run 12: -0.018
-ns), 2,361 slew and 3 capacitance pins, and its antenna rounds took the
-antenna nets from 178 to 18, 6 and 1. Run 14's sign-off run had not ended
-when this was written.
+ns), 2,361 slew and 3 capacitance pins, and its five antenna rounds found
+178, 18, 6, 1 and 1 nets. Run 14 did not reach its sign-off
+run within the working session in which it was started, so it has no
+verdict, and the sign-off figures in the table are still run 12's.
 
 The sign-off run of a design that a4205a4 changes cannot pass the record
 check against runs/signoff.csv, which holds run 12's figures: a4205a4 adds
-two exceptions (26 to 28). The record is therefore renewed from run 14's
-build. The flow's inputs are kept equal to run 14's (edb146c), so that the
-next release run repeats run 14 at 8 threads and is judged against the
-pending list and the record written from it. Three flow changes made
+two exceptions (26 to 28), and signoff/pending lists that miss. The flow's
+inputs are kept equal to run 14's (edb146c), so that the record and the
+pending list can be written from run 14's finished build, and the next
+release run, which repeats run 14 at 8 threads, is judged against them. Three flow changes made
 during run 14 wait in ce8cd61 and 6355f75 until then:
 
 - Two delay cells on the test_clk input of the adc OCC's multiplexer bring
@@ -117,21 +118,31 @@ Open (each with a row in signoff/pending where sign-off judges it):
   capture. The flow now repairs the ports against test_clk as well
   (a4205a4); the scan_in path was already timed in the flow and met its
   0.05 ns margin there, which sign-off's extraction does not confirm.
-- 1,293 slew pins at ss, the worst on the vout_data ports, three SRAM read
-  pins over their capacitance through antenna diodes, and 112 clock gate
-  leaves over the fanout limit of 24.
+- 1,293 slew pins at ss, the worst on the vout_data ports, whose buffers
+  the placer left up to 1.5 mm from their pins (fix held in 6355f75), three
+  SRAM read pins over their capacitance through antenna diodes (run 14 gives
+  the SRAM outputs a diffusion area; its ECO stage's first report still had
+  3 capacitance pins, the worst an SRAM read pin at 0.10 pF), and 112 clock gate leaves over the fanout limit of
+  24 (gone in a707b40, not yet signed off).
 - Clock slew behind the clock gates, 477.9 ps at tt on 5,734 register pins
-  (run 11: 22 pins): the new tree gives each gated group one clkbuf_16,
-  which the tree builder does not buffer further. Port-register skew 0.577
-  ns on seq_clk and 1.99 ns on test_clk.
+  in run 12. a707b40 gives the gated nets back to the tree builder: at the
+  tree step the worst register clock slew fell from 0.592 to 0.207 ns at ss,
+  not yet measured at sign-off. Port-register skew 0.577 ns on seq_clk and
+  1.99 ns on test_clk (the adc shift delay in ce8cd61 is held).
 - Clock insertion delay (3.5 ns) is missed by about 3 ns: the OCC and trunk
   take 2.3 ns before the tree's root, and each clkbuf_16 level costs 0.3 to
   0.45 ns at ss.
-- One antenna net in run 12, an SRAM din0 net on met4.
-- The sign-off verdict of run 12 is FAIL, not OPEN, because its checkout
-  still listed routing, DRC and LVS rows that nothing failed under. The
-  pending list now holds only run 12's misses, and runs/signoff.csv its
-  figures; a4205a4 will move the slack figures of the next run.
+- One antenna net in run 12, an SRAM din0 net on met4; run 14's fifth ECO
+  antenna round still found one net.
+- Setup after run 14's global route, -0.377 ns on u_loader write_enable[0]:
+  the path runs from the loader's read pointer through the slot multiplexer
+  and the collision compare against the bank rows to the SRAM chip selects,
+  about 10 ns of mostly wire across the die.
+- No release run has a verdict since run 12. Run 14 (a707b40) reached its
+  ECO stage; its record and pending list are to be written from its build,
+  and the next release run of these inputs then repeats it. The record
+  check fails on runs/signoff.csv (run 12's figures) for any run after
+  a4205a4, and has a pending row.
 - Four mutants survive: the read copy's enable in rtl/cbu_sequencer.sv and
   three in the APB bridge's read data and the prefetch tag, each of which
   changes a value only in cycles where the specification leaves it
