@@ -350,6 +350,15 @@ readback.rst.
      - 43 (first route)
      - 0 (133 antenna nets)
      - 
+   * - run 14, ECO stage, before repair
+     - same as run 14's route stage
+     - ECO, extracted; five antenna rounds (178, 18, 6, 1 and 1 nets); no sign-off run within the session
+     - -0.186
+     - -0.3
+     - +0.055
+     - 
+     - 
+     - 
    * - trial: adc shift leg and port register delays
      - ce8cd61 tree step on run 14's placement (4 threads)
      - tree step and its repair

@@ -653,3 +653,24 @@ placement had -0.30 to +0.49 ns.
 The change was taken out of the flow again with the clock tree changes of
 ce8cd61 (see runs/clock_tree.rst), so that the next release run repeats
 run 14. It stands in commit 6355f75.
+
+Run 14
+------
+
+Run 14 (a707b40) gave the SRAM output pins a diffusion area. After its
+detailed route 133 nets broke an antenna rule (run 12: 109). At the ECO
+stage's first report two of run 12's three overloaded read pins were
+clean, with no diodes on their nets (g_bank[0].g_field[2] dout1[15] and
+dout1[30]), but dout1[24] of the same macro carried 7 diodes and 0.10 pF:
+
+::
+
+   eco before repair
+   worst slack max -0.186
+   worst slack min 0.055
+   tns max -0.316
+   slew violations 2361, capacitance violations 3
+
+The ECO's five antenna rounds found 178, 18, 6, 1 and 1 nets. The session
+ended before the final stage and the sign-off run, so run 14 has no
+extracted sign-off figures.

@@ -122,8 +122,9 @@ Open (each with a row in signoff/pending where sign-off judges it):
   the placer left up to 1.5 mm from their pins (fix held in 6355f75), three
   SRAM read pins over their capacitance through antenna diodes (run 14 gives
   the SRAM outputs a diffusion area; its ECO stage's first report still had
-  3 capacitance pins, the worst an SRAM read pin at 0.10 pF), and 112 clock gate leaves over the fanout limit of
-  24 (gone in a707b40, not yet signed off).
+  3 capacitance pins, the worst an SRAM read pin at 0.10 pF), and 112 clock
+  gate leaves over the fanout limit of 24 (gone in a707b40, not yet signed
+  off).
 - Clock slew behind the clock gates, 477.9 ps at tt on 5,734 register pins
   in run 12. a707b40 gives the gated nets back to the tree builder: at the
   tree step the worst register clock slew fell from 0.592 to 0.207 ns at ss,
