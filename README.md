@@ -133,8 +133,10 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - Clock insertion delay (3.5 ns) is missed by about 3 ns: the OCC and trunk
   take 2.3 ns before the tree's root, and each clkbuf_16 level costs 0.3 to
   0.45 ns at ss.
-- One antenna net in run 12, an SRAM din0 net on met4; run 14's fifth ECO
-  antenna round still found one net.
+- One antenna net in run 12, an SRAM din0 net on met4. Run 14's build,
+  finished from its routed database with the same inputs and 8 threads,
+  ended its fifth ECO antenna round with no antenna nets in the router's
+  check, so signoff/pending no longer lists the antenna check.
 - Setup after run 14's global route, -0.377 ns on u_loader write_enable[0]:
   the path runs from the loader's read pointer through the slot multiplexer
   and the collision compare against the bank rows to the SRAM chip selects,
