@@ -6,10 +6,11 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures that the sign-off record
-check compares: run 12's, recorded on its build at 955e599 with the size,
-placement, routing, power, slack, exceptions and constrained checks (the
-bench figures, which that run left as they were, are run 9's and equal run
-12's). Records: trial_synthesis.rst,
+check compares: run 14's, recorded on its finished build (a707b40 inputs)
+with the size, placement, macros, grid, routing, antenna, DRC, LVS,
+parasitics, corners, slack, clocks, electrical, power, IR drop, SDC,
+constrained and exceptions checks (the bench figures, which that run left
+as they were, are run 9's and equal run 12's). Records: trial_synthesis.rst,
 placement.rst, placement_repair.rst, clock_tree.rst, routing.rst and
 readback.rst.
 
@@ -352,10 +353,37 @@ readback.rst.
      - 
    * - run 14, ECO stage, before repair
      - same as run 14's route stage
-     - ECO, extracted; five antenna rounds (178, 18, 6, 1 and 1 nets); no sign-off run within the session
+     - ECO, extracted; stopped in the fifth antenna round (178, 18, 6, 1 and 1 nets at the start of each)
      - -0.186
      - -0.3
      - +0.055
+     - 
+     - 
+     - 
+   * - run 14, finished build
+     - a707b40 inputs; the route stage's database copied and finished at 8 threads
+     - ECO (antenna nets 178, 18, 6, 1, 1, then 0), final stage, the sign-off command's layout checks with --record, project scripts
+     - -0.121 (sign-off, extracted; tt +2.89, ff +4.08)
+     - -0.35 (4 endpoints)
+     - -0.138 (shift, ss); -0.023 (capture, ff); func +0.041
+     - 
+     - 0 (DRC, LVS, routing and antennas clean)
+     - 3,182,239 (905,931 of cells)
+   * - run 15 (release run)
+     - b7a7de6
+     - detailed route, stopped: the pending row of the antenna check would have failed
+     - -0.377 (global route, as run 14)
+     - 
+     - +0.101
+     - 43
+     - 
+     - 
+   * - run 16 (release run)
+     - 174608b (b7a7de6 without the antenna row)
+     - `make signoff` from a clean checkout, running at the time of writing; expected verdict OPEN
+     - 
+     - 
+     - 
      - 
      - 
      - 

@@ -672,5 +672,74 @@ dout1[30]), but dout1[24] of the same macro carried 7 diodes and 0.10 pF:
    slew violations 2361, capacitance violations 3
 
 The ECO's five antenna rounds found 178, 18, 6, 1 and 1 nets. The session
-ended before the final stage and the sign-off run, so run 14 has no
-extracted sign-off figures.
+ended in the fifth round, before the final stage and the sign-off run.
+
+Run 14's build finished
+-----------------------
+
+The route stage's database of run 14 was copied and the ECO stage, the
+final stage, the sign-off command's layout checks (with ``--record``) and
+the project's scripts were run on it with the same inputs and 8 threads.
+The repeated ECO stage's log equals run 14's as far as run 14 got (5,684
+nets with changed pins, 516 reset nets, 50 widened guides, then 178, 18, 6,
+1 and 1 antenna nets), so a release run of these inputs gives the same
+database. The fifth round removed the last antenna net:
+
+::
+
+   [INFO ANT-0002] Found 0 net violations.
+   eco after repair, estimated parasitics on the changed nets
+   worst slack max -0.004
+   worst slack min 0.052
+   tns max -0.004
+   slew violations 293, capacitance violations 3
+
+The sign-off command then read, on extraction of the whole routed block:
+
+::
+
+   OPEN  slack   setup/func/ss_100C_1v60: -0.1205 ns, head_tag[12] to u_vout select[0]; 4 of 30021 endpoints miss
+                 hold/shift/ss_100C_1v60: -0.13834 ns, scan_in[11] to g_entry[11].address_word[1] SCD; 2 of 29773
+                 hold/capture/ff_n40C_1v95: -0.022601 ns, apb_paddr[2] to u_apb_bridge reg_addr[2]; 7 of 23776
+   OPEN  clocks  slew/func/tt_025C_1v80: 152.18 ps (at most 150); 1 of 12759 pins over
+   PASS  antenna, routing, drc, lvs, ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 12
+     - Run 14, finished
+   * - Setup at ss, func and capture
+     - -0.238 ns, 40 endpoints
+     - -0.121 ns, 4 endpoints
+   * - Worst hold
+     - -0.026 ns (shift, ff)
+     - -0.138 ns (shift, ss)
+   * - Slew pins at ss
+     - 1,293
+     - 862
+   * - SRAM read pins over capacitance
+     - 3 (165.3 fF the worst)
+     - 3 (101.3 fF the worst)
+   * - Clock gate leaves over fanout
+     - 112
+     - 0
+   * - Register clock pins over 150 ps at tt
+     - 5,734 (477.9 ps)
+     - 1 (152.2 ps)
+   * - Antenna nets
+     - 1
+     - 0
+   * - Port-register skew, seq_clk and test_clk
+     - 0.577 ns, 1.990 ns
+     - 0.526 ns, 1.914 ns
+
+The hold misses in shift grew: the worst is now at ss on scan_in[11]. The
+ECO stage's own last report, with the flow's constraints and estimated
+parasitics on the nets that it changed, read hold +0.052 ns, and the cause
+of the difference on the scan_in paths has not been traced yet. Of the SRAM
+read pins over their capacitance, dout1[24] carried 7 diodes at the ECO
+stage's first report; the diode counts on the final database were not read.
+The bench, coverage, mutants, netlist bench,
+equivalence, RTL and crossing checks were not run on this build.

@@ -7,16 +7,17 @@ cbu,bench_branches_untaken,235
 cbu,bench_cycles,14417
 cbu,bench_vout_bubbles,0
 cbu,bench_vout_vectors,11233
-cbu,cell_area_um2,878135
+cbu,cell_area_um2,905931
 cbu,core_area_um2,6.27865e+06
 cbu,die_area_um2,6.38976e+06
-cbu,excepted_endpoints,75152
-cbu,exceptions,26
-cbu,hold_slack_ns,-0.025632
+cbu,excepted_endpoints,75188
+cbu,exceptions,28
+cbu,hold_slack_ns,-0.13834
 cbu,max_delays_ns,10
+cbu,multicycles,3
 cbu,period_ns,12
-cbu,power_mw,163.954
-cbu,setup_slack_ns,-0.237804
+cbu,power_mw,164.421
+cbu,setup_slack_ns,-0.120501
 cbu,synth_cells,37246
-cbu,timed_endpoints,113622
-cbu,wire_length_um,5.49243e+06
+cbu,timed_endpoints,113544
+cbu,wire_length_um,5.62277e+06
