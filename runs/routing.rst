@@ -735,10 +735,24 @@ The sign-off command then read, on extraction of the whole routed block:
      - 0.577 ns, 1.990 ns
      - 0.526 ns, 1.914 ns
 
-The hold misses in shift grew: the worst is now at ss on scan_in[11]. The
-ECO stage's own last report, with the flow's constraints and estimated
-parasitics on the nets that it changed, read hold +0.052 ns, and the cause
-of the difference on the scan_in paths has not been traced yet. Of the SRAM
+The hold misses in shift grew: the worst is now at ss on scan_in[11].
+Sign-off times scan_in from the clock arrival at the port register nearest
+test_clk's mean (u_prefetch slot[224], 5.287 ns at ss). The captured
+register, g_entry[11].address_word[1], sits behind its entry's clock gate
+and a clkdlybuf4s25 delay cell and gets test_clk at 6.642 ns, so its 0.519
+ns hold time leaves the 0.748 ns scan data path 0.138 ns short:
+
+::
+
+   5.2872   input external delay (reference slot[224] CLK)
+   6.0350   data arrival time at g_entry[11].address_word[1] SCD
+   6.1733   data required time (clock 6.642, uncertainty 0.050, hold -0.519)
+  -0.1383   slack (VIOLATED)
+
+The ECO stage's own last report, with the flow's constraints and estimated
+parasitics on the nets that it changed, read hold +0.052 ns. Which
+reference register the flow's reading of the constraints chose, and so why
+its repair saw these paths met, was not read. Of the SRAM
 read pins over their capacitance, dout1[24] carried 7 diodes at the ECO
 stage's first report; the diode counts on the final database were not read.
 The bench, coverage, mutants, netlist bench,
