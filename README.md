@@ -40,7 +40,9 @@ port-register skew on seq_clk (0.526 ns) and test_clk (1.914 ns), one
 register clock pin at 152.2 ps at tt, and clock insertion and seq skew.
 Each stands in signoff/pending. The bench, coverage, mutants, netlist bench,
 equivalence and crossing checks were not run on this build, and their rows
-below are still run 12's (the RTL is unchanged since run 12).
+below are still run 12's. Since run 12 the RTL has changed only by the
+assertion of a4205a4, and the bench by its capture and corners tests
+(3c69dcd, 28f459d), which CI runs on every landing.
 
 Run 15, the release run of b7a7de6, was stopped during its detailed route:
 run 14's finished build showed that the last ECO antenna round leaves no
