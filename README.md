@@ -118,8 +118,9 @@ Open (each with a row in signoff/pending where sign-off judges it):
   sign-off run is expected to end SIGNOFF OPEN, with the record check among
   the listed misses, since its checkout holds run 12's record. The checks
   that the finished build did not run (bench, coverage, mutants, netlist
-  bench, equivalence, RTL and crossing checks) passed in run 12 on the same
-  RTL, and CI runs the first three on every landing.
+  bench, equivalence, RTL and crossing checks) passed in run 12, before the
+  assertion of a4205a4 and the bench changes, and CI runs the first three on
+  every landing.
 - Setup at ss, -0.121 ns on 4 endpoints: u_vout select[0] from a stream
   buffer's head tag, u_loader write_enable[0] from the prefetch phase (-0.103
   ns), and two loader slots from vload_data[62] (-0.063 ns). The loader's
