@@ -380,11 +380,20 @@ readback.rst.
      - 
    * - run 16 (release run)
      - 174608b (b7a7de6 without the antenna row)
-     - `make signoff` from a clean checkout, running at the time of writing; expected verdict OPEN
+     - global route, cut off with no verdict; its figures up to there equal run 14's
      - 
      - 
      - 
      - 
+     - 
+     - 
+   * - trial: held changes through global route
+     - 73ade2f with the flow parts of ce8cd61 and 6355f75 (8 threads)
+     - detailed route, stopped so that run 17 kept the machine
+     - +0.012 (global route)
+     - 0.0
+     - +0.100
+     - 31
      - 
      - 
    * - trial: adc shift leg and port register delays

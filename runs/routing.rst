@@ -757,3 +757,53 @@ read pins over their capacitance, dout1[24] carried 7 diodes at the ECO
 stage's first report; the diode counts on the final database were not read.
 The bench, coverage, mutants, netlist bench,
 equivalence, RTL and crossing checks were not run on this build.
+
+The held changes through global route
+-------------------------------------
+
+A trial applied the flow parts of ce8cd61 and 6355f75 to 73ade2f (the adc
+shift leg's two delay cells, the port register delay step and the output
+buffers moved beside their pins) and ran the flow from synthesis at 8
+threads, beside run 17. It was stopped in its detailed route so that run 17
+kept the machine. With the output buffers at the west edge, the placement
+stage's second repair added 418 buffers, and the port register delay step
+found no port register more than 0.3 ns ahead of its domain's mean (seq_clk
+mean 5.934 ns over 444 port registers, adc_clk 3.968 ns over 145, at ss).
+From the route stage's log, against run 17's, which has run 14's inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage (flow estimates, ss)
+     - Run 17
+     - Trial
+   * - Slew violations found by repair
+     - 2,423
+     - 2,304
+   * - Setup endpoints before repair
+     - 248
+     - 225
+   * - Setup after repair
+     - -0.377 ns (u_loader write_enable[0])
+     - +0.012 ns
+   * - Hold endpoints before repair
+     - 411
+     - 26
+   * - Hold buffers inserted
+     - 159
+     - 24
+   * - Global route overflow
+     - 43
+     - 31
+   * - Wire length
+     - 6,847,242 um
+     - 6,876,395 um
+
+::
+
+   run 17  final |  84 |  52 |  39 | 2 | 6 | -0.0% | -0.377 | -54.3 | -0.4 | 1 | u_loader/write_enable[0]
+   trial   final |  74 |  45 |  38 | 1 | 6 | -0.0% |  0.012 | -52.4 |  0.0 | 0 | u_loader/vload_ready
+
+The trial's detailed route, ECO stage and sign-off were not run, so its
+effect on the sign-off slew, port-register skew and hold figures is not
+known.
