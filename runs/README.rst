@@ -6,13 +6,13 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures that the sign-off record
-check compares: run 14's, recorded on its finished build (a707b40 inputs)
-with the size, placement, macros, grid, routing, antenna, DRC, LVS,
-parasitics, corners, slack, clocks, electrical, power, IR drop, SDC,
-constrained and exceptions checks (the bench figures, which that run left
-as they were, are run 9's and equal run 12's). Records: trial_synthesis.rst,
-placement.rst, placement_repair.rst, clock_tree.rst, routing.rst and
-readback.rst.
+check compares (run 17's record check passed against them): run 14's,
+recorded on its finished build (a707b40 inputs) with the size, placement,
+macros, grid, routing, antenna, DRC, LVS, parasitics, corners, slack,
+clocks, electrical, power, IR drop, SDC, constrained and exceptions checks
+(the bench figures, which that run left as they were, are run 9's and equal
+run 12's). Records: trial_synthesis.rst, placement.rst,
+placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +387,15 @@ readback.rst.
      - 
      - 
      - 
+   * - run 17 (release run)
+     - 73ade2f (run 14's flow inputs)
+     - `make signoff` from a clean checkout: GDS, SIGNOFF OPEN (slack, clocks, electrical, each listed), every project script passes but the clock tree script
+     - -0.121 (sign-off, extracted; tt +2.89, ff +4.08); -0.377 at global route
+     - -0.35 (4 endpoints)
+     - -0.138 (shift, ss); -0.023 (capture, ff); func +0.041
+     - 43
+     - 0 (DRC, LVS, routing and antennas clean)
+     - 3,182,239 (905,931 of cells)
    * - trial: held changes through global route
      - 73ade2f with the flow parts of ce8cd61 and 6355f75 (8 threads)
      - detailed route, stopped so that run 17 kept the machine

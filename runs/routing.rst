@@ -807,3 +807,46 @@ From the route stage's log, against run 17's, which has run 14's inputs:
 The trial's detailed route, ECO stage and sign-off were not run, so its
 effect on the sign-off slew, port-register skew and hold figures is not
 known.
+
+Run 17, the release run
+-----------------------
+
+Run 17 is `make signoff` on a clean checkout of 73ade2f with an empty build
+folder, at 8 threads. Its flow inputs are run 14's. The stages ran as
+follows (wall clock): synthesis and floorplan 8 minutes, placement 26, clock
+tree 7, global route 68, detailed route 58, the ECO stage 132, the final
+stage and GDS 5, the sign-off command 45 minutes at 8 jobs and the project's
+scripts 9.
+
+Run 17 repeats run 14. The detailed route's database has run 14's checksum
+(5_2_route e696637ab0f5), the ECO stage's log matches that of run 14's
+finished build line for line (antenna nets 178, 18, 6, 1, 1, then 0), and
+the final netlist and DEF have the same checksums. The sign-off command's
+summary:
+
+::
+
+   OPEN  electrical   10 of 28 items passed, 1132 s
+   OPEN  slack        60 of 66 items passed, 1135 s
+   OPEN  clocks       21 of 27 items passed, 1693 s
+   PASS  drc          3 of 3 items passed, 2665 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN cbu (not signed off): 26 passed; open: slack, clocks, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults
+
+Every failing item of slack, clocks and electrical matched its row in
+signoff/pending, and the record check passed against the figures that run
+14's finished build had written to runs/signoff.csv. The bench, coverage,
+mutants, netlist bench, equivalence, RTL and crossing checks, which that
+build had not run, pass with run 12's figures. The project's scripts:
+
+::
+
+   scan_flush: 26 passed, 0 failed
+   occ_sim: 55 passed, 0 failed
+   xcheck: 989 passed, 0 failed
+   clock tree: FAIL in func-slow shift-slow capture-slow
+   check_floorplan: all targets met
+
+The clock tree script fails on seq insertion and skew, as listed under
+clock-tree in signoff/pending, so `make signoff` ends with status 2.

@@ -22,36 +22,35 @@ analog front in cyan.
 
 The block is **not signed off**. RTL freeze was declared at commit 51121ce
 (outline and areas in the plan, Floorplan), with two later changes (259f61c,
-and a4205a4, which adds an assertion only). The figures below are run 14's
+and a4205a4, which adds an assertion only). The figures below are run 17's
 unless a row names another run.
 
-Run 14 is the release run of a707b40. It was stopped in its ECO stage, and
-its build was then finished from the routed database in a copy, with the
-same inputs and 8 threads: the ECO stage, the final stage, the sign-off
-command's layout checks with `--record` (size, placement, macros, grid,
-routing, antenna, DRC, LVS, parasitics, corners, slack, clocks, electrical,
-power, IR drop, SDC, constrained and exceptions) and the project's scripts.
-The repeated ECO stage's log matches run 14's own line for line as far as
-run 14 got. Routing, DRC, LVS, antennas and IR drop are clean. The misses
-are setup -0.121 ns at ss on 4 endpoints, hold in shift (scan_in, 2
-endpoints, -0.138 ns at ss) and in capture at ff (apb_paddr, 7 endpoints,
+Run 17 is the release run of 73ade2f: `make signoff` from a clean checkout
+at 8 threads, from synthesis and scan insertion through the floorplan,
+placement, clock tree, global and detailed route, the ECO stage, fill and
+GDS, then every check of the sign-off command in all three modes at ss, tt
+and ff, and the project's scripts. The sign-off verdict is SIGNOFF OPEN.
+Slack, clocks and electrical are open, and each of their failing items
+matches a row in signoff/pending. The other 26 checks pass, among them the
+bench, coverage, mutants, the bench on both netlists, equivalence, the RTL
+and crossing checks, routing, DRC, LVS, antennas, IR drop and the record of
+runs/signoff.csv. Five checks did not apply in this run: lock, since the
+release checkout has no locked copy of the limits beside it to compare with
+(`signoff run --only lock` passes where that copy is present), and frozen,
+rebuilt, levels and faults, since no view is frozen or rebuilt, no macro is
+a hardened block and no fault is listed. Of the project's scripts, the scan
+flush, OCC simulation, four-state check and floorplan check pass, and the
+clock tree script fails on seq insertion and skew (its own row in
+signoff/pending), so `make signoff` ends with a non-zero status. Run 17 has
+run 14's inputs and thread count and repeats it: the routed database has the
+same checksum as run 14's, and the sign-off figures equal those of run 14's
+finished build.
+
+The misses are setup -0.121 ns at ss on 4 endpoints, hold in shift (scan_in,
+2 endpoints, -0.138 ns at ss) and in capture at ff (apb_paddr, 7 endpoints,
 -0.023 ns), 862 slew pins and 3 SRAM read pins over their capacitance,
 port-register skew on seq_clk (0.526 ns) and test_clk (1.914 ns), one
 register clock pin at 152.2 ps at tt, and clock insertion and seq skew.
-Each stands in signoff/pending. The bench, coverage, mutants, netlist bench,
-equivalence and crossing checks were not run on this build, and their rows
-below are still run 12's. Since run 12 the RTL has changed only by the
-assertion of a4205a4, and the bench by its capture and corners tests
-(3c69dcd, 28f459d), which CI runs on every landing.
-
-Run 15, the release run of b7a7de6, was stopped during its detailed route:
-run 14's finished build showed that the last ECO antenna round leaves no
-antenna net, so b7a7de6's pending row for the antenna check would have
-failed the run. Run 16 is the release run of 174608b, which only drops that
-row. It repeats run 14 at 8 threads and was still running when this README
-was written. Its checkout still carries run 12's record in runs/signoff.csv
-and a row for it. runs/signoff.csv now holds run 14's figures, written by
-`--record` on its finished build.
 
 Two flow changes made during run 14 wait in ce8cd61 and 6355f75, so that
 the release runs repeat a design whose results are known:
@@ -66,31 +65,36 @@ the release runs repeat a design whose results are known:
   stage's repair, which then buffers the register's side. At the tree step
   the output ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
 
+A trial of both on 73ade2f at 8 threads reached setup +0.012 ns and hold
++0.100 ns after repair at global route, with overflow 31 (run 17: -0.377
+ns, +0.101 ns, 43). It was stopped in its detailed route, so its sign-off
+figures are not known (runs/routing.rst).
+
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, run 12 sign-off run (`make signoff`, 955e599) |
+| Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload, run 17 (`make signoff`, 73ade2f) |
 | Branches in the workload | 100 taken, 100 untaken | 426 taken, 235 untaken | same |
 | Branch latency, tree input to first target vector | at most 6 seq_clk cycles | 3 | same |
 | ADC samples taken, samples missed | 8,192 or more, 0 | 13,840, 0 | same |
-| Bench runs | all pass | 17 of 17 items, 11 runs | run 12 sign-off run (`make signoff`, 955e599) |
+| Bench runs | all pass | 17 of 17 items, 11 runs | run 17 (`make signoff`, 73ade2f) |
 | Line and branch coverage | 90% | 99.7% lines (580 of 582), 99.3% branches (266 of 268) | same |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 85% (17 of 20); the four survivors change values only where the specification leaves them undefined | same |
 | Bench on the netlists | all runs pass | synthesized and final netlists, 22 of 22 items | same |
-| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 55,877 placed cells | run 14, finished build (a707b40 inputs) |
-| Equivalence, synthesized to final netlist | equal | equal | run 12 sign-off run (`make signoff`, 955e599) |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops (96 to 514 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 14, finished build (a707b40 inputs) |
+| Logic cells | planned 34,000, bar 68,000 | 34,495 (buffers and ties aside; 37,246 in all, 12,759 registers) at 24 conditions; 55,877 placed cells | run 17 (73ade2f) |
+| Equivalence, synthesized to final netlist | equal | equal | run 17 (`make signoff`, 73ade2f) |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 12,749 flops (96 to 514 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 17 (73ade2f) |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
-| Starting utilization | 46% | 46.0% at global placement (609,850 um2 of cells, 2,276,308 um2 of macros); 905,931 um2 of cells on run 14's routed layout | run 9 global placement (CI check), run 14, finished build (a707b40 inputs) |
-| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 14, finished build (a707b40 inputs) |
-| Setup and hold after repair at global route | 0 | setup -0.377 ns (u_loader write_enable[0]), hold +0.101 ns | run 14 route stage, a707b40 |
-| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | func and capture -0.121 ns (4 of 30,021 endpoints, 0.346 ns in all; a stream buffer tag to the output select); tt +2.89 ns, ff +4.08 ns; shift met (+4.41 ns) | run 14, finished build (a707b40 inputs), the sign-off command's layout checks |
+| Starting utilization | 46% | 46.0% at global placement (609,850 um2 of cells, 2,276,308 um2 of macros); 905,931 um2 of cells on run 17's routed layout | run 9 global placement (CI check), run 17 (73ade2f) |
+| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 17 (73ade2f) |
+| Setup and hold after repair at global route | 0 | setup -0.377 ns (u_loader write_enable[0]), hold +0.101 ns | run 17 route stage (as run 14) |
+| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | func and capture -0.121 ns (4 of 30,021 endpoints, 0.346 ns in all; a stream buffer tag to the output select); tt +2.89 ns, ff +4.08 ns; shift met (+4.41 ns) | run 17 (73ade2f), the sign-off command's layout checks |
 | Hold at sign-off, all corners | 0 | func met (+0.041 ns at ff); shift -0.138 ns at ss, -0.074 ns at tt, -0.078 ns at ff (scan_in[11] and scan_in[14], 2 endpoints); capture -0.023 ns at ff (apb_paddr[2], 7 endpoints) | same |
 | Slew, capacitance, fanout | Liberty and SDC limits | 862 pins over 0.5 ns at ss (113 at tt, 28 at ff), the worst vout_data[38] at 1.650 ns; 3 SRAM read pins over 27.56 fF (101.3 fF the worst); fanout met; clock pins 152.2 ps at tt on 1 of 12,759 pins against 150 ps | same |
 | Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | seq_clk 0.526 ns at ss (met at tt and ff), test_clk 1.914 ns in shift at ss (met at tt and ff) | same |
-| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | func seq 5.56 to 6.59 ns (skew 1.04), adc 3.57 to 3.76 ns (0.19, met), apb 1.10 to 1.11 ns; shift seq 5.57 to 6.61 ns, adc 3.73 to 3.93 ns, apb 5.80 to 5.81 ns | scripts/clock_tree.tcl on run 14, finished build (a707b40 inputs), with its SPEF |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 14, finished build (a707b40 inputs) |
-| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 14, finished build (a707b40 inputs); Icarus does not elaborate the RTL |
-| Static IR drop per rail | 3% | 0.30% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 14, finished build (a707b40 inputs), the sign-off command's layout checks |
+| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | func seq 5.56 to 6.59 ns (skew 1.04), adc 3.57 to 3.76 ns (0.19, met), apb 1.10 to 1.11 ns; shift seq 5.57 to 6.61 ns, adc 3.73 to 3.93 ns, apb 5.80 to 5.81 ns | scripts/clock_tree.tcl on run 17 (73ade2f), with its SPEF |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at all 55 sinks, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 17 (73ade2f) |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 17 (73ade2f); Icarus does not elaborate the RTL |
+| Static IR drop per rail | 3% | 0.30% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 17 (73ade2f), the sign-off command's layout checks |
 | Power | estimate | 164.4 mW at ss in func (SRAMs at 6 mW each; clock 26.7 mW) | same |
 | Routing, DRC, LVS, antennas | clean | routing (0 router violations), DRC, LVS and antennas clean | same |
 
@@ -105,22 +109,15 @@ flow's repair and antenna repair after global routing, an ECO stage on the
 routed database with extracted parasitics and antenna repair on the detailed
 wiring, a filled GDS and the hand-off views, SRAM read nets kept direct to
 their capture flops, the bench on both netlists, routing, DRC, LVS and
-antennas clean (run 14), the fanout of the clock gate leaves (run 14), the
+antennas clean (runs 14 and 17), the fanout of the clock gate leaves, the
 apb shift leg (output hold met since run 11), the floorplan and scan check
 in CI, and the project's scan flush, OCC and four-state simulation scripts
 and clock insertion and skew script, each seen failing on its case under
-tests/cases.
+tests/cases. A release run, `make signoff` from a clean checkout to its
+verdict with every miss listed, ran as run 17.
 
 Open (each with a row in signoff/pending where sign-off judges it):
 
-- A release run with its verdict. Run 16 (174608b) repeats run 14 and was
-  still running at the time of writing. From run 14's finished build its
-  sign-off run is expected to end SIGNOFF OPEN, with the record check among
-  the listed misses, since its checkout holds run 12's record. The checks
-  that the finished build did not run (bench, coverage, mutants, netlist
-  bench, equivalence, RTL and crossing checks) passed in run 12, before the
-  assertion of a4205a4 and the bench changes, and CI runs the first three on
-  every landing.
 - Setup at ss, -0.121 ns on 4 endpoints: u_vout select[0] from a stream
   buffer's head tag, u_loader write_enable[0] from the prefetch phase (-0.103
   ns), and two loader slots from vload_data[62] (-0.063 ns). The loader's
