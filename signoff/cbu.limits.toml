@@ -105,3 +105,8 @@ min = 8192
 [[goal]]
 figure = "bench_adc_samples_missed"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 6380000
+max = 6400000
