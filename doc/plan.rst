@@ -842,7 +842,15 @@ flops, so that each macro and its capture flops are clocked from one branch.
 In shift the apb domain's 96 registers sat on a tree about 3 ns ahead of the
 seq and adc trees, which broke hold on the register-access paths and at the
 apb outputs, so three dlygate4sd3_1 cells delay the test_clk input of the apb
-clock mux (about 3.7 ns at ss). The apb_clk input is not delayed.
+clock mux (about 3.7 ns at ss). The adc tree sat about 2 ns ahead of the seq
+tree in shift, which put the adc port registers up to 1.6 ns before the mean
+test_clk arrival against the 1.2 ns that the port budgets allow, so two more
+such cells delay the test_clk input of the adc OCC's multiplexer. The
+functional inputs of both multiplexers are not delayed, so this costs the
+adc domain about 2.3 ns of insertion in shift only. Port budgets count from
+the mean clock arrival of the domain, so after the tree each seq or adc port
+register that leads that mean by more than 0.3 ns at ss gets a clock delay
+cell of its own (flow/scripts/post_cts.tcl).
 Measured insertion and skew are in the README and in runs/clock_tree.rst.
 The insertion delay misses 3.5 ns by about 3 ns: the OCC and trunk take
 2.3 ns before the tree's root, and every clkbuf_16 level below it costs 0.3

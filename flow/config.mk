@@ -110,6 +110,9 @@ export CLOCK_TRUNK_SPACING = 800
 # shift and the apb outputs missed hold by 0.51 ns; a third cell adds about
 # 1.1 ns at ss.
 export CLOCK_APB_SHIFT_DELAYS = 3
+# Two more on the test_clk leg of the adc OCC bring the adc registers level
+# with the seq registers in shift.
+export CLOCK_ADC_SHIFT_DELAYS = 2
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # report_checks -from scan_en does not end while scan_en gates the OCC clocks
 export SKIP_REPORT_METRICS = 1

@@ -77,19 +77,23 @@ foreach {domain mux_name} {seq u_seq_occ/u_mux/u_cell adc u_adc_occ/u_mux/u_cell
 
 # In shift, test_clk clocks every domain. The apb domain's 96 registers sit
 # on a short tree about 3 ns ahead of the seq and adc trees, which broke hold
-# on the register-access paths and the apb outputs, so the test_clk leg of
-# the apb clock mux is delayed. The functional leg (apb_clk) is not.
-set apb_mux [$block findInst u_apb_clock_mux/u_cell]
-if {$apb_mux eq "NULL"} {
-  utl::error FLW 962 "No apb clock multiplexer."
+# on the register-access paths and the apb outputs, and the adc tree is about
+# 2 ns ahead of the seq tree, which put the adc port registers 1.8 ns off the
+# mean test_clk arrival (run 12). The test_clk leg of the apb clock mux and of
+# the adc OCC's multiplexer is therefore delayed. The functional legs are not.
+foreach {domain mux_name delays} [list   apb u_apb_clock_mux/u_cell $::env(CLOCK_APB_SHIFT_DELAYS)   adc u_adc_occ/u_mux/u_cell $::env(CLOCK_ADC_SHIFT_DELAYS)] {
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    utl::error FLW 962 "No clock multiplexer $mux_name."
+  }
+  lassign [cbu_center $mux] mux_x mux_y
+  for {set index 0} {$index < $delays} {incr index} {
+    insert_buffer -load_pins [sta::find_pin $mux_name/A1] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
+      -buffer_name ${domain}_shift_delay_$index -net_name ${domain}_shift_delay_net_$index
+  }
+  utl::info FLW 963 "$domain test_clk leg: $delays delay cells"
 }
-lassign [cbu_center $apb_mux] mux_x mux_y
-for {set index 0} {$index < $::env(CLOCK_APB_SHIFT_DELAYS)} {incr index} {
-  insert_buffer -load_pins [sta::find_pin u_apb_clock_mux/u_cell/A1] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
-    -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]] \
-    -buffer_name apb_shift_delay_$index -net_name apb_shift_delay_net_$index
-}
-utl::info FLW 963 "apb test_clk leg: $::env(CLOCK_APB_SHIFT_DELAYS) delay cells"
 
 # port buffers
 # A clock port drives only the cells beside it (the OCC's gate and control
