@@ -5,8 +5,8 @@ module cbu_loader (
   output logic             vload_ready,
   input  logic [9:0]       vload_addr,
   input  logic [127:0]     vload_data,
-  input  logic [1:0]       bank_read,
-  input  logic [1:0][8:0]  bank_row,
+  input  logic [1:0]       stream_read,
+  input  logic [1:0][9:0]  stream_address,
   output logic [1:0]       write_select_n,
   output logic [8:0]       write_row,
   output logic [127:0]     write_data
@@ -17,11 +17,13 @@ module cbu_loader (
   logic [1:0]        occupied_next;
   logic              write_pointer;
   logic              read_pointer;
+  logic              compare_pointer;
   logic [137:0]      head;
   logic [137:0]      incoming;
   logic              accept;
   logic              head_bank;
   logic [8:0]        head_row;
+  logic [1:0]        collision;
   logic              blocked;
   logic              move;
   logic [1:0]        write_enable;
@@ -30,11 +32,27 @@ module cbu_loader (
   assign accept = vload_valid && vload_ready;
 
   // collision hold
+  // Each slot is compared with both streams' read addresses, and a copy of the read
+  // pointer kept for the hold picks the slot. In run 17 the bank owner mux and the
+  // read pointer's 138-load tree ahead of the compare set the chip select path
+  // (phase to u_loader write_enable[0], -0.103 ns at ss). A stream reads only the
+  // bank that it owns, so the whole vector address stands for the row of that bank.
   assign head = slot[read_pointer];
-  assign head_bank = head[128];
   assign head_row = head[137:129];
-  assign blocked = bank_read[head_bank] && (bank_row[head_bank] == head_row);
-  assign move = occupied[read_pointer] && !blocked;
+  assign head_bank = slot[compare_pointer][128];
+
+  for (genvar k = 0; k < 2; k++) begin : g_collision
+    logic [1:0] match;
+
+    for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+      assign match[stream] = stream_read[stream] && (stream_address[stream] == slot[k][137:128]);
+    end
+
+    assign collision[k] = |match;
+  end
+
+  assign blocked = collision[compare_pointer];
+  assign move = occupied[compare_pointer] && !blocked;
 
   // Two-entry skid queue kept as a ring. A free slot takes the port at every
   // edge, valid or not, so that the slot enables come from registers alone and
@@ -58,11 +76,13 @@ module cbu_loader (
       occupied <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      compare_pointer <= 1'b0;
       vload_ready <= 1'b0;
     end else begin
       occupied <= occupied_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ move;
+      compare_pointer <= compare_pointer ^ move;
       vload_ready <= !(&occupied_next);
     end
   end

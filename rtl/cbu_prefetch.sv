@@ -1,4 +1,6 @@
-module cbu_prefetch (
+module cbu_prefetch #(
+  parameter int NUM_CONDITIONS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [1:0]         flush,
@@ -15,17 +17,21 @@ module cbu_prefetch (
   output logic [1:0]         head_valid,
   output logic [1:0][127:0]  head_data,
   output logic [1:0][14:0]   head_tag,
+  output logic [1:0][NUM_CONDITIONS-1:0] head_condition_select,
+  output logic [1:0][3:0]    head_counter_select,
+  output logic [1:0]         head_fixed,
   output logic [1:0]         read_select_n,
   output logic [1:0][8:0]    read_row,
   input  logic [1:0][127:0]  read_data,
-  output logic [1:0]         bank_read,
-  output logic [1:0][8:0]    bank_row
+  output logic [1:0]         issue,
+  output logic [1:0][9:0]    issue_address
 );
 
   logic               phase;
+  logic               read_phase;
   logic [1:0]         owned_bank;
-  logic [1:0]         issue;
-  logic [1:0][9:0]    issue_address;
+  logic [1:0]         bank_read;
+  logic [1:0][8:0]    bank_row;
   logic [1:0][14:0]   issue_tag;
   logic [1:0][1:0]    epoch;
   logic [1:0]         push;
@@ -45,20 +51,27 @@ module cbu_prefetch (
   logic [1:0][127:0]  capture_data;
 
   // bank schedule
+  // The read issue has its own copy of the phase, toggled from its own output so that
+  // synthesis keeps both. In run 17 it took the phase from the far end of the arrival
+  // muxes' buffer tree, 3.5 ns after the clock (phase to u_loader write_enable[0]).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
+      read_phase <= 1'b0;
     end else begin
       phase <= !phase;
+      read_phase <= !read_phase;
     end
   end
 
-  assign owned_bank[0] = phase;
-  assign owned_bank[1] = !phase;
+  assign owned_bank[0] = read_phase;
+  assign owned_bank[1] = !read_phase;
 
   // stream buffers A (0) and B (1)
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
-    cbu_stream_buffer u_buffer (
+    cbu_stream_buffer #(
+      .NUM_CONDITIONS(NUM_CONDITIONS)
+    ) u_buffer (
       .clk             (clk),
       .rst_n           (rst_n),
       .owned_bank      (owned_bank[stream]),
@@ -82,7 +95,10 @@ module cbu_prefetch (
       .pop             (pop[stream]),
       .head_valid      (head_valid[stream]),
       .head_data       (head_data[stream]),
-      .head_tag        (head_tag[stream])
+      .head_tag        (head_tag[stream]),
+      .head_condition_select(head_condition_select[stream]),
+      .head_counter_select(head_counter_select[stream]),
+      .head_fixed      (head_fixed[stream])
     );
   end
 
@@ -90,7 +106,7 @@ module cbu_prefetch (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic owner;
 
-    assign owner = (phase == 1'(bank)) ? 1'b0 : 1'b1;
+    assign owner = (read_phase == 1'(bank)) ? 1'b0 : 1'b1;
     assign bank_read[bank] = issue[owner];
     assign bank_row[bank] = issue_address[owner][9:1];
 

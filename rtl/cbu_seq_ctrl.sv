@@ -22,6 +22,9 @@ module cbu_seq_ctrl #(
   input  logic [NUM_CONDITIONS-1:0] condition,
   input  logic [1:0]                head_valid,
   input  logic [1:0][14:0]          head_tag,
+  input  logic [1:0][NUM_CONDITIONS-1:0] head_condition_select,
+  input  logic [1:0][3:0]           head_counter_select,
+  input  logic [1:0]                head_fixed,
   output logic [1:0]                pop,
   output logic [1:0]                flush,
   output logic [1:0]                load,
@@ -103,7 +106,6 @@ module cbu_seq_ctrl #(
   logic             follow_valid;
 
   // decision
-  logic [31:0]      condition_padded;
   logic [1:0]       head_taken;
   logic             tag_source;
   logic [3:0]       tag_entry;
@@ -320,17 +322,15 @@ module cbu_seq_ctrl #(
   end
 
   // branch decision
-  assign condition_padded = 32'(condition);
-
+  // The condition select comes one-hot from the stream buffer's head, decoded when
+  // the tag entered slot 0, so the condition register passes an AND-OR, not a mux.
   for (genvar stream = 0; stream < 2; stream++) begin : g_decide
-    always_comb begin
-      case (head_tag[stream][6:5])
-        KIND_CONDITIONAL: head_taken[stream] = condition_padded[head_tag[stream][14:10]] ^ head_tag[stream][7];
-        KIND_LOOP: head_taken[stream] = counter_nonzero[head_tag[stream][9:8]];
-        KIND_HALT: head_taken[stream] = 1'b0;
-        default: head_taken[stream] = 1'b1;
-      endcase
-    end
+    logic condition_hit;
+    logic counter_hit;
+
+    assign condition_hit = |(condition & head_condition_select[stream]);
+    assign counter_hit = |(counter_nonzero & head_counter_select[stream]);
+    assign head_taken[stream] = (condition_hit ^ head_fixed[stream]) || counter_hit;
   end
 
   assign advance = (state == RUN) && head_valid[active] && !stop_request;

@@ -64,6 +64,9 @@ module cbu_sequencer #(
   logic [1:0]                head_valid;
   logic [1:0][127:0]         head_data;
   logic [1:0][14:0]          head_tag;
+  logic [1:0][NUM_CONDITIONS-1:0] head_condition_select;
+  logic [1:0][3:0]           head_counter_select;
+  logic [1:0]                head_fixed;
   logic                      advance;
   logic                      switch_stream;
   logic                      select_reset;
@@ -76,8 +79,8 @@ module cbu_sequencer #(
   logic [1:0]                read_select_n;
   logic [1:0][8:0]           read_row;
   logic [1:0][127:0]         read_data;
-  logic [1:0]                bank_read;
-  logic [1:0][8:0]           bank_row;
+  logic [1:0]                stream_read;
+  logic [1:0][9:0]           stream_address;
   logic [1:0]                write_select_n;
   logic [8:0]                write_row;
   logic [127:0]              write_data;
@@ -180,6 +183,9 @@ module cbu_sequencer #(
     .condition       (condition),
     .head_valid      (head_valid),
     .head_tag        (head_tag),
+    .head_condition_select(head_condition_select),
+    .head_counter_select(head_counter_select),
+    .head_fixed      (head_fixed),
     .pop             (pop),
     .flush           (flush),
     .load            (load),
@@ -200,7 +206,9 @@ module cbu_sequencer #(
     .branch_entry    (branch_entry)
   );
 
-  cbu_prefetch u_prefetch (
+  cbu_prefetch #(
+    .NUM_CONDITIONS(NUM_CONDITIONS)
+  ) u_prefetch (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
@@ -217,11 +225,14 @@ module cbu_sequencer #(
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_tag        (head_tag),
+    .head_condition_select(head_condition_select),
+    .head_counter_select(head_counter_select),
+    .head_fixed      (head_fixed),
     .read_select_n   (read_select_n),
     .read_row        (read_row),
     .read_data       (read_data),
-    .bank_read       (bank_read),
-    .bank_row        (bank_row)
+    .issue           (stream_read),
+    .issue_address   (stream_address)
   );
 
   cbu_vout u_vout (
@@ -259,8 +270,8 @@ module cbu_sequencer #(
     .vload_ready   (vload_ready),
     .vload_addr    (vload_addr),
     .vload_data    (vload_data),
-    .bank_read     (bank_read),
-    .bank_row      (bank_row),
+    .stream_read   (stream_read),
+    .stream_address(stream_address),
     .write_select_n(write_select_n),
     .write_row     (write_row),
     .write_data    (write_data)

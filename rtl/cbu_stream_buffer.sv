@@ -1,4 +1,6 @@
-module cbu_stream_buffer (
+module cbu_stream_buffer #(
+  parameter int NUM_CONDITIONS = 16
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              owned_bank,
@@ -22,10 +24,16 @@ module cbu_stream_buffer (
   input  logic              pop,
   output logic              head_valid,
   output logic [127:0]      head_data,
-  output logic [14:0]       head_tag
+  output logic [14:0]       head_tag,
+  output logic [NUM_CONDITIONS-1:0] head_condition_select,
+  output logic [3:0]        head_counter_select,
+  output logic              head_fixed
 );
 
   localparam int DEPTH = 6;
+  localparam logic [1:0] KIND_CONDITIONAL = 2'd0;
+  localparam logic [1:0] KIND_LOOP = 2'd1;
+  localparam logic [1:0] KIND_UNCONDITIONAL = 2'd2;
 
   logic                    streaming;
   logic [9:0]              fetch_address;
@@ -38,6 +46,7 @@ module cbu_stream_buffer (
   logic [DEPTH-1:0]        fill_above;
   logic [DEPTH-1:0]        push_slot;
   logic [DEPTH-1:0][142:0] slot;
+  logic [NUM_CONDITIONS+4:0] head_decision;
 
   // fetch engine
   assign source_hit = entry_valid && (fetch_address == entry_source[entry]);
@@ -112,5 +121,56 @@ module cbu_stream_buffer (
   assign head_valid = (fill != 3'd0);
   assign head_data = slot[0][127:0];
   assign head_tag = slot[0][142:128];
+
+  // decision fields of the head
+  // The tag's condition index, kind and polarity are decoded into these fields as
+  // the tag enters slot 0, so that the branch decision needs no mux on the index.
+  // That mux and the kind decode missed setup at ss in run 17 (head_tag[12] to
+  // u_vout select[0], -0.121 ns).
+  function automatic logic [NUM_CONDITIONS+4:0] decision_of(input logic [14:0] tag);
+    logic [NUM_CONDITIONS-1:0] condition_select;
+    logic [3:0]                counter_select;
+    logic                      fixed;
+
+    condition_select = '0;
+    counter_select = '0;
+    fixed = 1'b0;
+    case (tag[6:5])
+      KIND_CONDITIONAL: begin
+        for (int index = 0; index < NUM_CONDITIONS; index++) begin
+          condition_select[index] = (tag[14:10] == 5'(index));
+        end
+        fixed = tag[7];
+      end
+      KIND_LOOP: begin
+        counter_select[tag[9:8]] = 1'b1;
+      end
+      KIND_UNCONDITIONAL: begin
+        fixed = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    return {condition_select, counter_select, fixed};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (push_slot[0]) begin
+      head_decision <= decision_of(push_tag);
+    end else if (pop) begin
+      head_decision <= decision_of(slot[1][142:128]);
+    end
+  end
+
+  assign head_condition_select = head_decision[NUM_CONDITIONS+4:5];
+  assign head_counter_select = head_decision[4:1];
+  assign head_fixed = head_decision[0];
+
+  // held fields against the tag
+  always @(posedge clk) begin
+    if (head_valid) begin
+      assert (head_decision == decision_of(head_tag));
+    end
+  end
 
 endmodule
