@@ -68,9 +68,10 @@ the same way and adds its rows here.
      - serious
      - Every SRAM clock pin has its own leaf buffer within about 20 um, and
        the SRAM reach is about 4 mm of trunk (0.8 + 2.0 + 0.3 ns).
-     - sign-off clock slew, insertion-delay script. The leaves are placed by
-       flow/scripts/clock_leaves.tcl (runs 7 to 9); the slew is read by the
-       sign-off runs of runs 8 and 9.
+     - sign-off clock slew, insertion-delay script. The leaves were placed
+       by a script of their own in runs 7 to 17 and are now placed with the
+       whole distribution (flow/scripts/clock_tree_build.tcl); the slew is
+       read by the sign-off runs.
    * - R6
      - The locked figure of 68,000 cells lets the synthesized netlist reach
        102,000 cells before the size check fails.
@@ -166,3 +167,71 @@ the same way and adds its rows here.
 
 The two capture pulses of each OCC are shown by +test=capture, and the
 throughput by +test=workload. Neither is a finding of the review.
+
+Clock distribution
+------------------
+
+The plan's Clock tree section was rewritten for a distribution built by
+script and reviewed once more in the same way, by one reviewer who had only
+the requirements and the plan. The reviewer recomputed the stages from the
+Liberty tables and worked the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The test_clk pin drives a clkinv_16 pair for each of the three
+       multiplexer legs, 122 fF on the constraints' buf_2. Its rising slew
+       is 0.93 ns at ss, over the 0.5 ns limit, and the seq root is reached
+       0.6 ns later in shift than in func, which puts the northern capture
+       registers at 3.64 ns in shift.
+     - serious
+     - One clkbuf_16 beside the test_clk pin drives the three legs, about
+       29 fF on the buf_2. The adc and apb legs are delayed from the seq
+       tree's measured shift arrival.
+     - scripts/clock_tree.tcl in shift at the tree step (runs/clock_tree.rst)
+   * - K2
+     - A register clock gate copy driving 12 flops over 100 um has 0.163 ns
+       of rising slew at tt, over the 150 ps clock pin limit. An sdlclkp_4
+       reaches the limit at 46.5 fF.
+     - serious
+     - A gate copy drives at most 8 flops within 80 um (0.138 ns at tt).
+     - the clock slew figures of the sign-off run at tt
+   * - K3
+     - The farthest groups need at least 3.2 mm of distribution, which
+       three clkinv_16 stages at 260 fF cannot reach, so a fourth stage and
+       the polarity it reverses were missing from the budget (3.07 ns
+       derated, not 2.98 ns).
+     - minor
+     - The budget counts the stages as built at the tree step, and each
+       terminal driver restores the polarity with a clkinv_8 where needed.
+     - scripts/clock_tree.tcl at the tree step (runs/clock_tree.rst)
+   * - K4
+     - The balancing delays were taken into a light load. Into a clkinv_16
+       region driver the delay cells take 0.64 to 1.18 ns (the _2 cells),
+       so a region leading by 0.15 to 0.5 ns could not be balanced.
+     - minor
+     - The _2 delay cells with their delay into a clkinv_16, a clkbuf_2 and
+       a clkbuf_16 as the smaller steps, never more delay than the lead,
+       and the arrivals read again after each pass.
+     - scripts/clock_tree.tcl at the tree step (runs/clock_tree.rst)
+   * - K5
+     - In capture the OCC opens its gate two functional periods (20 ns at
+       adc_clk) after its synchronizer sees scan_en fall, while the port
+       budget allows scan_en 28.8 ns inside the block. A scan flop whose
+       scan enable is still high at the launch pulse would shift.
+     - minor
+     - The implementation constraints bound scan_en to about 10 ns inside
+       the block, so the flow repairs it to every scan enable pin.
+     - the flow's timing after the tree (runs/clock_tree.rst)
+
+The reviewer found these cases working: the farthest SRAM clock pins at
+2.86 ns derated against the plan's 2.87 ns, the OCC share at 0.93 ns, the
+NAND multiplexer when the select changes with both clocks low, the OCC
+gate's enable timing, and the SRAM half-cycle read with the new tree.

@@ -119,6 +119,10 @@ to nine stages of expect, mask and valid (585), pin capture and match 64, the
 loader's skid and write registers 278, and the sequencer control with its
 successor tables and loop counters about 350.
 
+The branch decision fields and the loader hold add 2 x (NUM_CONDITIONS + 5)
++ 2 flops, 60 at 24 conditions. The synthesized netlist at 24 conditions has
+12,819 flops in 37,843 cells (12,759 in 37,246 before).
+
 NUM_CONDITIONS may be set from 12 to 24. It is fixed at the trial netlist to
 the value whose measured cell count comes nearest 34,000. The estimate puts
 that value at 24, about 5% short of 34,000. If the measured count is still
@@ -161,6 +165,12 @@ cycle and the FIFO has room for the read, counting the reads in flight. A
 stream that starts on the wrong bank waits one cycle. Once a buffer streams
 one vector a cycle it stays in step with the schedule.
 
+The phase bit is held in two registers, each toggled from its own output so
+that synthesis keeps both. One drives the read issue of both buffers and the
+bank owner muxes. The other drives the arrival muxes behind the capture
+registers, whose 300 selects are spread over the west band and the read
+channels.
+
 Each fetched vector carries a tag. The tag tells whether the vector is the
 source of the next entry along the buffer's stream and gives that entry's
 index, kind, polarity, counter and condition index. The fetch engine keeps
@@ -168,6 +178,31 @@ the index of the next entry along its stream. It starts at the entry that
 the successor table gives for the stream's first address and moves to that
 entry's fall-through successor when the fetch address passes the entry's
 source.
+
+Each buffer keeps the decision fields of its head in a register beside slot
+0. The register is loaded at the same edges as slot 0, from the decoded tag
+that enters the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Contents
+   * - condition select
+     - NUM_CONDITIONS
+     - one-hot of the condition index for a conditional entry, zero for
+       every other kind and for an index of NUM_CONDITIONS or more
+   * - counter select
+     - 4
+     - one-hot of the counter for a loop entry, zero otherwise
+   * - fixed
+     - 1
+     - the polarity for a conditional entry, 1 for an unconditional entry,
+       0 for a loop or halt entry
+
+An assertion in the stream buffer checks in every bench run that the fields
+equal the decode of the head's tag while the buffer holds a vector.
 
 One buffer is active and feeds vout. The other holds the target stream of
 the next branch along the active stream. Each buffer has a two-bit epoch
@@ -177,12 +212,24 @@ epoch is not enough, because a buffer can be flushed on two consecutive
 edges (a taken branch followed at once by an untaken one) while a read is
 still in flight, and that read would then match again.
 
+A read tag is used only when its vector is pushed, which needs the capture
+valid flag, and that flag follows the bank's read enable through the same
+three stages as the tag. The enable on the bank 1 tag register therefore
+only saves switching: a formal check of the prefetch unit with free inputs,
+run once by hand and not kept in the repository, found every output equal
+with the enable tied high, which is why its mutant survives.
+
 Branch decision
 ~~~~~~~~~~~~~~~
 
 When the head of the active buffer carries a source tag and is loaded into
 vout_data at edge d, the decision register is loaded at the same edge from
-the head's tag, the condition register and the loop counters. From edge d+1
+the head's decision fields, the condition register and the loop counters. A
+head is taken when the OR of the condition register masked by the condition
+select differs from the fixed bit, or when the counter named by the counter
+select is not zero. The decision is therefore an AND-OR of NUM_CONDITIONS
+inputs with no mux on the condition index (run 17's path from the tag
+through the index mux missed setup by 0.121 ns). From edge d+1
 vout loads from the buffer that the decision selects. The buffer that is not
 chosen is flushed and then fetches the target stream of the entry that
 follows the decision (the successor of S after an untaken branch, the
@@ -205,7 +252,15 @@ Loader
 
 A vload transfer is accepted into a two-entry skid queue when vload_ready is
 high. The head entry is written when its row differs from the row that its
-bank is read at in the same cycle, and held otherwise. The row and data
+bank is read at in the same cycle, and held otherwise. The hold compares the
+vector address of each of the two slots with the fetch address of each
+stream that issues a read in the cycle, and a copy of the read pointer kept
+for the hold selects the head slot's result. A stream issues only in the
+bank that it owns, so a match on the whole 10-bit address is a match on
+the row of the head's bank, and the hold is the same in every cycle as the
+compare with the bank's row. Neither the bank owner mux nor the 138 selects
+of the head mux lie on the path to the chip-select registers (run 17's path
+through them missed setup by 0.103 ns). The row and data
 registers that drive port 0 of the macros take the head entry at every edge,
 and one chip-select register for each bank, which drives all four macros of
 the bank, is set for the cycle of the write. The queue is a ring of two slots
@@ -253,6 +308,24 @@ an assertion in the sequencer checks in every bench run that the copy does
 not change at the edge after the strobe. The branch table and the low block
 keep one edge each. Writes decode the bridge's address directly at the
 access strobe.
+
+Three conditions in this path change nothing that the interface
+specification defines, so the bench's mutants of them survive. The bridge
+loads apb_prdata only at the edge that completes an access and clears it
+only at the edge that refuses one. The loads in the other request cycles,
+which the two APB mutants force or invert, change apb_prdata only while
+apb_pready is low, where the specification leaves it undefined. A formal
+check of the bridge with free inputs, run once by hand and not kept in the
+repository, showed apb_pready, apb_pslverr and every other output equal,
+and apb_prdata equal whenever apb_pready is high. The
+conditions keep apb_prdata steady while an access waits and serve no
+specified function. The seq register file's address copy loads only while
+the synchronized request qualifies reg_addr. Its mutant loads it on every
+other edge instead, and both hold the same stable address from the access
+strobe until the read data is taken, because the bridge changes reg_addr
+only after the acknowledge has fallen. The qualification is what the
+crossing check and the two-cycle path rely on, so it serves the crossing,
+not a function that a port shows.
 
 Flag crossing
 -------------
@@ -343,7 +416,8 @@ Clocks and test
 
 Each OCC has a clock mux that selects test_clk when test_mode and scan_en
 are high, and a clock gate (sky130_fd_sc_hd__dlclkp) on the functional clock
-ahead of the mux. The gate is open in functional mode and, in capture mode,
+ahead of the mux. The mux is built from two-input NAND cells for its delay
+(see Clock tree). The gate is open in functional mode and, in capture mode,
 for exactly two pulses. Its control registers run on the free-running
 functional clock, synchronize scan_en, and open the gate for two cycles after
 seeing it fall. The APB domain's clock is test_clk when test_mode is high.
@@ -358,7 +432,7 @@ Scan and test
 -------------
 
 The block is full scan. Every flop is a scan flop except the control
-registers of the two OCCs and the reset synchronizers. The resets are held
+registers of the two OCCs. The reset synchronizers are on the chains too. The resets are held
 high by the tester in shift and capture, so no shifted value can reset a
 domain. The SRAM macros are outside the scan test, and their read data is an
 unknown value to the pattern generator in capture.
@@ -555,6 +629,12 @@ The latency is 3 cycles against the limit of 6. The 3 spare cycles are kept
 for retiming the select fan-out if placement needs it, and are not used by
 the present structure.
 
+The decision path runs from the condition register and the head's decision
+fields through the AND-OR, the polarity, the active buffer's select and the
+branch term to the decision copies in the west band. At global placement
+(the place stage's buffering, ideal clocks, ss) it has 3.20 ns of slack,
+where run 17's structure had 1.04 ns there and -0.121 ns at sign-off.
+
 Condition tree
 ~~~~~~~~~~~~~~
 
@@ -709,8 +789,8 @@ writes overflowed at a uniform density.
    * - West band, beside the vload pins
      - buffers of the vload buses only, since it lies beyond the clock reach
    * - West band, beside the vout pins
-     - loader skid and write registers at the north end, stream buffers,
-       output select, decision copies, vout register
+     - the loader at the north end (see below), stream buffers, output
+       select, decision copies, vout register
    * - Read channels
      - capture registers, address drivers and clock leaves placed by repair
        and the tree
@@ -720,6 +800,17 @@ writes overflowed at a uniform density.
    * - South region, middle and east
      - sequencer control and successor tables, register files, APB bridge,
        OCCs, events, clock entry points
+
+The loader's 420 registers are set out before global placement on a grid
+in the west band, x = 10 to 340 um and y = 1,700 to 1,950 um, and held FIRM
+through it as the capture flops are (flow/scripts/loader_region.tcl). They
+are released afterwards, and the loader's gates follow them. The grid lies
+south of the vload pins, beside the vout pins. Without it, run 17's loader
+registers lay anywhere from y = 362 to 3,055 um: vload_data[62] ran 4.73 ns
+of buffered wire to a slot at x = 1,239 um, y = 362 um (-0.063 ns at
+sign-off), and the slots beside the vload pins in the north-west corner
+were the latest seq_clk sinks. A placement region (INCLUSIVE fence) there
+made global placement diverge (GPL-0305).
 
 Pins
 ~~~~
@@ -734,11 +825,10 @@ adc pins the southern 1.02 mm beside the south region.
 
 The south edge holds the other 96 pins and the 2K scan pins. With K = 24
 (estimate) the 144 pins on 1.96 mm have a pitch of about 13.6 um, and K could
-reach 114 before the pitch fell to 6 um. The clock pins are placed at about
-0.3 mm (adc_clk), 0.55 mm (test_clk) and 0.8 mm (seq_clk) from the
-south-west corner, each OCC beside its pin. The APB ports, apb_clk and
-apb_rst_n lie east of seq_clk beside the bridge, and the other pins beside
-their logic.
+reach 114 before the pitch fell to 6 um. The clock pins are placed from the
+sink locations, as the Clock tree section gives, each OCC beside its pin.
+The APB ports, apb_clk and apb_rst_n lie beside the bridge, and the other
+pins beside their logic.
 
 Data flow
 ~~~~~~~~~
@@ -759,103 +849,293 @@ Clock tree
 ----------
 
 Insertion delay is at most 3.5 ns at the slow corner from the block clock pin
-through the OCC to every flop and SRAM clock pin, in all three modes. Skew
-within a domain is at most 0.6 ns. The trunk is designed from the floorplan,
-not left to the default tree.
+through the OCC to every flop and SRAM clock pin, in all three modes, and skew
+within a domain is at most 0.6 ns. Sign-off also limits the slew at register
+and SRAM clock pins to 150 ps at the typical corner, every pin to 0.5 ns at
+ss, and every net to a fanout of 24. The arrivals are taken late and derated
+by 1.05, as the constraints set them, so the raw delay allowed is 3.33 ns.
+The tree is judged at the tree step against 3.2 ns and 0.45 ns, which leaves
+margin for routing and extraction.
 
-A clkbuf_16 stage on met3 or met4 with double width and spacing covers about
-1 mm in 0.45 to 0.5 ns at ss_100C_1v60, and the OCC's gate and mux take about
-0.8 ns.
+The whole distribution is built by script from the placed sinks
+(flow/scripts/clock_tree_build.tcl), and the tree step of the flow adds no
+clock buffers of its own. The stock builder's H-tree and latency balancing
+gave the seq_clk sinks 7 to 9 clkbuf_16 stages below the OCC, at 0.3 to 0.6
+ns a stage, and 5.6 to 6.6 ns of insertion on this floorplan (runs 12 to 17).
 
-.. list-table:: Functional budget to a flop
+Stage delays
+~~~~~~~~~~~~
+
+The table gives delays at ss_100C_1v60 from the Liberty tables, with clock
+wire at 0.225 fF/um and 0.16 ohm/um, the flow's slow-corner value for met3
+and met4. Wire resistance adds under 20 ps a millimetre at these lengths, so
+a stage is set by its driver and the capacitance that it drives.
+
+.. list-table:: Clock stage delays at ss (estimate)
    :header-rows: 1
 
    * - Stage
+     - Load
      - Delay
-   * - OCC gate and mux
-     - 0.8 ns
-   * - Trunk, at most about 2.5 mm
-     - 1.3 ns
-   * - Leaf buffers and clock gates
-     - 1.0 ns
-   * - Total in func and capture
-     - 3.1 ns
-   * - test_clk leg from its pin to the OCC, shift only
-     - 0.2 ns
-   * - Total in shift
-     - 3.3 ns
+     - Output slew
+   * - buf_2 driving the clock port (the constraints' driver)
+     - 40 um, the OCC gate and 5 control flops
+     - 0.27 ns
+     - 0.18 ns
+   * - dlclkp_4, the OCC gate
+     - the multiplexer input
+     - 0.35 ns
+     - 0.07 ns
+   * - mux2_4, a single-cell OCC multiplexer
+     - one clkinv_16 (38 fF)
+     - 0.63 ns
+     - 0.23 ns
+   * - nand2b_4 and nand2_8, the OCC multiplexer as built
+     - one clkinv_16 (38 fF)
+     - 0.33 ns
+     - 0.15 ns
+   * - clkinv_16, tree stage
+     - 800 um and the next clkinv_16
+     - 0.33 ns
+     - 0.25 ns
+   * - clkinv_16, tree stage
+     - 1,000 um and the next clkinv_16
+     - 0.37 ns
+     - 0.29 ns
+   * - clkbuf_16, tree stage
+     - 1,000 um and the next clkbuf_16
+     - 0.58 ns
+     - 0.37 ns
+   * - clkinv_16, region driver
+     - 800 um and 12 clkbuf_16 leaves
+     - 0.37 ns
+     - 0.30 ns
+   * - clkbuf_16, leaf
+     - 150 um and 20 scan flops
+     - 0.42 ns (0.29 ns at tt)
+     - 0.14 ns (0.09 ns at tt)
+   * - clkbuf_8, SRAM leaf
+     - 20 um and one SRAM clock pin
+     - 0.38 ns
+     - 0.10 ns
+   * - sdlclkp_4, register clock gate as a leaf
+     - 80 um and 14 scan flops
+     - 0.51 ns (0.33 ns at tt)
+     - 0.22 ns (0.14 ns at tt)
 
-Every sink of a domain lands between about 2.7 and 3.3 ns in func and
-capture, and the registers near the clock pin are delayed at the root of
-their branch to match. In shift, test_clk travels from its pin to each OCC.
-The test_clk pin therefore sits between the seq and adc OCCs and that leg is
-held to 0.2 ns, which keeps shift within 3.5 ns. The budget counts the leg in
-full, although the test_clk path skips the OCC's gate.
+A clkbuf_16 is two inverters, and its first one adds about 0.2 ns to every
+stage without driving the wire. Over the 3 to 3.6 mm from the south edge to
+the northern sinks, clkinv_16 stages of about 1 mm cost about 0.37 ns/mm and
+clkbuf_16 stages 0.58 ns/mm, so the long branches are built from clkinv_16
+and buffers are used only where a stage drives no long wire (leaves, and
+region drivers that need the polarity). A clkinv_16 stage is limited to about
+260 fF of load, which holds its delay near 0.37 ns and its output slew under
+0.3 ns at ss.
 
-Sign-off limits the slew at every register and SRAM clock pin to 150 ps at
-the typical corner. A clock pin on a net that a clkbuf_16 drives over 1 mm
-sees about 0.2 ns there, so every SRAM clock pin (clk0 and clk1 of each macro,
-16 pins) gets its own leaf buffer within about 20 um. The leaf nets are built
-to meet 150 ps at the slow corner, where a clkbuf_16 reaches 150 ps at about
-75 fF of load. If the constraints also limit the slew on the trunk, each
-trunk stage is driven by two clkbuf_16 in parallel, which meets 150 ps over
-about 0.8 mm at about 0.3 ns/mm, so the trunk budget holds either way.
+Sink groups
+~~~~~~~~~~~
 
-With one leaf buffer of 0.3 ns, an SRAM clock pin can lie up to about 4 mm of
-trunk from its clock pin (0.8 + 2.0 + 0.3 ns). Registers are kept within about
-2.5 mm of clock wire, which with the seq_clk pin 0.8 mm from the south-west
-corner keeps the west band's registers within about 1.9 mm of the south edge
-and places the loader registers south of the vload pins rather than beside
-them. The farthest SRAM clock pin, clk1 of the north-east macro, lies about 3.7
-mm from the seq_clk pin (about 2.95 ns). The 128 capture flops of the northern
-read channel lie about 3.5 mm away and are the only registers beyond the reach.
-They get a trunk branch of their own with a single leaf level (about 2.85 ns).
-Port registers are kept near the mean arrival of their domain, as the port
-budgets assume.
+The seq_clk domain has about 10,100 flops and 16 SRAM clock pins, the
+adc_clk domain about 2,570 flops and the apb domain 96. The groups below
+are as placed in the first placement with the scripted tree (counts are
+rounded).
 
-As built, each OCC sits beside its clock pin with its gate next to its
-multiplexer. Each clock port drives the cells beside it (the OCC's gate and
-control registers, or the OCC multiplexers and the apb shift leg on
-test_clk) through one clkbuf_16 at their centre. The multiplexer drives a
-trunk of buf_16 cells placed every 0.8 mm or less on a line north and then
-across towards the centre of the domain's sinks, and the trunk ends one
-spacing short of the centre, where the tree step puts its root buffer
-(flow/scripts/clock_trunk.tcl). The tree step moves the driver of every net
-that it is given to the centre of that net's sinks, so without the trunk it
-moved the multiplexer 1.6 mm from its gate. The trunk is made of plain
-buffers, because the tree step skips a net that a clock buffer drives.
+.. list-table:: Sink groups
+   :header-rows: 1
 
-The tree step builds every other clock net with latency balancing, the
-nets behind the register clock gates included, and clusters their 24 to 56
-registers under its own leaf buffers (flow/scripts/clock_leaves.tcl). With a
-single clkbuf_16 behind each gate instead, a leaf drove up to 32 registers
-over the spread of its group and 5,734 register clock pins missed the slew
-limit (run 12). Balancing hangs every gate higher in the tree than its
-registers, so after the tree a clock delay cell (clkdlybuf4s15, s25 or s50)
-goes in front of each gate whose registers, by their median, lead the median
-of the domain's ungated registers by more than 0.2 ns at ss
-(flow/scripts/post_cts.tcl).
-The SRAM leaf buffers are held out of the tree step, which would gather them
-into a tree of their own on long branches near the root, and are joined
-afterwards to the net one level above the clock net of their macro's capture
-flops, so that each macro and its capture flops are clocked from one branch.
-In shift the apb domain's 96 registers sat on a tree about 3 ns ahead of the
-seq and adc trees, which broke hold on the register-access paths and at the
-apb outputs, so three dlygate4sd3_1 cells delay the test_clk input of the apb
-clock mux (about 3.7 ns at ss). The adc tree sat about 2 ns ahead of the seq
-tree in shift, which put the adc port registers up to 1.6 ns before the mean
-test_clk arrival against the 1.2 ns that the port budgets allow, so two more
-such cells delay the test_clk input of the adc OCC's multiplexer. The
-functional inputs of both multiplexers are not delayed, so this costs the
-adc domain about 2.3 ns of insertion in shift only. Port budgets count from
-the mean clock arrival of the domain, so after the tree each seq or adc port
-register that leads that mean by more than 0.3 ns at ss gets a clock delay
-cell of its own (flow/scripts/post_cts.tcl).
-Measured insertion and skew are in the README and in runs/clock_tree.rst.
-The insertion delay misses 3.5 ns by about 3 ns: the OCC and trunk take
-2.3 ns before the tree's root, and every clkbuf_16 level below it costs 0.3
-to 0.45 ns at ss, so the single leaf level of the budget above is not
-reached.
+   * - Group
+     - Sinks
+     - Place (um)
+     - Wire from the seq OCC (x 970)
+   * - Sequencer control, condition tree, pin match, register files
+     - about 3,000 ungated flops and 208 register clock gates with 5,800
+       flops (24 to 32 a gate, spread over a median of 280 um)
+     - south region, x 300 to 1,800, y 0 to 1,100
+     - 0.1 to 1.9 mm
+   * - Stream buffers, output select, vout register
+     - about 1,300 flops
+     - west band, x 200 to 400, y 1,100 to 2,200
+     - 1.7 to 2.9 mm
+   * - Loader slots and write registers
+     - about 420 flops
+     - west band, x 10 to 340, y 1,700 to 1,950 (placed grid)
+     - 2.3 to 2.9 mm
+   * - Capture registers, southern read channel
+     - 128 flops
+     - y 1,650, x 500 to 1,850
+     - 1.9 to 2.5 mm
+   * - Capture registers, northern read channel
+     - 128 flops
+     - y 2,650, x 500 to 1,850
+     - 2.9 to 3.5 mm
+   * - SRAM clock pins
+     - 16 pins, each with its own leaf within 20 um
+     - macro sides at x 412, 1,066, 1,245 and 1,899, y 1,227 to 3,078
+     - 1.9 to 3.63 mm
+   * - adc domain
+     - about 1,900 ungated flops and 24 gates with 670 flops
+     - south-west, x 0 to 350, y 0 to 1,300
+     - 0.1 to 1.4 mm from the adc OCC
+
+Structure
+~~~~~~~~~
+
+The whole distribution is built at the tree step by
+flow/scripts/clock_tree_build.tcl, from the placed sinks, and balanced by
+flow/scripts/clock_tree_balance.tcl. Its sizes are settings of the flow
+(CLOCK_* in flow/config.mk).
+
+Each OCC is moved beside its clock pin before the tree is built. The clock
+port drives only the OCC's gate and its five control registers, so the port
+net is about 40 um long. The OCC multiplexer is two NAND stages (nand2b_4 on
+the functional leg, nand2_4 on the test_clk leg, nand2_8 joining them),
+which take about 0.33 ns against 0.63 ns for a mux2_4. The apb clock
+multiplexer is the same wrapper. One clkbuf_16 beside the test_clk pin drives
+the test legs of the three multiplexers.
+
+Below each multiplexer the tree is built from the bottom:
+
+1. Leaves. The domain's ungated flops are split by location, along the
+   longer side, until a group has at most 20 flops within 150 um
+   (half-perimeter), and each group gets a clkbuf_16 at its centre. A
+   register clock gate is a leaf itself. Its flops are split the same way
+   into groups of at most 8 within 80 um, which keeps an sdlclkp_4 under
+   150 ps at tt, and each group gets its own copy of the gate (same GATE and
+   SCE nets, so the logic is unchanged) at its centre. Each SRAM clock pin
+   gets a clkbuf_8 leaf 9 um outside the macro's halo, level with the pin.
+2. Regions. The leaves, SRAM leaves and gates are split again into regions
+   of at most 16 within 300 um, gates apart from the others, each with a
+   driver at its centre.
+3. Zones. A region lies far if its wire distance from the root is within
+   2.2 mm of the farthest region's. Far regions are terminals of the
+   distribution themselves. The near regions, in the dense south of the
+   core, are grouped into zones of at most 16 within 500 um, in which a zone
+   driver feeds clkbuf_16 region drivers, so that the distribution above
+   sees a few dozen terminals.
+4. Distribution. The far terminals and the near terminals each get a
+   rectilinear Steiner tree that takes the shortest path from the root to
+   every terminal. The root, a clkinv_16 beside the multiplexer, drives the
+   far tree directly and the near tree through a clkbuf_16. A clkinv_16
+   repeater goes along a branch wherever the load that its driver sees
+   passes 0.32 pF less 0.12 pF kept for taps. Where branches meet, a branch
+   whose reach is shorter by a stage length gets a clkbuf_16 tap (7.5 fF)
+   and the longest stays on the driver. A repeater that lands on a macro
+   moves along its branch to the next channel.
+5. Polarity. Every terminal driver is a clkinv_16, preceded by a clkinv_8
+   where the inversions above it would leave the sinks on the falling edge.
+   Region drivers inside a zone are clkbuf_16.
+
+Every net of the tree is a clock net routed on met3 and met4. No
+non-default rule is applied yet.
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget counts the stages on the path to each group at ss, before derate.
+The tree's inverters cover about 0.9 mm each on the long paths.
+
+.. list-table:: Insertion delay by sink group at ss, raw (estimate)
+   :header-rows: 1
+
+   * - Group
+     - OCC (port, gate, multiplexer)
+     - Distribution
+     - Region and leaf
+     - Total, derated by 1.05
+   * - Farthest SRAM clock pins, (412, 3,078) and (1,899, 2,704), 3.63 mm
+     - 0.95 ns
+     - 4 stages, 1.40 ns
+     - SRAM leaf, 0.38 ns
+     - 2.73 ns, 2.87 ns
+   * - Capture registers at the east end of the northern read channel, 3.5 mm
+     - 0.95 ns
+     - 3 stages, 1.10 ns
+     - region 0.37 ns, leaf 0.42 ns
+     - 2.84 ns, 2.98 ns
+   * - Loader, north-west corner of its grid, 2.9 mm
+     - 0.95 ns
+     - 3 stages, 1.05 ns
+     - region 0.37 ns, leaf 0.42 ns
+     - 2.79 ns, 2.93 ns
+   * - Ungated flops beside the OCC
+     - 0.95 ns
+     - none
+     - region 0.37 ns, leaf 0.42 ns
+     - 1.74 ns, 1.83 ns, then delayed to the domain's window
+   * - Gated flops beside the OCC
+     - 0.95 ns
+     - none
+     - region 0.30 ns, gate 0.51 ns
+     - 1.76 ns, 1.85 ns, then delayed to the domain's window
+   * - adc flops, farthest at 1.4 mm
+     - 0.95 ns
+     - 1 stage, 0.40 ns
+     - region 0.37 ns, leaf 0.42 ns
+     - 2.14 ns, 2.25 ns
+
+These figures count one clkinv_16 stage for each 0.9 mm of straight branch.
+They are the bound that the structure aims at. The review found that the
+northern read channel needs at least 3.2 mm of distribution, which takes a
+fourth stage and about 3.07 ns derated (design review, K3), and the tree as
+built takes more stages still (see Measured). With a mux2_4 in the OCC the
+same paths would reach about 0.3 ns more, which is why the multiplexer is
+built from NAND gates. The loader sat in the north-west corner beside the
+vload pins in runs 12 to 17, 3.9 mm from the OCC, so its registers are now
+placed at the north end of the vout band (see Logic regions).
+
+Balancing
+~~~~~~~~~
+
+After the tree is built, the arrival at every sink is read at ss in func
+mode with wires estimated from placement. The latest sink of a domain sets
+its arrival. Each region whose latest sink leads it by more than 0.15 ns
+gets clock delay cells at its driver's input, chosen from clkdlybuf4s50_2,
+s25_2, s15_2, clkbuf_2 and clkbuf_16 (1.18, 0.78, 0.64, 0.46 and 0.33 ns
+into a clkinv_16), never more than the lead. The arrivals are read again
+after each of up to four passes, because a delay cell lightens the net
+above it. After the tree and the register clock gates, each port register
+that leads its domain's mean by more than 0.3 ns gets a delay cell of its
+own, as before.
+
+Test clock legs
+~~~~~~~~~~~~~~~
+
+In shift, test_clk reaches each multiplexer from its own pin and skips the
+OCC gate. The adc and apb trees are shorter than the seq tree, so after the
+balance the test_clk legs of the adc and apb multiplexers get delay cells
+until their trees' mean shift arrival is within 0.15 ns of the seq tree's,
+as far as the cell steps allow. The functional inputs are not delayed.
+
+The NAND legs make the timer infer clock gating checks against the select,
+which changes only while test_clk is low and the functional clock is gated
+off, so the constraints cut those checks at the select pins. In capture each
+OCC opens its gate two functional periods (20 ns at adc_clk) after its
+synchronizer sees scan_en fall, so the implementation constraints bound
+scan_en to about 10 ns inside the block.
+
+Clock pins
+~~~~~~~~~~
+
+The clock pins stay on the south edge. The seq_clk and adc_clk pins are
+placed at the x that makes the farthest sink of the domain (flop or SRAM
+clock pin) nearest in wire, x = (max(x + y) - max(y - x)) / 2, about x = 970
+um for seq_clk and 135 um for adc_clk. test_clk lies between them and
+apb_clk beside the bridge.
+
+Measured
+~~~~~~~~
+
+The tree does not yet meet the budget. At the tree step on the placement of
+the loader grid and the NAND multiplexer (wires estimated from placement,
+ss, derated), the seq_clk sinks land between 4.05 and 4.48 ns and the
+adc_clk sinks between 3.39 and 3.82 ns, with 0.43 ns of skew in each, so
+skew meets 0.6 ns and insertion misses 3.5 ns by about 1 ns. The far
+branches take six to eight inverter stages where the budget above counts
+four, because the Steiner tree branches off towards every far region on the
+way and each branch point that passes the stage load adds a stage, and the
+OCC takes 1.0 ns to the multiplexer output. The worst register clock pin
+slew at tt is 0.136 ns. The trials and their figures are in
+runs/clock_tree.rst.
 
 Routing and repair
 ------------------
@@ -913,8 +1193,10 @@ The grid uses the met1 rails of the cell rows, vertical met4 straps in the
 logic regions and channels, and horizontal met5 straps across the whole core.
 The macros obstruct met4, so each SRAM ring (met3 and met4) is joined by the
 met5 straps that cross the macro, through via4 onto the ring's vertical
-sides. The supply nets are VDD and VSS, and the block's supply pins are on
-its met5 straps. The static drop must stay within 3% of the 1.60 V supply
+sides. The supply nets are VPWR and VGND, and the block's supply pins are on
+its met5 straps. As built (flow/scripts/pdn.tcl) the met4 and met5 straps are
+1.6 um wide at a pitch of 27.1 and 27.2 um, much denser than the estimate
+below assumes, and the estimate is kept as the bound. The static drop must stay within 3% of the 1.60 V supply
 (48 mV) on each net at the slow corner, with 6 mW added for each SRAM macro,
 and the grid is fed only at the block's own supply pins. The estimate takes
 the worst case, in which the chip feeds each met5 strap only at its west and

@@ -80,6 +80,8 @@ export SCAN_DOMAINS = seq u_seq_occ/* adc u_adc_occ/* apb u_apb_clock_mux/*
 # placement
 export PLACE_DENSITY = 0.5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/capture_flops.tcl
+# the loader at the north end of the vout band: bottom, top and width in um
+export LOADER_REGION = 1700 1950 330
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_pins.tcl
 # Routability-driven placement spreads the condition tree, whose broadcast
@@ -98,22 +100,26 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_leaves.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
+# clock tree (plan, Clock tree)
+# Leaves of at most 20 flops within 150 um, register clock gates driving at
+# most 8 flops within 80 um directly, regions of at most 16 drivers within
+# 300 um, and clkinv_16 stages of at most 260 fF with clock wire at
+# 0.225 fF/um.
+export CLOCK_LEAF_SIZE = 20
+export CLOCK_LEAF_SPAN = 150
+export CLOCK_GATE_SIZE = 8
+export CLOCK_GATE_SPAN = 80
+export CLOCK_REGION_SIZE = 16
+export CLOCK_REGION_SPAN = 300
+export CLOCK_ZONE_SIZE = 16
+export CLOCK_ZONE_SPAN = 500
+export CLOCK_FAR_SPAN = 2200
+export CLOCK_STAGE_LOAD = 0.32
+export CLOCK_TAP_HEADROOM = 0.12
+export CLOCK_REPEATER_SPACING = 250
+export CLOCK_WIRE_CAPACITANCE = 0.000225
+export CLOCK_BALANCE_TOLERANCE = 0.15
 export CBU_SDC_FILE := $(SDC_FILE)
-# trunk buffers from each OCC to the centre of its domain
-export CLOCK_TRUNK_SPACING = 800
-# Delay cells on the test_clk leg of the apb clock mux. With two, run 10's apb
-# registers were clocked about 1.7 ns ahead of the seq and adc domains in
-# shift and the apb outputs missed hold by 0.51 ns; a third cell adds about
-# 1.1 ns at ss.
-export CLOCK_APB_SHIFT_DELAYS = 3
-# Two more on the test_clk leg of the adc OCC bring the adc registers level
-# with the seq registers in shift.
-export CLOCK_ADC_SHIFT_DELAYS = 2
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 # report_checks -from scan_en does not end while scan_en gates the OCC clocks
 export SKIP_REPORT_METRICS = 1
 

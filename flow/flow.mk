@@ -30,11 +30,11 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slo
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
 	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl layer_rc.tcl) \
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
-CTS_INPUTS = $(addprefix flow/scripts/,clock_leaves.tcl clock_trunk.tcl post_cts.tcl)
+CTS_INPUTS = $(addprefix flow/scripts/,cts.tcl clock_tree_build.tcl clock_tree_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
 ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
-	$(addprefix flow/scripts/,capture_flops.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
+	$(addprefix flow/scripts/,capture_flops.tcl loader_region.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
 .PHONY: synth floorplan global-place place cts route eco final flow-keys-force
 
@@ -114,9 +114,12 @@ $(FLOW_KEYS)/cts.key: $(FLOW_KEYS)/place.done flow-keys-force
 	@{ cat $(FLOW_KEYS)/place.key $(CTS_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the clock tree is built by the project's own stage script, not the flow's
+# tree builder (plan, Clock tree)
 $(FLOW_KEYS)/cts.done: $(FLOW_KEYS)/cts.key
 	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb
 	touch $@
 
 $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/cts.done flow-keys-force

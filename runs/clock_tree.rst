@@ -422,3 +422,149 @@ run 14's (a707b40). The next release run then repeats run 14 at the same
 thread count, and its verdict shows the pending list and the recorded
 figures as they were written from run 14. The changes stand in commits
 ce8cd61 and 6355f75, to be applied again after that run.
+
+Scripted distribution
+---------------------
+
+The tree step's own builder left run 17's seq_clk sinks between 5.56 and
+6.59 ns at ss (skew 1.04 ns), seven to nine clkbuf_16 levels below a trunk
+that ended 2.5 ns after the port. The flow now builds the whole
+distribution itself (plan, Clock tree): leaves, register clock gate copies
+and SRAM leaves from the placed sinks, regions and zones above them, and a
+rectilinear Steiner tree of clkinv_16 repeaters from the OCC, followed by a
+balance with delay cells at the region drivers. The OCC multiplexer became
+two NAND stages, the loader registers a placed grid at the north end of the
+vout band, and the seq_clk pin sits where the farthest sink is nearest.
+
+The trials ran the tree step alone (flow/scripts/cts.tcl with the balance
+and repair switched off unless stated) on the placement of these changes,
+4 threads, and read the arrivals at ss with wires estimated from placement,
+derated, in func mode. Each row keeps the changes of the rows above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latest seq_clk sink (ns)
+     - Latest adc_clk sink (ns)
+     - Cause of the latest path
+   * - one Steiner tree to every region and zone, side branches tapped by
+       reach
+     - 5.05
+     - not read
+     - a near condition word behind 11 stages, the trunk re-driven for
+       every side branch
+   * - far and near regions in trees of their own, zones only near
+     - 4.56
+     - 4.19
+     - a read channel leaf in the near tree; inverter pairs where a branch
+       point added a repeater next to a branch's last one
+   * - far regions within 2.2 mm of the farthest, repeaters moved off the
+       macros
+     - 4.60
+     - 4.19
+     - north-west SRAM clk0 (401, 3,082), three repeaters pushed into one
+       read channel
+   * - stage load 0.32 pF with 0.12 pF kept for taps
+     - 4.46
+     - 4.04
+     - a loader slot, SRAM clk0 and clk1 at 4.06
+   * - and the balance and repair (trial 7)
+     - 4.36
+     - 3.88
+     - SRAM clk0 of g_bank[0].g_field[3], padded by a clkdlybuf4s50 that
+       came out later than its lead
+   * - the decision and collision RTL (8855eac) and the loader grid at y
+       1,700 to 1,950 um, on a new placement (trial 8)
+     - 4.53
+     - 3.86
+     - a stream buffer register in the west band
+   * - the OCC control registers on a clkbuf_4 of their own and the apb
+       clock mux beside its pin (trial 9)
+     - 4.48
+     - 3.82
+     - the same stream buffer register
+
+The first balance chose delay cells by their delay into a light load and
+overshot: the seq latest rose from 4.45 to 4.74 ns over three passes. The
+cells are now chosen by their delay into a clkinv_16 and never exceed the
+lead. The first repair after the tree also found 503 hold endpoints and
+-15.9 ns of hold on the NAND legs of the multiplexers, where the timer
+infers clock gating checks against the free select, and 618 setup endpoints
+on scan_en, whose nets the gate copies had loaded (24.4 ns to an SCE pin).
+The constraints now cut the gating checks at the select pins, and the
+repair after the tree runs repair_design before repair_timing.
+
+scripts/clock_tree.tcl on trial 9's tree (ss, wires estimated from
+placement):
+
+::
+
+   domain  clock      sinks  min (ns)  max (ns) skew (ns)  insertion skew
+   seq     seq_clk    10151     4.052     4.482     0.430  over      pass
+   adc     adc_clk     2566     3.391     3.819     0.428  over      pass
+   apb     apb_clk       96     1.032     1.090     0.058  pass      pass
+   seq root     1.003 ns at u_seq_occ/u_mux/u_out/Y
+   seq latest   4.482 ns at u_sequencer/u_prefetch/g_stream[1].u_buffer/head_data[111]$_DFFE_PP_/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - seq (ns)
+     - adc (ns)
+     - apb (ns)
+   * - func, run 17 routed
+     - 5.56 to 6.59 (1.04)
+     - 3.57 to 3.76 (0.19)
+     - 1.10 to 1.11
+   * - func, trial 9
+     - 4.05 to 4.48 (0.43)
+     - 3.39 to 3.82 (0.43)
+     - 1.03 to 1.09
+   * - shift, run 17 routed
+     - 5.57 to 6.61
+     - 3.73 to 3.93
+     - 5.80 to 5.81
+   * - shift, trial 9
+     - 4.13 to 4.56 (0.43)
+     - 3.89 to 4.32 (0.43)
+     - 3.70 to 3.76
+   * - capture, trial 9
+     - as func
+     - as func
+     - 3.70 to 3.76 (test_clk)
+
+Skew now meets 0.6 ns in every domain and mode, and the tree-step target
+of 0.45 ns, and insertion comes down by about 2.1 ns, but it still misses
+3.5 ns by about 1 ns, and the tree-step target of 3.2 ns by 1.3 ns. It is
+the flow's tree from this commit on, as the best built so far, but it is
+not judged ready for a release run.
+In trial 9 the worst register clock pin slew at tt is 0.136 ns (none of
+12,823 over 150 ps; in trial 8 the ten OCC control registers on the port
+net reached 0.171 ns, which the leaf of their own removed). No seq or adc
+port register leads its domain's mean arrival (4.31 and 3.62 ns in func)
+by more than 0.3 ns, and with 0.43 ns of spread every port register lies
+within 0.5 ns of the mean. In shift the domains' mean test_clk arrivals are
+4.35 ns (seq), 4.10 ns (adc, one delay cell on its leg) and 3.72 ns (apb,
+three cells), within 0.63 ns of each other. The repair after the tree
+inserted 250 hold buffers (run 14's tree step: 589) and ended at +0.06 ns
+setup and +0.10 ns hold. Trial 7, on the RTL before the decision and
+collision changes and with the loader grid at y 2,150 to 2,450 um, had
+ended at -1.60 ns setup on the loader's occupancy paths.
+
+scripts/occ_sim.py on trial 8's netlist after the tree (NAND multiplexer,
+zero wire delay) gives exactly two pulses, 12.000 and 10.000 ns apart, at
+the multiplexers and 46 flops in each of 6 captures, and fails on its case
+with the second pulse register tied to the first (exit 1).
+
+The far path of trial 7 shows why the stage budget is not met: from the root at
+(896, 16) to the SRAM leaf at (1,232, 2,228) it takes the root, five
+repeaters, a polarity inverter and the region driver, where the budget
+counts four stages, and the OCC takes 1.03 ns to the multiplexer output.
+The Steiner tree merges the far regions into a staircase of branch points
+along the trunk, and each branch point whose branches together pass the
+stage load adds a repeater. The next design replaces the far tree by spines
+in the column gap and the west channel that carry only taps, with the read
+channels and the north and south channels as ribs, so that no far sink is
+more than four stages below the root.

@@ -110,9 +110,9 @@ foreach clock [all_clocks] {
 
 # domain roots
 set roots [dict create \
-  seq {*u_seq_occ*u_mux*u_cell} \
-  adc {*u_adc_occ*u_mux*u_cell} \
-  apb {*u_apb_clock_mux*u_cell}]
+  seq {*u_seq_occ*u_mux*u_out} \
+  adc {*u_adc_occ*u_mux*u_out} \
+  apb {*u_apb_clock_mux*u_out}]
 set expected_clocks [dict create \
   func {seq seq_clk adc adc_clk apb apb_clk} \
   shift {seq test_clk adc test_clk apb test_clk} \

@@ -32,9 +32,10 @@ models = sim.cell_models(NAME, args.build)
 # clock roots at the OCC and APB muxes
 roots = {}
 for domain, prefix in MUXES.items():
-    found = [(name, pins) for name, (cell, pins) in instances.items() if name.startswith(prefix) and "__mux2_" in cell]
+    found = [(name, pins) for name, (cell, pins) in instances.items()
+             if name == prefix + "u_out" and "__nand2_" in cell and "Y" in pins]
     if len(found) != 1:
-        sim.cannot_run(NAME, f"expected one clock mux under {prefix}, found {len(found)}")
+        sim.cannot_run(NAME, f"expected one clock mux output {prefix}u_out, found {len(found)}")
     roots[domain] = found[0]
 
 drivers = {}
@@ -60,7 +61,7 @@ def on_tree(net, root):
 # sinks: flops reached from the mux through buffers only, near both ends of every chain
 probes = []
 for domain, (mux, pins) in roots.items():
-    probes.append((domain, f"{mux}.X", mux, "X"))
+    probes.append((domain, f"{mux}.Y", mux, "Y"))
     for index in sorted(chains):
         if chains[index]["domain"] != domain:
             continue
@@ -71,7 +72,7 @@ for domain, (mux, pins) in roots.items():
                 if flop not in instances:
                     sim.cannot_run(NAME, f"chain flop {flop} is not in {args.netlist}")
                 clock = instances[flop][1].get("CLK")
-                if clock and on_tree(clock, pins["X"]) and flop not in picked:
+                if clock and on_tree(clock, pins["Y"]) and flop not in picked:
                     picked.append(flop)
                     break
         if not picked:
@@ -160,7 +161,7 @@ for number, (domain, label, instance, pin) in enumerate(probes):
                 errors.append(f"pulse of {fall - rise:.3f} ns at {rise:.3f} ns")
         if errors:
             problems.append((label, f"capture {capture}: " + ", ".join(errors)))
-        if pin == "X":
+        if pin == "Y":
             latency = (found[0][0] - start) / period if found else float("nan")
             spacing = found[1][0] - found[0][0] if len(found) >= 2 else float("nan")
             rows.append((domain, capture, len(found), latency, spacing,

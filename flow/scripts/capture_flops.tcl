@@ -101,3 +101,5 @@ foreach capture [lsort -integer -index 2 $captures] {
   }
 }
 utl::info FLW 954 "Placed [llength $captures] capture flops beside their dout1 pins."
+
+source $::env(FLOW_SCRIPTS)/loader_region.tcl

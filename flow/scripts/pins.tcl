@@ -158,30 +158,59 @@ proc cbu_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Clock pin anchors. The apb pin goes below the centroid of its registers.
+# The seq and adc pins go at the x that makes the farthest sink (flop or SRAM
+# clock pin) nearest in wire, x = (max(x + y) - max(y - x)) / 2, because the
+# latest sink sets the insertion delay.
 proc cbu_domain_centroids {} {
   set sums [dict create]
   set counts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] || ![$inst isPlaced]} {
-      continue
-    }
-    set domain [cbu_clock_domain [$inst findITerm CLK]]
-    if {![dict exists $::env(SCAN_DOMAINS) $domain]} {
-      continue
-    }
-    if {![dict exists $sums $domain]} {
-      dict set sums $domain 0.0
-    }
-    dict set sums $domain [expr {[dict get $sums $domain] + [lindex [cbu_center $inst] 0]}]
-    dict incr counts $domain
-  }
+  set sum_reach [dict create]
+  set difference_reach [dict create]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set centroids [dict create]
-  dict for {domain sum} $sums {
-    dict set centroids $domain [expr {$sum / [dict get $counts $domain] / $dbu}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set points {}
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+      lappend points [list [$inst findITerm CLK] {*}[cbu_center $inst]]
+    } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+      foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+          lassign [$iterm getAvgXY] found x y
+          lappend points [list $iterm $x $y]
+        }
+      }
+    }
+    foreach point $points {
+      lassign $point iterm x y
+      set domain [cbu_clock_domain $iterm]
+      if {![dict exists $::env(SCAN_DOMAINS) $domain]} {
+        continue
+      }
+      if {![dict exists $sums $domain]} {
+        dict set sums $domain 0.0
+        dict set sum_reach $domain -1e12
+        dict set difference_reach $domain -1e12
+      }
+      dict set sums $domain [expr {[dict get $sums $domain] + $x}]
+      dict incr counts $domain
+      dict set sum_reach $domain [expr {max([dict get $sum_reach $domain], $x + $y)}]
+      dict set difference_reach $domain [expr {max([dict get $difference_reach $domain], $y - $x)}]
+    }
   }
-  puts "Clock domain centroids (x, um): $centroids"
-  return $centroids
+  set anchors [dict create]
+  dict for {domain sum} $sums {
+    if {$domain eq "apb"} {
+      dict set anchors $domain [expr {$sum / [dict get $counts $domain] / $dbu}]
+    } else {
+      dict set anchors $domain [expr {([dict get $sum_reach $domain] - [dict get $difference_reach $domain]) / 2.0 / $dbu}]
+    }
+  }
+  puts "Clock pin anchors (x, um): $anchors"
+  return $anchors
 }
 
 # first guess of the domains' centroids as fractions of the core width; the

@@ -35,32 +35,36 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # test modes
-set occ_muxes [get_cells {*u_seq_occ*u_mux*u_cell *u_adc_occ*u_mux*u_cell}]
-set apb_mux [get_cells *u_apb_clock_mux*u_cell]
+# Each clock mux is two NAND legs and a joining NAND: leg0 takes the
+# functional clock and leg1 test_clk.
+set occ_functional_legs [get_cells {*u_seq_occ*u_mux*u_leg0 *u_adc_occ*u_mux*u_leg0}]
+set occ_test_legs [get_cells {*u_seq_occ*u_mux*u_leg1 *u_adc_occ*u_mux*u_leg1}]
+set apb_functional_leg [get_cells *u_apb_clock_mux*u_leg0]
+set apb_test_leg [get_cells *u_apb_clock_mux*u_leg1]
 
 # The timer's own check for registers with several clocks ignores case
-# analysis, so each mode also cuts the clock mux inputs that it leaves unused.
+# analysis, so each mode also cuts the clock mux legs that it leaves unused.
 switch $mode {
   func {
     # functional mode, every clock mux on its functional input
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_disable_timing -from A1 -to X $occ_muxes
-    set_disable_timing -from A1 -to X $apb_mux
+    set_disable_timing -from A -to Y $occ_test_legs
+    set_disable_timing -from A -to Y $apb_test_leg
   }
   shift {
     # scan shift, test_clk through both clock controllers and the apb clock mux
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
-    set_disable_timing -from A0 -to X $occ_muxes
-    set_disable_timing -from A0 -to X $apb_mux
+    set_disable_timing -from B -to Y $occ_functional_legs
+    set_disable_timing -from B -to Y $apb_functional_leg
   }
   capture {
     # at-speed capture, clock controllers pass their own clocks and apb runs on test_clk
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_disable_timing -from A1 -to X $occ_muxes
-    set_disable_timing -from A0 -to X $apb_mux
+    set_disable_timing -from A -to Y $occ_test_legs
+    set_disable_timing -from B -to Y $apb_functional_leg
   }
   default {
     # Both inputs of every clock mux are live here. Shift is timed on
@@ -151,6 +155,22 @@ set outside [at_mean_arrival test_clk]
 
 set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+
+# In capture each OCC opens its gate two functional periods (20 ns at
+# adc_clk) after its synchronizer sees scan_en fall, so the fall must reach
+# every scan enable pin sooner than that. The bound counts the 10 ns outside
+# and the reference register's clock arrival (3 to 5 ns), which leaves about
+# 10 ns inside the block.
+if {$mode eq ""} {
+  set_max_delay -ignore_clock_latency 25.0 -from [get_ports scan_en]
+}
+
+# The clock mux legs are NAND gates, on which the timer infers clock gating
+# checks against the select. The select changes only while test_clk is low
+# and the functional clock is gated off, as the OCC simulation shows, so the
+# checks are cut at the select pins.
+set_false_path -to [get_pins {*u_seq_occ*u_mux*u_leg0/A_N *u_adc_occ*u_mux*u_leg0/A_N *u_apb_clock_mux*u_leg0/A_N
+  *u_seq_occ*u_mux*u_leg1/B *u_adc_occ*u_mux*u_leg1/B *u_apb_clock_mux*u_leg1/B}]
 
 if {$mode in {func capture}} {
   set scan_budget 0.0

@@ -1,0 +1,151 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+
+# clock delay cells and their delay at ss into a clkinv_16 (the heaviest
+# region driver), largest first; a cell never adds more than the lead, and
+# the arrivals are read again after each pass
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.18
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.78
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.64
+  sky130_fd_sc_hd__clkbuf_2 0.46
+  sky130_fd_sc_hd__clkbuf_16 0.33
+}
+set ::cbu_delays 0
+
+proc cbu_driven_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match clock_*leaf_* $name] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend sinks {*}[cbu_driven_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc cbu_latest {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc cbu_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# delay cells in front of a pin until the lead is within the tolerance
+proc cbu_add_delay {pin_name lead location} {
+  global delay_cells tolerance
+  set added 0
+  while {$lead > $tolerance} {
+    set choice ""
+    foreach {cell delay} $delay_cells {
+      if {$delay <= $lead} {
+        set choice $cell
+        break
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    insert_buffer -load_pins [sta::find_pin $pin_name] -buffer_cell $choice -location $location \
+      -buffer_name clock_delay_$::cbu_delays -net_name clock_delay_net_$::cbu_delays
+    set lead [expr {$lead - [dict get $delay_cells $choice]}]
+    incr ::cbu_delays
+    incr added
+  }
+  return $added
+}
+
+# sinks of each region, read once
+set region_sinks [dict create]
+set region_domain [dict create]
+foreach name [dict keys $::cbu_regions] {
+  set driver [$block findInst $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set region_sinks $name [cbu_driven_sinks [$iterm getNet]]
+    }
+  }
+  dict set region_domain $name [lindex [split $name _] 2]
+}
+
+# regions in func mode
+# Each region whose latest sink leads the domain's latest by more than the
+# tolerance gets delay cells at its driver's input. Adding a cell lightens
+# the net above it, so the arrivals are read again after each pass.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set latest [dict create]
+  set target [dict create]
+  dict for {name pins} $region_sinks {
+    set arrival [cbu_latest $pins]
+    dict set latest $name $arrival
+    set domain [dict get $region_domain $name]
+    if {![dict exists $target $domain] || $arrival > [dict get $target $domain]} {
+      dict set target $domain $arrival
+    }
+  }
+  puts "balance pass $pass, latest sink by domain at ss: $target"
+  set added 0
+  dict for {name arrival} $latest {
+    set lead [expr {[dict get $target [dict get $region_domain $name]] - $arrival}]
+    if {$lead > $tolerance} {
+      set driver [$block findInst $name]
+      lassign [$driver getLocation] x y
+      incr added [cbu_add_delay $name/A $lead [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# test_clk legs in shift
+# The adc and apb trees are shorter than the seq tree, so their test_clk legs
+# are delayed until their mean arrival is within the tolerance of the seq
+# tree's mean.
+set domain_sinks [dict create]
+dict for {name pins} $region_sinks {
+  dict lappend domain_sinks [dict get $region_domain $name] {*}$pins
+}
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+foreach {domain leg} {adc u_adc_occ/u_mux/u_leg1 apb u_apb_clock_mux/u_leg1} {
+  estimate_parasitics -placement
+  set lead [expr {[cbu_mean [dict get $domain_sinks seq]] - [cbu_mean [dict get $domain_sinks $domain]]}]
+  set leg_inst [$block findInst $leg]
+  lassign [$leg_inst getLocation] x y
+  set added [cbu_add_delay $leg/A $lead [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  utl::info FLW 986 [format "%s test_clk leg: lead %.3f ns on the seq tree in shift, %d delay cells" $domain $lead $added]
+}
+estimate_parasitics -placement
+foreach domain {seq adc apb} {
+  set pins [dict get $domain_sinks $domain]
+  puts [format "shift at ss: %s mean %.3f latest %.3f" $domain [cbu_mean $pins] [cbu_latest $pins]]
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 987 "clock delay cells: $::cbu_delays"
