@@ -270,10 +270,13 @@ proc bus {name width} {
   }
   return $bits
 }
+
+# west edge from north to south, bit 0 of each bus at the north end
 set west_pins [concat vload_valid vload_ready [bus vload_addr 10] [bus vload_data 128] \
   vout_valid [bus vout_data 128] [bus pcap_data 32] adc_valid [bus adc_data 144]]
 set previous ""
 set order_misses 0
+set west_ys {}
 foreach pin $west_pins {
   set box [pin_box $pin]
   if {$box eq "" || [$box xMin] != [$die xMin]} {
@@ -287,32 +290,123 @@ foreach pin $west_pins {
     incr order_misses
   }
   set previous [list $pin $y]
+  lappend west_ys $y
 }
 if {$order_misses == 0} {
   pass "[llength $west_pins] west pins in order, north to south"
 }
 
-set south_pins [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
-  [bus apb_prdata 32] apb_pready apb_pslverr evt_valid evt_taken [bus evt_entry 4] \
-  seq_clk adc_clk apb_clk test_clk seq_rst_n adc_rst_n apb_rst_n test_mode scan_en]
+# The west pins are spread evenly between the end pins and snapped to the
+# met3 tracks, which leaves each within 0.4 um of its even place. A pin more
+# than 0.5 um off has been moved.
+if {$order_misses == 0} {
+  set first [lindex $west_ys 0]
+  set pitch [expr {($first - [lindex $west_ys end]) / double([llength $west_ys] - 1)}]
+  set pitch_misses 0
+  set index 0
+  foreach pin $west_pins y $west_ys {
+    set offset [um [expr {$y - ($first - $index * $pitch)}]]
+    if {abs($offset) > 0.5} {
+      miss [format "%s is %.2f um off its place at the west pitch of %.3f um" $pin $offset [um $pitch]]
+      incr pitch_misses
+    }
+    incr index
+  }
+  if {$pitch_misses == 0} {
+    pass [format "west pins at an even pitch of %.3f um, each within 0.5 um" [um $pitch]]
+  }
+}
+
+# south edge groups, each in one run from west to east at the 6.9 um pitch
+set scan_pins {}
 set index 0
 while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
-  lappend south_pins "scan_in\[$index\]" "scan_out\[$index\]"
+  lappend scan_pins "scan_in\[$index\]" "scan_out\[$index\]"
   incr index
 }
+set south_groups [list \
+  "adc clock" {adc_rst_n adc_clk} \
+  "test control" {test_mode test_clk scan_en} \
+  "seq clock" {seq_clk seq_rst_n} \
+  "apb clock" {apb_clk apb_rst_n} \
+  events [concat evt_valid evt_taken [bus evt_entry 4]] \
+  apb [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
+    [bus apb_prdata 32] apb_pready apb_pslverr] \
+  scan $scan_pins]
+set south_pins {}
+set group_of [dict create]
 set side_misses 0
-foreach pin $south_pins {
-  set box [pin_box $pin]
-  if {$box eq "" || [$box yMin] != [$die yMin]} {
-    miss "$pin is not on the south edge"
-    incr side_misses
+dict for {group pins} $south_groups {
+  foreach pin $pins {
+    set box [pin_box $pin]
+    if {$box eq "" || [$box yMin] != [$die yMin]} {
+      miss "$pin is not on the south edge"
+      incr side_misses
+      continue
+    }
+    lappend south_pins [list $pin [expr {([$box xMin] + [$box xMax]) / 2}]]
+    dict set group_of $pin $group
   }
 }
 if {$side_misses == 0} {
   pass "[llength $south_pins] south pins on the south edge"
 }
-if {[llength $west_pins] + [llength $south_pins] != [llength [$block getBTerms]] - 2} {
-  miss "[llength [$block getBTerms]] ports, expected [expr {[llength $west_pins] + [llength $south_pins] + 2}]"
+
+set group_misses 0
+set runs {}
+set previous ""
+foreach item [lsort -integer -index 1 $south_pins] {
+  lassign $item pin x
+  set group [dict get $group_of $pin]
+  if {$previous eq "" || [lindex $previous 2] ne $group} {
+    lappend runs $group {}
+  } else {
+    set gap [um [expr {$x - [lindex $previous 1]}]]
+    if {abs($gap - 6.9) > 0.5} {
+      miss [format "%s is %.2f um east of %s, not 6.9 um" $pin $gap [lindex $previous 0]]
+      incr group_misses
+    }
+  }
+  lset runs end [concat [lindex $runs end] [list $pin]]
+  set previous [list $pin $x $group]
+}
+set run_count [dict create]
+foreach {group pins} $runs {
+  dict incr run_count $group
+}
+foreach {group pins} $runs {
+  if {[dict get $run_count $group] > 1} {
+    miss "the $group group is split, with [lindex $pins 0] apart from the rest"
+    incr group_misses
+    continue
+  }
+  set expected [lmap pin [dict get $south_groups $group] {
+    if {![dict exists $group_of $pin]} continue
+    set pin
+  }]
+  foreach pin $pins want $expected {
+    if {$pin ne $want} {
+      miss "the $group group has $pin where $want belongs"
+      incr group_misses
+      break
+    }
+  }
+}
+if {$group_misses == 0 && $side_misses == 0} {
+  pass "[expr {[llength $south_groups] / 2}] south groups, each whole and in order at 6.9 um"
+}
+
+# APB pins east of seq_clk
+set x_seq [[pin_box seq_clk] xMin]
+foreach pin {apb_clk apb_psel} {
+  if {[[pin_box $pin] xMin] <= $x_seq} {
+    miss "$pin is not east of seq_clk"
+  }
+}
+
+set expected_ports [expr {[llength $west_pins] + [llength [concat {*}[dict values $south_groups]]] + 2}]
+if {[llength [$block getBTerms]] != $expected_ports} {
+  miss "[llength [$block getBTerms]] ports, expected $expected_ports"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -363,6 +457,17 @@ proc clock_domain {iterm roots} {
 }
 set flop_domain [dict create]
 set sums [dict create]
+set sum_reach [dict create]
+set difference_reach [dict create]
+proc reach {domain x y} {
+  global sum_reach difference_reach
+  if {![dict exists $sum_reach $domain]} {
+    dict set sum_reach $domain [expr {$x + $y}]
+    dict set difference_reach $domain [expr {$y - $x}]
+  }
+  dict set sum_reach $domain [expr {max([dict get $sum_reach $domain], $x + $y)}]
+  dict set difference_reach $domain [expr {max([dict get $difference_reach $domain], $y - $x)}]
+}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
@@ -371,25 +476,45 @@ foreach inst $cells {
   set domain [clock_domain [$inst findITerm CLK] $domain_roots]
   dict set flop_domain [$inst getName] $domain
   set box [$inst getBBox]
-  dict lappend sums $domain [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend sums $domain $x
+  reach $domain $x [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    reach [clock_domain $iterm $domain_roots] $x $y
+  }
 }
 
-# clock pins under their domains, test_clk between the seq and adc pins
+# clock pins: seq_clk and adc_clk where the farthest sink of the domain (flop
+# or SRAM clock pin) is nearest in wire, apb_clk under the centroid of its
+# registers, test_clk between the seq and adc pins
 set tolerance [expr {0.1 * [$die dx]}]
 foreach {domain pin} {seq seq_clk adc adc_clk apb apb_clk} {
   if {![dict exists $sums $domain]} {
     miss "no flops in the $domain domain"
     continue
   }
-  set xs [dict get $sums $domain]
-  set centroid [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  if {$domain eq "apb"} {
+    set xs [dict get $sums $domain]
+    set anchor [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set rule "centroid"
+  } else {
+    set anchor [expr {([dict get $sum_reach $domain] - [dict get $difference_reach $domain]) / 2.0}]
+    set rule "nearest point to the farthest sink"
+  }
   set box [pin_box $pin]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set distance [expr {abs($x - $centroid)}]
+  set distance [expr {abs($x - $anchor)}]
   if {$distance > $tolerance} {
-    miss [format "%s at x %.0f um, %.0f um from its domain's centroid" $pin [um $x] [um $distance]]
+    miss [format "%s at x %.0f um, %.0f um from its domain's %s" $pin [um $x] [um $distance] $rule]
   } else {
-    pass [format "%s at x %.0f um, centroid of %s at %.0f um" $pin [um $x] $domain [um $centroid]]
+    pass [format "%s at x %.0f um, %s of %s at %.0f um" $pin [um $x] $rule $domain [um $anchor]]
   }
 }
 set x_test [[pin_box test_clk] xMin]

@@ -52,23 +52,30 @@ The misses are setup -0.121 ns at ss on 4 endpoints, hold in shift (scan_in,
 port-register skew on seq_clk (0.526 ns) and test_clk (1.914 ns), one
 register clock pin at 152.2 ps at tt, and clock insertion and seq skew.
 
-Two flow changes made during run 14 wait in ce8cd61 and 6355f75, so that
-the release runs repeat a design whose results are known:
+Since run 17 the RTL and the flow have changed, and no release run has been
+made of them yet, so the table below still gives run 17's figures:
 
-- Two delay cells on the test_clk input of the adc OCC's multiplexer bring
-  the adc registers level with the seq registers in shift. At the tree step
-  the test_clk port registers lay within -0.35 to +0.44 ns of the mean
-  (run 14's tree step: -1.58 to +0.86 ns, 155 over 1.2 ns). Port registers
-  that lead their domain's mean by more than 0.3 ns get a clock delay cell
-  (runs/clock_tree.rst).
-- Each output port buffer is moved beside its pin before the placement
-  stage's repair, which then buffers the register's side. At the tree step
-  the output ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
-
-A trial of both on 73ade2f at 8 threads reached setup +0.012 ns and hold
-+0.100 ns after repair at global route, with overflow 31 (run 17: -0.377
-ns, +0.101 ns, 43). It was stopped in its detailed route, so its sign-off
-figures are not known (runs/routing.rst).
+- The clock distribution is built by the project's own script from the
+  placed sinks (plan, Clock tree): leaves, register clock gate copies and
+  SRAM leaves, regions and zones, rectilinear Steiner trees of clkinv_16
+  repeaters from each OCC, and a balance with delay cells. The OCC
+  multiplexer is two NAND stages, and the seq_clk pin sits where the
+  farthest sink is nearest. At the tree step (wires estimated from
+  placement, ss) the seq_clk sinks land between 4.05 and 4.48 ns and the
+  adc_clk sinks between 3.39 and 3.82 ns in func, with 0.43 ns of skew, the
+  worst clock pin slew at tt is 0.136 ns, and the repair after the tree met
+  setup (+0.06 ns) and hold (+0.10 ns) with 250 hold buffers
+  (runs/clock_tree.rst, trial 9). Insertion still misses 3.5 ns by about
+  1 ns.
+- The branch decision reads decoded fields of the stream buffer's head and
+  the loader hold compares full fetch addresses (8855eac), and the loader's
+  registers are placed in a grid at the north end of the vout band. The
+  three setup misses of run 17 have 3.2, 5.3 and 2.6 ns of slack at global
+  placement (ss, ideal clocks).
+- The output port buffers sit beside their pins before the placement
+  stage's repair (6355f75, applied again): at the tree step the output
+  ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
+- `make views` builds and reads back the hand-off views (flow/views.mk).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -114,37 +121,52 @@ apb shift leg (output hold met since run 11), the floorplan and scan check
 in CI, and the project's scan flush, OCC and four-state simulation scripts
 and clock insertion and skew script, each seen failing on its case under
 tests/cases. A release run, `make signoff` from a clean checkout to its
-verdict with every miss listed, ran as run 17.
+verdict with every miss listed, ran as run 17. The hand-off views are built
+from the final database and read back (`make views`), with a pin table as
+built that the floorplan check holds to the specified west-edge order and
+south-edge groups.
 
 Open (each with a row in signoff/pending where sign-off judges it):
 
-- Setup at ss, -0.121 ns on 4 endpoints: u_vout select[0] from a stream
-  buffer's head tag, u_loader write_enable[0] from the prefetch phase (-0.103
-  ns), and two loader slots from vload_data[62] (-0.063 ns). The loader's
-  collision path runs from the bank rows through the collision compare to
-  the SRAM chip selects, about 10 ns of mostly wire across the die, and was
-  the worst path after global route (-0.377 ns).
+- Setup at ss, -0.121 ns on 4 endpoints in run 17: u_vout select[0] from a
+  stream buffer's head tag, u_loader write_enable[0] from the prefetch
+  phase (-0.103 ns), and two loader slots from vload_data[62] (-0.063 ns).
+  The RTL and placement changes above remove the causes at global
+  placement; a routed run has not confirmed it yet.
 - Hold in shift of up to 138 ps at ss on scan_in[11] and scan_in[14], and
   of 23 ps at ff in capture on apb_paddr[2]. The ECO stage repairs hold with
   a 0.05 ns margin on estimated parasitics of the nets that it changes,
   which the sign-off extraction does not confirm on these port paths.
-- 862 slew pins at ss, the worst on the vout_data ports, whose buffers the
-  placer leaves up to 1.5 mm from their pins (fix held in 6355f75), and
+- 862 slew pins at ss in run 17, the worst on the vout_data ports, whose
+  buffers the placer left up to 1.5 mm from their pins (6355f75 now moves
+  them beside their pins), and
   three SRAM read pins over their capacitance (101.3 fF the worst, on
   dout1[24], whose net carried 7 antenna diodes at the ECO stage's first
   report).
-- Port-register skew 0.526 ns on seq_clk at ss (41 of 447 port registers,
-  a loader slot the earliest) and
-  1.914 ns on test_clk in shift (the adc registers early; the adc shift
-  delay of ce8cd61 is held). One register clock pin is at 152.2 ps at tt
-  against 150 ps (run 12: 5,734 pins).
-- Clock insertion delay (3.5 ns) is missed by about 3 ns on seq_clk, and
-  seq skew is 1.04 ns: the OCC's multiplexer output is at 1.24 ns at ss, and
-  the trunk and the tree below it take the rest.
-- Four mutants survive: the read copy's enable in rtl/cbu_sequencer.sv and
-  three in the APB bridge's read data and the prefetch tag, each of which
-  changes a value only in cycles where the specification leaves it
-  undefined or unused; the mutants check passes.
+- Port-register skew 0.526 ns on seq_clk at ss in run 17 (41 of 447 port
+  registers, a loader slot the earliest) and 1.914 ns on test_clk in shift
+  (the adc registers early). One register clock pin is at 152.2 ps at tt
+  against 150 ps. At the tree step of trial 9 every seq and adc port
+  register lies within 0.5 ns of its domain's mean, the domains' mean
+  test_clk arrivals lie within 0.63 ns of each other, and no clock pin is
+  over 150 ps at tt.
+- Clock insertion delay (3.5 ns) is missed by about 3 ns on seq_clk in
+  run 17, and seq skew is 1.04 ns. The scripted distribution brings them
+  to 4.48 ns and 0.43 ns at the tree step, still about 1 ns over: its far
+  branches take six to eight inverter stages where the plan's budget counts
+  four, and the OCC takes 1.0 ns. It is the first of the distribution
+  designs; the next replaces the far Steiner tree by spines in the column
+  gap and the west channel that carry only taps.
+- Four mutants survive, and no directed test can catch them: the read
+  copy's enable in rtl/cbu_sequencer.sv, two conditions on the APB
+  bridge's read data and the bank 1 read tag's enable in the prefetch unit.
+  Each changes a value only in cycles where the specification leaves it
+  undefined (apb_prdata while apb_pready is low) or where nothing uses it;
+  the plan (Register access, Stream buffers) says what each of these
+  conditions serves. The mutants check passes (29 of 30, 17 of 20).
+- The Liberty timing models of `make views` leave out the constraints'
+  derates and clock uncertainty (about 0.7 ns optimistic on an input's
+  setup at ss on run 17), so they are not fit for sign-off timing yet.
 - The bench never shifts. test_clk gives no pulses in the capture test and
   scan_en is raised with test_mode only to arm the OCCs, so the captured
   state is read at vout_data and over APB (the ADC sample count) after
@@ -170,7 +192,7 @@ model` only), and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros
 | `make ci` | sign-off lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
 | `make signoff` | the flow to GDS, `signoff run signoff/cbu.toml` with every check, then the project's scripts (`make signoff-scripts`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, results in build/flow; a stage reruns when the content of its inputs changes; `eco` repairs the routed database and routes the touched nets again |
-| `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty for the slow and fast corners (one corner a session), netlist, SPEF, SDC |
+| `make views` | hand-off views in build/views from the final database, each read back: GDS, abstract LEF, netlists with and without supply pins, SPEF, SDC and Liberty for each mode and corner (one corner a session), the clock insertion table and the pin table; `views-only` builds them from a database already in build/, `views-check` only reads them back |
 | `make scan-flush`, `occ-sim`, `xcheck`, `clock-tree` | the project's own checks on the final netlist and database; `sim-cases` and `clock-tree-case` run their failing cases |
 | `make bench`, `make sim` | the testbench under `signoff`, or in Verilator alone |
 | `make model` | the Murphi model of the stream pipeline (outside CI) |
