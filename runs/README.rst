@@ -423,6 +423,25 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 31 (first route)
      - 
      - 
+   * - trial 7: scripted clock distribution
+     - 209d2ed's tree on a placement before 8855eac, loader grid at y 2,150
+       to 2,450 um (4 threads)
+     - tree step and its repair
+     - -1.60 (placement estimates; loader occupancy)
+     - -8.67
+     - +0.10
+     - 
+     - 
+     - 
+   * - trial 9: scripted clock distribution
+     - 209d2ed (4 and 8 threads)
+     - tree step and its repair
+     - +0.06 (placement estimates)
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

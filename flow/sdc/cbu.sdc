@@ -166,11 +166,14 @@ if {$mode eq ""} {
 }
 
 # The clock mux legs are NAND gates, on which the timer infers clock gating
-# checks against the select. The select changes only while test_clk is low
-# and the functional clock is gated off, as the OCC simulation shows, so the
-# checks are cut at the select pins.
-set_false_path -to [get_pins {*u_seq_occ*u_mux*u_leg0/A_N *u_adc_occ*u_mux*u_leg0/A_N *u_apb_clock_mux*u_leg0/A_N
-  *u_seq_occ*u_mux*u_leg1/B *u_adc_occ*u_mux*u_leg1/B *u_apb_clock_mux*u_leg1/B}]
+# checks against the select while test_mode and scan_en are free. The select
+# changes only while test_clk is low and the functional clock is gated off,
+# as the OCC simulation shows, so the checks are cut at the select pins. In
+# each mode the select is constant and there is no such check.
+if {$mode eq ""} {
+  set_false_path -to [get_pins {*u_seq_occ*u_mux*u_leg0/A_N *u_adc_occ*u_mux*u_leg0/A_N *u_apb_clock_mux*u_leg0/A_N
+    *u_seq_occ*u_mux*u_leg1/B *u_adc_occ*u_mux*u_leg1/B *u_apb_clock_mux*u_leg1/B}]
+}
 
 if {$mode in {func capture}} {
   set scan_budget 0.0
