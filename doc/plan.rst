@@ -1160,31 +1160,43 @@ The route stage does not repair antennas after detailed routing, because
 each of the flow's rounds routed the whole block again. The ECO stage does
 it instead, on the nets that still break a rule.
 
-The ECO stage (flow/scripts/eco.tcl) works on the routed database. It
-extracts the routed wires at the slow and fast corners with the kit's
-maximum and minimum rules and its contact resistances, repairs slew and
-capacitance, then setup and hold with margins of 50 ps, legalizes only the
-new and resized cells, removes the wiring of every net whose pins changed or
-moved, and routes those nets again. It then repairs antennas on the detailed
-wiring, in up to five rounds of diode insertion and incremental routing.
-Extraction orders the database's wires in place, and the detailed router
-misreads some of the reordered wires (DRT-1010), so the parasitics come from
-a session of their own (flow/scripts/eco_extract.tcl). Placement estimates
-lie under the extracted parasitics, so that a net made by the repair has a
-wire. Without them, run 9's repair sized buffers for no wire at all, and one
-clkbuf_1 then drove 643 fF. The router lost the access to flop reset pins on
-reset nets that the repair had not touched (DRT-1231), so every net with a
-RESET_B pin is routed again with the touched nets, and the route is repeated
-if a pin still has no access point. Repair leaves buffers in place, since
-removing one that repair_design has just inserted stops the incremental
-router (GRT-0703). The script takes its input and output databases and the
-number of antenna rounds from the environment, so that a second round can
-start from the first one's result. The log gives slack and the slew and
-capacitance violations before and after.
+The ECO stage works on the routed database and times it as sign-off does.
+It extracts the routed wires at the slow and fast corners with the kit's
+maximum and minimum rules and its contact resistances, in a session of its
+own (flow/scripts/eco_extract.tcl), because extraction orders the
+database's wires in place and the detailed router misreads some of the
+reordered wires (DRT-1010). flow/scripts/eco_repair.tcl then repairs one
+mode at one corner a session (func, capture and shift at ss, then at ff),
+each from the last one's database, with only that corner's libraries and
+the constraints read with the mode set, so that the port budgets take the
+same reference registers as sign-off's. With both corners and no mode
+loaded, as before, run 17's final database timed scan_in from a register
+0.33 ns later than sign-off's and read hold +0.190 ns where sign-off found
+-0.138 ns; in one session a mode, the stage's report agrees with sign-off
+within 0.5 ps on every endpoint compared. Each session repairs setup and
+hold with margins of 50 ps, and the first also slew and capacitance. Nets
+that an earlier session changed are estimated from placement, so that a
+net made by the repair has a wire. The routing session (flow/scripts/eco.tcl)
+legalizes only new and resized cells, removes the wiring of every net whose
+pins changed or moved, routes those nets again and repairs antennas on the
+detailed wiring in up to five rounds with the route stage's 30% margin. The
+router lost the access to flop reset pins on reset nets that the repair had
+not touched (DRT-1231), so every net with a RESET_B pin is routed again with
+the touched nets, and the route is repeated if a pin still has no access
+point. The result is extracted again and reported in all six views, which
+is the stage's last report. Route, ECO and final stages run at 14 threads.
+This stage has not yet run end to end: a trial on run 17's routed database
+repaired every view and was stopped after its main detailed route
+(runs/routing.rst).
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin
-edge, and repair put buffers between pin and flop (7 in run 9).
+edge, and repair put buffers between pin and flop (7 in run 9). A read net whose global route
+detoured round the crowded pin edge kept the detour in its detailed wire
+and took diodes on the loop (run 17: dout1[24] at 101.3 fF against
+27.56 fF), so the ECO stage's first session takes the wiring off every read
+net whose guides span more than twice its pins' extent plus 100 um, and the
+routing session routes it inside the pins' box.
 
 Power grid and IR drop
 ----------------------

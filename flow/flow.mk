@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLO
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
 CTS_INPUTS = $(addprefix flow/scripts/,cts.tcl clock_tree_build.tcl clock_tree_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
-ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco.tcl)
+ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
 	$(addprefix flow/scripts/,capture_flops.tcl loader_region.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
@@ -123,44 +123,76 @@ $(FLOW_KEYS)/cts.done: $(FLOW_KEYS)/cts.key
 	touch $@
 
 $(FLOW_KEYS)/route.key: $(FLOW_KEYS)/cts.done flow-keys-force
-	@{ cat $(FLOW_KEYS)/cts.key $(ROUTE_INPUTS); echo '$(FLOW_ARGS)'; } | sha256sum >$@.new
+	@{ cat $(FLOW_KEYS)/cts.key $(ROUTE_INPUTS); echo '$(FLOW_ARGS) $(ROUTE_ARGS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# A release runs alone on the 15-core build machine, so routing and the
+# stages after it take 14 threads (run 17's detailed route kept 7 of its 8
+# busy). The count is fixed rather than read from the machine, so that a
+# release repeats.
+ROUTE_THREADS = NUM_CORES=14
 
 # Each round of antenna repair after detailed routing re-routes the whole
 # block (run 8: 33,393 violations again in its first pass, after 46 minutes
 # for the route itself), and nets that already hold diodes are repaired
 # again in every one of its five rounds, so it is left out here.
+# The overflow that the first global route leaves lies on SRAM pin edges of
+# capacity 0, which only the detailed router resolves. In run 17 it was down
+# to 9 gcells after 20 congestion iterations and to 8 after 25, and the last
+# ten iterations took 100 s.
+ROUTE_ARGS = $(ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	GLOBAL_ROUTE_ARGS="-congestion_iterations 20 -congestion_report_iter_step 5 -verbose"
+
 $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	$(ORFS) clean_route
-	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route
+	$(ORFS) $(ROUTE_ARGS) do-route
 	touch $@
 
-# repair on the routed database with extracted parasitics, an incremental
-# route of the nets that it touched, and antenna repair on the detailed
-# wiring; writes 5_route.odb
-ECO_EXTRACT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
-ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+# ECO stage
+# The routed database is extracted and repaired in each of sign-off's modes
+# at each corner, one view a session, each from the last one's database. A
+# routing session then routes the changed nets and repairs antennas, and the
+# result is extracted and timed again in every view for the stage's report.
+ECO_EXTRACT = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
+ECO_REPAIR = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl
+ECO = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+ECO_VIEWS = func:slow capture:slow shift:slow func:fast capture:fast shift:fast
 # Each diode_2 raises a met4 side-area limit by about 174, and one repair adds
 # at most 11 diodes a pin. Run 10's last three SRAM data nets, with long met4
 # runs up the macro channel, were short by 11 to 19 diodes after three rounds.
 ECO_ARGS = ECO_ANTENNA_ROUNDS=5
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
-	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS) $(ECO_ARGS)'; } | sha256sum >$@.new
+	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS) $(ROUTE_THREADS) $(ECO_ARGS) $(ECO_VIEWS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
 	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
-		$(ECO_ARGS) ECO_OUTPUT_ODB=5_route.odb
+	input=5_3_fillcell.odb; first=1; \
+	for view in $(ECO_VIEWS); do \
+	  stem=5_4_eco_$${view/:/_}; \
+	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
+	    ECO_INPUT_ODB=$$input ECO_ORIGINAL_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
+	    ECO_REPAIR_DESIGN=$$first ECO_RELEASE_READ_NETS=$$first ECO_OUTPUT_ODB=$$stem.odb || exit 1; \
+	  input=$$stem.odb; first=0; \
+	done
+	$(ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_4_eco_$(subst :,_,$(lastword $(ECO_VIEWS))).odb \
+		ECO_ORIGINAL_ODB=5_3_fillcell.odb $(ECO_ARGS) ECO_OUTPUT_ODB=5_route.odb
 	test -f $(FLOW_RESULTS)/5_route.odb
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_5_eco
+	pids=; \
+	for view in $(ECO_VIEWS); do \
+	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=5_5_eco_$${view/:/_} ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
+	    ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_5_eco NUM_CORES=1 >/dev/null & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
 	touch $@
 
 # fill, final report, netlist, SPEF and the merged GDS
 $(FLOW_KEYS)/final.done: $(FLOW_KEYS)/eco.done
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) $(ROUTE_THREADS) do-finish
+	$(ORFS) $(ROUTE_THREADS) do-gds
 	touch $@
 
 -include flow/views.mk

@@ -553,6 +553,19 @@ setup and +0.10 ns hold. Trial 7, on the RTL before the decision and
 collision changes and with the loader grid at y 2,150 to 2,450 um, had
 ended at -1.60 ns setup on the loader's occupancy paths.
 
+A further trial (12) added a trim to the balance: after the passes, a padded
+region later than the latest unpadded region of its domain had its delay
+cells swapped one step down the list. It found the latest unpadded seq
+region at 4.24 ns, made 80 cells smaller or removed them, and left the seq
+latest at 4.48 ns (the padded regions' steps were too coarse for their
+0.25 ns excess) while the adc skew rose from 0.43 to 0.52 ns, so it was not
+kept.
+
+The floorplan check now holds seq_clk and adc_clk within 200 um of the
+point nearest their domain's farthest sink. On a copy of the placement with
+seq_clk moved to x = 1,500 um it fails (seq_clk 532 um from that point, and
+the south groups split; exit 1).
+
 scripts/occ_sim.py on trial 8's netlist after the tree (NAND multiplexer,
 zero wire delay) gives exactly two pulses, 12.000 and 10.000 ns apart, at
 the multiplexers and 46 flops in each of 6 captures, and fails on its case

@@ -850,3 +850,74 @@ build had not run, pass with run 12's figures. The project's scripts:
 
 The clock tree script fails on seq insertion and skew, as listed under
 clock-tree in signoff/pending, so `make signoff` ends with status 2.
+
+The ECO stage in sign-off's view
+--------------------------------
+
+Run 17's ECO stage ended with hold +0.052 ns in its own report while
+sign-off read -0.138 ns in shift at ss (scan_in[11] and [14]) and -0.023 ns
+in capture at ff (apb_paddr[2]). The stage timed the design in the flow's
+mode-free constraints with both corners loaded, so the port budgets took
+other reference registers than sign-off's: scan_in was timed from
+u_ctrl start_entry[3], clocked at 5.615 ns at ss, where sign-off takes
+prefetch slot[224] at 5.287 ns, and the 0.328 ns between them turned
+-0.138 into +0.190 ns. Loading several modes in one session did not help:
+each mode's choice took in the other modes' arrivals.
+
+The stage now repairs one mode at one corner a session
+(flow/scripts/eco_repair.tcl). Report-only sessions on run 17's final
+database agree with sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ECO stage
+     - Sign-off
+   * - func ss setup
+     - -0.121 ns, -0.346 ns in all
+     - -0.1205 ns, 0.346 ns in all
+   * - shift ss hold
+     - -0.138 ns
+     - -0.13834 ns
+   * - capture ff hold
+     - -0.023 ns
+     - -0.0226 ns
+   * - slew pins, ss and ff
+     - 860, 28
+     - 862, 28
+
+Every endpoint compared (the six worst setup and hold endpoints in func at
+ss, shift at ss and capture at ff) agreed within 0.5 ps. A trial of the new
+stage on run 17's routed database (4 threads, beside other jobs) repaired
+func at ss from -0.186 to -0.004 ns (write_enable[0] not repairable) and
+from 2,361 to 380 slew pins, shift at ss from -0.205 to +0.090 ns hold and
+capture at ff from -0.022 to +0.055 ns. After its main detailed route, with
+the antenna rounds not yet run, the six views read setup -0.090 ns (one
+endpoint, u_vout select[0]), shift hold +0.319 ns at ss and +0.052 ns at ff,
+capture hold +0.054 ns at ff, 973 slew pins at ss and one capacitance pin
+(85.9 fF against 80.6 fF), which were not examined further. The first full
+trial crashed in its first antenna round (a segmentation fault in
+setDiodeLoc after diodes had been removed, since the repair names a new
+diode after the count of diodes in the block); the stage no longer removes
+diodes. The antenna rounds, the finished layout and sign-off of the new
+stage have not been run.
+
+dout1[24] of g_bank[0].g_field[2] carried 101.3 fF because its global
+route went from x = 848 to 1,110 um and back for a pin and flop at about
+866 um, and route-stage antenna repair put 7 diodes on the loop; the net
+has no second load. Released by the first ECO session and routed inside its
+pins' box, its wire fell from 92.6 to 7.1 fF (dout1[30] 72.8 to 4.1 fF,
+dout1[29] 66.9 to 6.5 fF), so that no read pin is over its limit with its
+diodes and flop pin (about 16 fF the worst).
+
+Run 17's time went to repair_design in the route stage (2,629 s of its
+68 minutes), six detailed routes in the ECO stage (32, 25, 8, 9, 6 and 6
+minutes, each redoing pin access over 107,000 instances) and the DRC deck
+in sign-off (34 minutes). The ECO routing session now runs no timing and
+its antenna rounds use the route stage's 30% margin, the closing report
+sessions run side by side, global route stops after 20 congestion
+iterations (run 17 was at 9 gcells of overflow after 20, 8 after 25, on
+SRAM pin edges of capacity 0) and the route, ECO and final stages run at
+14 threads. A release is projected at about four hours; none of this has
+been measured in a release run.

@@ -1,23 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT_ODB) 5_route.sdc
-set ::clock_tree_built 1
-read_sdc $::env(CBU_SDC_FILE)
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
 set block [ord::get_db_block]
 
-proc cbu_report {label} {
-  puts "eco $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-  report_check_types -max_slew -max_capacitance
-}
-
-# pins and places of every net before the edits
+# pins and places of every net
 proc cbu_net_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -38,6 +23,18 @@ proc cbu_net_shapes {block} {
   return $shapes
 }
 
+# The repair sessions changed the stage's input database, which is read
+# here beside the repaired one to find the new and changed cells and nets.
+set original_db [odb::dbDatabase_create]
+odb::read_db $original_db $::env(RESULTS_DIR)/$::env(ECO_ORIGINAL_ODB)
+set original [[$original_db getChip] getBlock]
+set shapes_before [cbu_net_shapes $original]
+set insts_before [dict create]
+foreach inst [$original getInsts] {
+  dict set insts_before [$inst getName] [[$inst getMaster] getName]
+}
+odb::dbDatabase_destroy $original_db
+
 remove_fillers
 
 # The router records the nets that the edits below touch.
@@ -45,30 +42,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
 global_route -start_incremental -allow_congestion
-
-# Extracted parasitics replace the estimates on every routed net. Without the
-# estimates underneath, the nets that repair makes had no wire at all, and
-# run 9's repair drove 643 fF from a clkbuf_1 that it had sized for none.
-# Estimates from global routing stop repair here (GRT-0013 on a net that the
-# incremental router does not hold), so they come from placement.
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_fast.spef
-cbu_report "before repair"
-
-set shapes_before [cbu_net_shapes $block]
-set insts_before [dict create]
-foreach inst [$block getInsts] {
-  dict set insts_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Slew and capacitance first, then setup and hold. Removing a buffer that
-# repair_design has just inserted stops the incremental router (GRT-0703),
-# since that net has no global route yet.
-repair_design -verbose -slew_margin 10 -cap_margin 10
-repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
 
 # Only new and resized cells are legalized, so that routed neighbours stay.
 set held {}
@@ -90,6 +63,20 @@ foreach inst $held {
 check_placement -verbose
 
 # re-route every net whose pins changed or moved
+# The router only sees edits made in this session, so each changed net is
+# connected again to one of its pins to mark it for the incremental route.
+proc cbu_touch {net} {
+  set term [lindex [$net getITerms] 0]
+  if {$term eq ""} {
+    return
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $term disconnect
+  $term connect $net
+  $net setDoNotTouch $held
+}
+
 set shapes_after [cbu_net_shapes $block]
 set changed 0
 foreach net [$block getNets] {
@@ -104,6 +91,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  cbu_touch $net
   incr changed
 }
 
@@ -338,20 +326,19 @@ cbu_detailed_route $block $drc_report
 
 # antenna repair on the detailed wiring
 # A diode on a do-not-touch net stops the repair (ODB-0373), so the SRAM read
-# nets are released here, once timing repair is over.
+# nets are released here, once timing repair is over. Each round routes the
+# whole block again, so the repair takes the route stage's margin of 30%
+# (run 17, at 10%: 178, 18, 6, 1 and 1 nets in five rounds).
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-if {$::env(ECO_ANTENNA_ROUNDS) > 0} {
-  for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-    repair_antennas -ratio_margin 10 -allow_congestion
-    cbu_detailed_route $block $drc_report
-  }
+for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  repair_antennas -ratio_margin 30 -allow_congestion
+  cbu_detailed_route $block $drc_report
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-cbu_report "after repair, estimated parasitics on the changed nets"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)

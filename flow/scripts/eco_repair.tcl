@@ -1,0 +1,177 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# One mode at one corner a session, as sign-off times them. With both
+# corners loaded, at_mean_arrival picks the register nearest the mean of
+# both, and in one session with several modes each mode's choice took in
+# the other modes' arrivals (test_clk in capture against shift's registers).
+# In the flow's mode-free view with both corners, run 17's final database
+# timed scan_in from a test_clk register 0.33 ns later than sign-off's at ss,
+# and its hold read +0.190 ns where sign-off found -0.138 ns.
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+if {$mode ni {func shift capture} || $corner ni {slow fast}} {
+  error "eco_repair.tcl: unknown mode $mode or corner $corner"
+}
+set spef $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_$corner.spef
+
+# libraries and database
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT_ODB)
+
+# layer_rc.tcl sets both corners, so the other corner's lines are dropped.
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command cbu_$command
+  proc $command {args} [format {
+    if {[lindex $args [expr {[lsearch -exact $args -corner] + 1}]] eq $::env(ECO_CORNER)} {
+      cbu_%s {*}$args
+    }
+  } $command]
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+remove_fillers
+
+# SRAM read nets
+# Where the first global route sent a read net round the crowded pin edge
+# of its macro, the detailed wire followed, and antenna repair then loaded
+# the loop with diodes (run 17: dout1[24] of g_bank[0].g_field[2] went
+# 240 um east and back, for 101 fF and 7 diodes). The first session takes
+# the wiring off such a net, and the routing session routes it inside its
+# pins' box. The diodes stay, about 1 fF each: the repair names a new diode
+# after the count of those in the block, so removing any made it reuse a
+# name and stopped it (a segmentation fault in setDiodeLoc).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set released {}
+if {[env_var_equals ECO_RELEASE_READ_NETS 1]} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_sequencer/u_prefetch/capture_data\\?\[\d+\\?\]} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set pins [$net getTermBBox]
+    set pin_span [expr {[$pins xMax] - [$pins xMin] + [$pins yMax] - [$pins yMin]}]
+    set x_values [list [$pins xMin] [$pins xMax]]
+    set y_values [list [$pins yMin] [$pins yMax]]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend x_values [$box xMin] [$box xMax]
+      lappend y_values [$box yMin] [$box yMax]
+    }
+    set guide_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] \
+      + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+    if {$guide_span <= 2 * $pin_span + 100 * $dbu || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend released [$net getName]
+  }
+}
+puts "eco read nets released: [llength $released]"
+
+# nets changed by earlier sessions
+# The SPEF is of the stage's input, so a net that an earlier session split
+# or rewired, or whose wiring was taken off above, would get its old wire
+# back from it (the whole net's load on a driver that now drives one
+# buffer). Such nets keep their estimates.
+proc cbu_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach term [$net getITerms] {
+      lappend terms [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+      lappend terms [$term getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set rewired {}
+if {[env_var_exists_and_non_empty ECO_ORIGINAL_ODB] && $::env(ECO_INPUT_ODB) ne $::env(ECO_ORIGINAL_ODB)} {
+  set original_db [odb::dbDatabase_create]
+  odb::read_db $original_db $::env(RESULTS_DIR)/$::env(ECO_ORIGINAL_ODB)
+  set pins_before [cbu_pins [[$original_db getChip] getBlock]]
+  odb::dbDatabase_destroy $original_db
+  dict for {name terms} [cbu_pins [ord::get_db_block]] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+      set net [sta::find_net $name]
+      if {$net eq "NULL"} {
+        error "eco_repair.tcl: net $name not found by the timer"
+      }
+      lappend rewired $net
+    }
+  }
+}
+foreach name $released {
+  lappend rewired [sta::find_net $name]
+}
+set rewired [lsort -unique $rewired]
+puts "eco nets rewired by earlier sessions: [llength $rewired]"
+
+proc cbu_read_spef {file} {
+  read_spef $file
+  foreach net $::rewired {
+    est::estimate_parasitic_net $net
+  }
+}
+
+# parasitics and constraints
+# Placement estimates lie under the extraction, so that nets made by repair
+# have a wire (without them, run 9's repair drove 643 fF from a clkbuf_1
+# that it had sized for none). The SPEF is read again after the constraints,
+# as sign-off does, because the timer keeps the reduced models that the
+# arrival search made.
+estimate_parasitics -placement
+cbu_read_spef $spef
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(CBU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# timer settings as sign-off's
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+cbu_read_spef $spef
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc cbu_report {label} {
+  puts "eco $::env(ECO_MODE) $::env(ECO_CORNER) $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  report_checks -path_delay max -group_path_count 10 -format end -digits 3
+  report_checks -path_delay min -group_path_count 10 -format end -digits 3
+}
+
+# Without an output database the session only reports, with the worst path
+# of each kind in full.
+cbu_report "before repair"
+if {![env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
+  report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 3
+} else {
+  # Buffers stay in place. In the stage's earlier single session, removing
+  # one that repair had just inserted stopped the incremental route
+  # (GRT-0703), and removal across sessions has not been tried.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+    repair_design -verbose -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+  repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
+  cbu_report "after repair, estimated parasitics on the changed nets"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
+}
