@@ -75,6 +75,9 @@ made of them yet, so the table below still gives run 17's figures:
 - The output port buffers sit beside their pins before the placement
   stage's repair (6355f75, applied again): at the tree step the output
   ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
+- The ECO stage repairs in sign-off's own view, one mode at one corner a
+  session, and routes SRAM read nets that detoured again inside their pins'
+  box (runs/routing.rst).
 - `make views` builds and reads back the hand-off views (flow/views.mk).
 
 | Target (specification) | Limit | Measured | Run, commit |
@@ -134,15 +137,23 @@ Open (each with a row in signoff/pending where sign-off judges it):
   The RTL and placement changes above remove the causes at global
   placement; a routed run has not confirmed it yet.
 - Hold in shift of up to 138 ps at ss on scan_in[11] and scan_in[14], and
-  of 23 ps at ff in capture on apb_paddr[2]. The ECO stage repairs hold with
-  a 0.05 ns margin on estimated parasitics of the nets that it changes,
-  which the sign-off extraction does not confirm on these port paths.
+  of 23 ps at ff in capture on apb_paddr[2], in run 17. Its ECO stage timed
+  the design without a mode and with both corners loaded, so its port
+  budgets took other reference registers than sign-off's. The ECO stage now
+  repairs one mode at one corner a session, and its reports agree with
+  sign-off within 0.5 ps on run 17's final database; a trial on run 17's
+  routed database cleared both hold misses, but the stage has not yet run
+  end to end (runs/routing.rst).
 - 862 slew pins at ss in run 17, the worst on the vout_data ports, whose
   buffers the placer left up to 1.5 mm from their pins (6355f75 now moves
-  them beside their pins), and
-  three SRAM read pins over their capacitance (101.3 fF the worst, on
-  dout1[24], whose net carried 7 antenna diodes at the ECO stage's first
-  report).
+  them beside their pins), and three SRAM read pins over their
+  capacitance (101.3 fF the worst, on dout1[24], whose global route
+  detoured 240 um and took 7 antenna diodes on the loop; the ECO stage now
+  routes such nets again inside their pins' box, 7.1 fF of wire in the
+  trial).
+- A release run took 5 h 57 min at 8 threads (run 17). Route, ECO and final
+  now run at 14 threads with fewer detailed routes in the ECO stage; about
+  four hours is projected, not measured.
 - Port-register skew 0.526 ns on seq_clk at ss in run 17 (41 of 447 port
   registers, a loader slot the earliest) and 1.914 ns on test_clk in shift
   (the adc registers early). One register clock pin is at 152.2 ps at tt
