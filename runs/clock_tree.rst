@@ -571,6 +571,36 @@ zero wire delay) gives exactly two pulses, 12.000 and 10.000 ns apart, at
 the multiplexers and 46 flops in each of 6 captures, and fails on its case
 with the second pulse register tied to the first (exit 1).
 
+Global route of trial 9's tree (the flow's route stage, 8 threads, 60
+minutes, of which repair_design took 2,449 s) left 37 gcells of overflow
+after the first route (run 17: 43), 7,059,514 um of wire (run 17:
+6,847,242 um), and met setup (+0.003 ns, 55 endpoints repaired) and hold
+(+0.103 ns, 10 hold buffers) after its repair (run 17: -0.377 ns and
++0.101 ns with 159 buffers). Antenna repair then inserted 3,758 diodes in
+five rounds. With the global router's parasitics the clock tree reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - seq (ns)
+     - adc (ns)
+     - apb (ns)
+   * - func, trial 9 at global route
+     - 4.06 to 4.73 (0.67)
+     - 3.40 to 3.85 (0.45)
+     - 1.06 to 1.13
+   * - shift, trial 9 at global route
+     - 4.16 to 4.83 (0.67)
+     - 3.94 to 4.39 (0.45)
+     - 3.75 to 3.82
+
+The routed far branches are longer than the placement estimate: the latest
+seq sink, a capture register of the northern read channel, moves from
+about 4.45 to 4.73 ns, and seq skew rises from 0.43 to 0.67 ns, over 0.6 ns.
+A tree must leave that margin at the tree step, as the 0.45 ns target
+assumes, and the far branches are where it is spent.
+
 The far path of trial 7 shows why the stage budget is not met: from the root at
 (896, 16) to the SRAM leaf at (1,232, 2,228) it takes the root, five
 repeaters, a polarity inverter and the region driver, where the budget
