@@ -1134,8 +1134,10 @@ branches take six to eight inverter stages where the budget above counts
 four, because the Steiner tree branches off towards every far region on the
 way and each branch point that passes the stage load adds a stage, and the
 OCC takes 1.0 ns to the multiplexer output. The worst register clock pin
-slew at tt is 0.136 ns. The trials and their figures are in
-runs/clock_tree.rst.
+slew at tt is 0.136 ns. At global route the far branches come out longer
+than estimated, the seq_clk sinks read 4.06 to 4.73 ns and the seq skew
+0.67 ns, so the tree-step skew target must keep its margin. The trials and
+their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------
