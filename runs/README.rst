@@ -442,6 +442,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
      - 
      - 
+   * - trial 9 through global route
+     - 209d2ed's flow on trial 9's tree (8 threads)
+     - global route, its repair and antenna repair
+     - +0.003 (global route)
+     - 0.0
+     - +0.103
+     - 37
+     - 
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
