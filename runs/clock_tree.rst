@@ -601,6 +601,34 @@ about 4.45 to 4.73 ns, and seq skew rises from 0.43 to 0.67 ns, over 0.6 ns.
 A tree must leave that margin at the tree step, as the 0.45 ns target
 assumes, and the far branches are where it is spent.
 
+The detailed route of the same database (the flow's route stage, 8 threads,
+55 minutes) ended with 0 violations, 5,727,411 um of wire and 179 nets over
+an antenna rule for the ECO stage to repair. Extracted with the kit's
+maximum rules (flow/scripts/eco_extract.tcl) and read at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - seq (ns)
+     - adc (ns)
+     - apb (ns)
+   * - func, run 17 routed
+     - 5.56 to 6.59 (1.04)
+     - 3.57 to 3.76 (0.19)
+     - 1.10 to 1.11
+   * - func, trial 9 routed
+     - 4.03 to 4.81 (0.78)
+     - 3.31 to 3.76 (0.45)
+     - 1.01 to 1.07
+   * - shift, trial 9 routed
+     - 4.03 to 4.81 (0.78)
+     - 3.73 to 4.18 (0.45)
+     - 3.56 to 3.62
+
+Routed, the seq insertion is 1.8 ns below run 17's and its skew 0.26 ns
+lower, but both still miss, by 1.3 and 0.18 ns.
+
 The far path of trial 7 shows why the stage budget is not met: from the root at
 (896, 16) to the SRAM leaf at (1,232, 2,228) it takes the root, five
 repeaters, a polarity inverter and the region driver, where the budget

@@ -67,8 +67,10 @@ made of them yet, so the table below still gives run 17's figures:
   setup (+0.06 ns) and hold (+0.10 ns) with 250 hold buffers
   (runs/clock_tree.rst, trial 9). Insertion still misses 3.5 ns by about
   1 ns. At global route of that tree (overflow 37, setup +0.003 ns, hold
-  +0.103 ns) the seq_clk sinks read 4.06 to 4.73 ns, and the seq skew of
-  0.67 ns is over 0.6 ns.
+  +0.103 ns) the seq_clk sinks read 4.06 to 4.73 ns, and after its
+  detailed route (0 violations), extracted, 4.03 to 4.81 ns with 0.78 ns of
+  skew (adc 3.31 to 3.76 ns, 0.45 ns), against run 17's 5.56 to 6.59 ns
+  and 1.04 ns.
 - The branch decision reads decoded fields of the stream buffer's head and
   the loader hold compares full fetch addresses (8855eac), and the loader's
   registers are placed in a grid at the north end of the vout band. The
