@@ -451,6 +451,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 37
      - 
      - 
+   * - trial 9 through detailed route
+     - 209d2ed's flow on trial 9's tree (8 threads)
+     - detailed route, before the ECO stage
+     - 
+     - 
+     - 
+     - 
+     - 0 (179 antenna nets left for the ECO stage)
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
