@@ -86,6 +86,7 @@
       "+test=flags",
       "+test=branches",
       "+test=capture",
+      "+test=apb_capture",
       "+test=corners"
     ],
     "timescale": "1ns/1ps"

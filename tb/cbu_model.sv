@@ -901,6 +901,20 @@ package cbu_model_pkg;
       end
     endfunction
 
+    // APB slave clock
+
+    // the slave's registers take test_clk whenever test_mode is high
+    function bit apb_on_test_clk(bit test_mode);
+      return test_mode;
+    endfunction
+
+    // A setup cycle and one wait cycle come first, so apb_pready can rise no
+    // sooner than the second edge of the slave's clock after psel rises.
+    function void apb_ready_at(int slave_edges, bit ready, logic [11:0] address);
+      if (ready && slave_edges < 2)
+        fail($sformatf("apb_pready high for %03h after %0d edges of the APB slave's clock", address, slave_edges));
+    endfunction
+
     function void access_cut();
       if (access_write && !access_domain_low && reg_kind(access_addr, num_conditions) == READ_WRITE) begin
         either_address = int'(access_addr);

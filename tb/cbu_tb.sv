@@ -424,6 +424,12 @@ module cbu_tb;
     if (!apb_rst_n && (apb_pready || apb_pslverr)) tb_fail("apb_pready or apb_pslverr high while apb_rst_n is low");
   end
 
+  // edges of the slave's clock
+  longint apb_slave_edges = 0;
+
+  always @(posedge apb_clk) if (!model.apb_on_test_clk(test_mode)) apb_slave_edges++;
+  always @(posedge test_clk) if (model.apb_on_test_clk(test_mode)) apb_slave_edges++;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit slverr, output bit cut);
     int epoch, waits;
@@ -1937,7 +1943,13 @@ module cbu_tb;
                                            i[1] ? "write" : "read", address, c, e, r));
     end
 
-    // test mode exit
+    capture_exit();
+    apb_check(REG_START_ADDR);
+    apb_check(REG_RAW_WINDOW + 12'h008);
+    apb_check(REG_STATUS);
+  endtask
+
+  task automatic capture_exit();
     stop_clocks();
     test_mode = 0;
     apb_on_test_clk = 0;
@@ -1956,9 +1968,67 @@ module cbu_tb;
     #(reset_length);
     release_resets(1, 1, 1);
     seq_cycles(8);
-    apb_check(REG_START_ADDR);
-    apb_check(REG_RAW_WINDOW + 12'h008);
+  endtask
+
+  // APB in capture with test_clk idle
+
+  // A master that stays on apb_clk gets no answer in capture, because the
+  // slave runs on test_clk, which is held low here. The register domains are
+  // held in reset, so a slave on apb_clk would refuse the access within a few
+  // cycles.
+  task automatic test_apb_capture();
+    logic [31:0] r;
+    bit e, c;
+    logic [11:0] addresses[2];
+    bring_up();
+    addresses[0] = REG_STATUS;
+    addresses[1] = REG_AVG_WINDOW + 12'h018;
+    assert_resets(1, 1, 0);
+    #(reset_length);
+
+    // test mode entry
+    stop_clocks();
+    test_mode = 1;
+    #(5.0);
+    start_clocks();
+
+    // accesses timed to apb_clk
+    // Each is held past the 64-cycle completion bound and then dropped. The
+    // slave never sees it, so no access is open when test_clk starts.
+    for (int i = 0; i < 2; i++) begin
+      longint first_edge;
+      @(negedge apb_clk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = i[0];
+      apb_paddr = addresses[i];
+      apb_pwdata = rng.next();
+      first_edge = apb_slave_edges;
+      @(negedge apb_clk);
+      apb_penable = 1;
+      repeat (80) begin
+        @(negedge apb_clk);
+        model.apb_ready_at(int'(apb_slave_edges - first_edge), apb_pready, apb_paddr);
+      end
+      require(apb_slave_edges == first_edge, "test_clk ran while it was meant to stay low");
+      apb_psel = 0;
+      apb_penable = 0;
+    end
+
+    // accesses on test_clk
+    apb_on_test_clk = 1;
+    test_clk_run = 1;
+    for (int i = 0; i < 2; i++) begin
+      apb_access(i[0], addresses[i], rng.next(), r, e, c);
+      require(!c && e && r == 0, $sformatf("%s of %03h on test_clk in capture: cut %0b, pslverr %0b, apb_prdata %08h",
+                                           i[0] ? "write" : "read", addresses[i], c, e, r));
+    end
+
+    capture_exit();
     apb_check(REG_STATUS);
+    apb_check(REG_AVG_WINDOW + 12'h018);
+    apb_write(REG_START_ADDR, 32'h2A5);
+    apb_check(REG_START_ADDR);
   endtask
 
   task automatic test_corners();
@@ -1995,6 +2065,7 @@ module cbu_tb;
       "flags": test_flags();
       "branches": test_branches();
       "capture": test_capture();
+      "apb_capture": test_apb_capture();
       "corners": test_corners();
       default: tb_fail($sformatf("unknown test %s", test_name));
     endcase
