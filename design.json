@@ -3,8 +3,8 @@
   "files": [
     "rtl/cbu_sram.sv",
     "rtl/cbu_clock_gate.sv",
-    "rtl/cbu_clock_gate_plain.sv",
     "rtl/cbu_clock_mux.sv",
+    "rtl/cbu_gated_clock_mux.sv",
     "rtl/cbu_sync.sv",
     "rtl/cbu_reset_sync.sv",
     "rtl/cbu_occ.sv",

@@ -69,11 +69,12 @@ Units
    * - cbu_occ (two copies)
      - seq_clk, adc_clk
      - on-chip clock controller
-   * - cbu_sram, cbu_clock_gate, cbu_clock_mux, cbu_sync, cbu_reset_sync
+   * - cbu_sram, cbu_clock_gate, cbu_clock_mux, cbu_gated_clock_mux,
+       cbu_sync, cbu_reset_sync
      - any
-     - wrappers of the SRAM macro, the clock gates
-       (sky130_fd_sc_hd__sdlclkp, and sky130_fd_sc_hd__dlclkp in the OCCs),
-       sky130_fd_sc_hd__mux2 and the synchronizers
+     - wrappers of the SRAM macro, the register clock gates
+       (sky130_fd_sc_hd__sdlclkp), the NAND clock multiplexers (with the
+       gate latch in the OCCs) and the synchronizers
 
 Size
 ----
@@ -414,13 +415,18 @@ table below gives how the structure achieves it.
 Clocks and test
 ---------------
 
-Each OCC has a clock mux that selects test_clk when test_mode and scan_en
-are high, and a clock gate (sky130_fd_sc_hd__dlclkp) on the functional clock
-ahead of the mux. The mux is built from two-input NAND cells for its delay
-(see Clock tree). The gate is open in functional mode and, in capture mode,
-for exactly two pulses. Its control registers run on the free-running
-functional clock, synchronize scan_en, and open the gate for two cycles after
-seeing it fall. The APB domain's clock is test_clk when test_mode is high.
+Each OCC has a clock mux that selects test_clk when test_mode and scan_en are
+high, with a clock gate on its functional leg. The mux is built from NAND
+cells for its delay (see Clock tree). The gate is a latch
+(sky130_fd_sc_hd__dlxtn) that is transparent while the functional clock is
+low, and its output is the third input of the functional leg's NAND
+(sky130_fd_sc_hd__nand3b), beside the clock and the inverted select. The latch
+output changes only while the clock is low, when that NAND holds its output
+high, so the gated clock has no glitch. The gate is open in functional mode
+and, in capture mode, for exactly two pulses. Its control registers run on the
+free-running functional clock, synchronize scan_en, and open the gate for two
+cycles after seeing it fall. The APB domain's clock is test_clk when test_mode
+is high.
 
 Register groups that change rarely are clocked through
 sky130_fd_sc_hd__sdlclkp gates whose scan enable is scan_en. These are each
@@ -879,21 +885,18 @@ a stage is set by its driver and the capacitance that it drives.
      - Delay
      - Output slew
    * - buf_2 driving the clock port (the constraints' driver)
-     - 40 um, the OCC gate and 5 control flops
-     - 0.27 ns
+     - 40 um, the OCC latch, the nand3b_4 clock pin and the control
+       registers' clkbuf_4
+     - 0.25 ns
      - 0.18 ns
-   * - dlclkp_4, the OCC gate
-     - the multiplexer input
-     - 0.35 ns
-     - 0.07 ns
    * - mux2_4, a single-cell OCC multiplexer
      - one clkinv_16 (38 fF)
      - 0.63 ns
      - 0.23 ns
-   * - nand2b_4 and nand2_8, the OCC multiplexer as built
-     - one clkinv_16 (38 fF)
-     - 0.33 ns
-     - 0.15 ns
+   * - nand3b_4 and nand2_8, the OCC gate and multiplexer as built
+     - one clkinv_16 (38 fF) and 20 um
+     - 0.44 ns
+     - 0.14 ns
    * - clkinv_16, tree stage
      - 800 um and the next clkinv_16
      - 0.33 ns
@@ -910,10 +913,10 @@ a stage is set by its driver and the capacitance that it drives.
      - 800 um and 12 clkbuf_16 leaves
      - 0.37 ns
      - 0.30 ns
-   * - clkbuf_16, leaf
+   * - clkinv_8, leaf
      - 150 um and 20 scan flops
-     - 0.42 ns (0.29 ns at tt)
-     - 0.14 ns (0.09 ns at tt)
+     - 0.25 to 0.31 ns
+     - 0.17 ns (0.14 ns at tt)
    * - clkbuf_8, SRAM leaf
      - 20 um and one SRAM clock pin
      - 0.38 ns
@@ -983,47 +986,66 @@ Structure
 The whole distribution is built at the tree step by
 flow/scripts/clock_tree_build.tcl, from the placed sinks, and balanced by
 flow/scripts/clock_tree_balance.tcl. Its sizes are settings of the flow
-(CLOCK_* in flow/config.mk).
+(CLOCK_* in flow/config.mk). This is the second design of the distribution.
+The first, a Steiner tree over the far regions, is described in
+runs/clock_tree.rst with the reason it was replaced.
 
 Each OCC is moved beside its clock pin before the tree is built. The clock
-port drives only the OCC's gate and its five control registers, so the port
-net is about 40 um long. The OCC multiplexer is two NAND stages (nand2b_4 on
-the functional leg, nand2_4 on the test_clk leg, nand2_8 joining them),
-which take about 0.33 ns against 0.63 ns for a mux2_4. The apb clock
-multiplexer is the same wrapper. One clkbuf_16 beside the test_clk pin drives
-the test legs of the three multiplexers.
+port drives only the OCC's gate latch, its functional leg and a clkbuf_4 for
+its five control registers, so the port net is about 40 um long. The OCC's
+gate and multiplexer are one wrapper (cbu_gated_clock_mux) with two NAND
+stages on the clock path. A nand3b_4 on the functional leg takes the clock,
+the inverted select and the output of a dlxtn_1 latch that holds the gate
+enable, a nand2_4 takes test_clk, and a nand2_8 joins them. From the input of
+the port's buf_2 driver to the multiplexer output this is about 0.69 ns at ss,
+against 0.88 ns for the earlier dlclkp_4 gate ahead of a nand2b_4 leg, with
+the same port driver and loads (estimates from the Liberty tables, rising
+edge). The apb clock multiplexer has no gate and is the two-input wrapper
+(cbu_clock_mux, nand2b_4 on the functional leg).
+
+The test_clk pin sits beside seq_clk, because the seq tree is the latest in
+shift. A clkbuf_16 beside the pin drives the test legs of the seq and apb
+multiplexers, and a second one the 800 um to the adc multiplexer, whose tree
+is earlier and whose leg the balance delays.
 
 Below each multiplexer the tree is built from the bottom:
 
 1. Leaves. The domain's ungated flops are split by location, along the
    longer side, until a group has at most 20 flops within 150 um
-   (half-perimeter), and each group gets a clkbuf_16 at its centre. A
-   register clock gate is a leaf itself. Its flops are split the same way
-   into groups of at most 8 within 80 um, which keeps an sdlclkp_4 under
-   150 ps at tt, and each group gets its own copy of the gate (same GATE and
-   SCE nets, so the logic is unchanged) at its centre. Each SRAM clock pin
-   gets a clkbuf_8 leaf 9 um outside the macro's halo, level with the pin.
-2. Regions. The leaves, SRAM leaves and gates are split again into regions
-   of at most 16 within 300 um, gates apart from the others, each with a
-   driver at its centre.
-3. Zones. A region lies far if its wire distance from the root is within
-   2.2 mm of the farthest region's. Far regions are terminals of the
-   distribution themselves. The near regions, in the dense south of the
-   core, are grouped into zones of at most 16 within 500 um, in which a zone
-   driver feeds clkbuf_16 region drivers, so that the distribution above
-   sees a few dozen terminals.
-4. Distribution. The far terminals and the near terminals each get a
-   rectilinear Steiner tree that takes the shortest path from the root to
-   every terminal. The root, a clkinv_16 beside the multiplexer, drives the
-   far tree directly and the near tree through a clkbuf_16. A clkinv_16
-   repeater goes along a branch wherever the load that its driver sees
-   passes 0.32 pF less 0.12 pF kept for taps. Where branches meet, a branch
-   whose reach is shorter by a stage length gets a clkbuf_16 tap (7.5 fF)
-   and the longest stays on the driver. A repeater that lands on a macro
-   moves along its branch to the next channel.
-5. Polarity. Every terminal driver is a clkinv_16, preceded by a clkinv_8
-   where the inversions above it would leave the sinks on the falling edge.
-   Region drivers inside a zone are clkbuf_16.
+   (half-perimeter), and each group gets a clkinv_8 at its centre (0.23 to
+   0.31 ns at ss, about 0.14 ns of slew at tt). A register clock gate is
+   a leaf itself. Its flops are split the same way into groups of at most 8
+   within 80 um, which keeps an sdlclkp_4 under 150 ps at tt, and each group
+   gets its own copy of the gate (same GATE and SCE nets, so the logic is
+   unchanged) at its centre. Each SRAM clock pin gets a leaf 9 um outside
+   the macro's halo, level with the pin.
+2. Regions. The leaves and gates are split again into regions within
+   300 um, of at most 10 leaves (20 fF each) or 16 gates (4 fF each), gates
+   apart from the others. A region driver is a
+   clkinv_16 or a clkbuf_16, whichever leaves the sinks on the rising edge
+   given the inversions above it, and the leaves' own. An SRAM leaf is a
+   clkinv_8 or a clkbuf_8 by the same rule.
+3. Far lines (seq_clk). Far terminals are the SRAM leaves, the leaves in
+   the read channels and the regions north of the macro array's south edge
+   (less 60 um). Each hangs on the nearest of two spines (the west channel,
+   12 um outside the array, and the centre of the column gap) or of the
+   ribs, which run along the channels between macro rows within the array's
+   width. A spine runs from the root across the south edge and then north,
+   and a rib up the column gap and then east or west along its channel.
+   Every spine and every side of a rib is a line of its own, and a line with
+   more than 8 terminals is split in two at its middle. Each line has a
+   clkinv_16 driver beside the root, and each root inverter on the
+   multiplexer output drives at most 6 lines, so the way to a channel
+   carries no load but its wire. Along a line a
+   clkinv_16 repeater goes wherever the next stage would pass 0.32 pF, which
+   is about 1.25 mm of bare wire. A region's driver sits on the line and
+   drives the way to its region. Leaves and SRAM leaves stay where they are
+   and hang on the line by a short wire.
+4. Near tree. The other terminals are divided in four by location (halves
+   along the longer side, then each half again) until a driver can take its
+   part directly within 0.32 pF. Each part gets a clkinv_16 at its centre,
+   pulled towards its parent where the parent's wire would not fit. The near
+   tree has its own root inverter on the multiplexer output.
 
 Every net of the tree is a clock net routed on met3 and met4. No
 non-default rule is applied yet.
@@ -1031,71 +1053,47 @@ non-default rule is applied yet.
 Stage budget
 ~~~~~~~~~~~~
 
-The budget counts the stages on the path to each group at ss, before derate.
-The tree's inverters cover about 0.9 mm each on the long paths.
+The table counts the stages to each sink group in func at ss, as built at
+the tree step with the merged OCC gate, before the balance (placement
+estimates, derated). The multiplexer output is at 0.84 ns, because it
+drives the near root and two far roots. Each clkinv_16 line stage drives
+about 1.25 mm and takes 0.36 to 0.42 ns.
 
-.. list-table:: Insertion delay by sink group at ss, raw (estimate)
+.. list-table:: Stages by sink group at ss (tree step, estimate)
    :header-rows: 1
 
    * - Group
-     - OCC (port, gate, multiplexer)
-     - Distribution
-     - Region and leaf
-     - Total, derated by 1.05
-   * - Farthest SRAM clock pins, (412, 3,078) and (1,899, 2,704), 3.63 mm
-     - 0.95 ns
-     - 4 stages, 1.40 ns
-     - SRAM leaf, 0.38 ns
-     - 2.73 ns, 2.87 ns
-   * - Capture registers at the east end of the northern read channel, 3.5 mm
-     - 0.95 ns
-     - 3 stages, 1.10 ns
-     - region 0.37 ns, leaf 0.42 ns
-     - 2.84 ns, 2.98 ns
-   * - Loader, north-west corner of its grid, 2.9 mm
-     - 0.95 ns
-     - 3 stages, 1.05 ns
-     - region 0.37 ns, leaf 0.42 ns
-     - 2.79 ns, 2.93 ns
-   * - Ungated flops beside the OCC
-     - 0.95 ns
-     - none
-     - region 0.37 ns, leaf 0.42 ns
-     - 1.74 ns, 1.83 ns, then delayed to the domain's window
-   * - Gated flops beside the OCC
-     - 0.95 ns
-     - none
-     - region 0.30 ns, gate 0.51 ns
-     - 1.76 ns, 1.85 ns, then delayed to the domain's window
-   * - adc flops, farthest at 1.4 mm
-     - 0.95 ns
-     - 1 stage, 0.40 ns
-     - region 0.37 ns, leaf 0.42 ns
-     - 2.14 ns, 2.25 ns
-
-These figures count one clkinv_16 stage for each 0.9 mm of straight branch.
-They are the bound that the structure aims at. The review found that the
-northern read channel needs at least 3.2 mm of distribution, which takes a
-fourth stage and about 3.07 ns derated (design review, K3), and the tree as
-built takes more stages still (see Measured). With a mux2_4 in the OCC the
-same paths would reach about 0.3 ns more, which is why the multiplexer is
-built from NAND gates. The loader sat in the north-west corner beside the
-vload pins in runs 12 to 17, 3.9 mm from the OCC, so its registers are now
-placed at the north end of the vout band (see Logic regions).
+     - Path below the multiplexer
+     - Latest before balance (ns)
+   * - Capture registers, northern read channel
+     - far root, line driver, two repeaters, leaf on the rib
+     - 3.2
+   * - SRAM clock pins at the ends of the read channels
+     - far root, line driver, two or three repeaters, SRAM leaf
+     - 3.2
+   * - Loader and west band
+     - far root, line driver, one repeater, region, leaf
+     - 3.2
+   * - Gated registers in the south region
+     - near root, three branch levels, region, gate
+     - 3.3
+   * - adc domain
+     - root, two branch levels, region, leaf or gate
+     - 2.4
 
 Balancing
 ~~~~~~~~~
 
 After the tree is built, the arrival at every sink is read at ss in func
 mode with wires estimated from placement. The latest sink of a domain sets
-its arrival. Each region whose latest sink leads it by more than 0.15 ns
-gets clock delay cells at its driver's input, chosen from clkdlybuf4s50_2,
-s25_2, s15_2, clkbuf_2 and clkbuf_16 (1.18, 0.78, 0.64, 0.46 and 0.33 ns
-into a clkinv_16), never more than the lead. The arrivals are read again
-after each of up to four passes, because a delay cell lightens the net
-above it. After the tree and the register clock gates, each port register
-that leads its domain's mean by more than 0.3 ns gets a delay cell of its
-own, as before.
+its arrival. Each region, line-hung leaf or SRAM leaf whose latest sink
+leads it by more than 0.15 ns gets clock delay cells at its driver's input,
+chosen from clkdlybuf4s50_2, s25_2, s15_2, clkbuf_2 and clkbuf_16 (1.18,
+0.78, 0.64, 0.46 and 0.33 ns into a clkinv_16), never more than the lead.
+The arrivals are read again after each of up to four passes, because a delay
+cell lightens the net above it. After the tree and the register clock gates,
+each port register that leads its domain's mean by more than 0.3 ns gets a
+delay cell of its own, as before.
 
 Test clock legs
 ~~~~~~~~~~~~~~~
@@ -1108,8 +1106,9 @@ as far as the cell steps allow. The functional inputs are not delayed.
 
 The NAND legs make the timer infer clock gating checks against the select,
 which changes only while test_clk is low and the functional clock is gated
-off, so the constraints cut those checks at the select pins. In capture each
-OCC opens its gate two functional periods (20 ns at adc_clk) after its
+off, so the constraints cut those checks at the select pins. The check between
+the gate latch and the clock at each OCC's functional leg is kept. In capture
+each OCC opens its gate two functional periods (20 ns at adc_clk) after its
 synchronizer sees scan_en fall, so the implementation constraints bound
 scan_en to about 10 ns inside the block.
 
@@ -1119,25 +1118,38 @@ Clock pins
 The clock pins stay on the south edge. The seq_clk and adc_clk pins are
 placed at the x that makes the farthest sink of the domain (flop or SRAM
 clock pin) nearest in wire, x = (max(x + y) - max(y - x)) / 2, about x = 970
-um for seq_clk and 135 um for adc_clk. test_clk lies between them and
-apb_clk beside the bridge.
+um for seq_clk and 135 um for adc_clk. test_clk lies 40 um from seq_clk on
+the adc side, between the two, and apb_clk beside the bridge.
 
 Measured
 ~~~~~~~~
 
-The tree does not yet meet the budget. At the tree step on the placement of
-the loader grid and the NAND multiplexer (wires estimated from placement,
-ss, derated), the seq_clk sinks land between 4.05 and 4.48 ns and the
-adc_clk sinks between 3.39 and 3.82 ns, with 0.43 ns of skew in each, so
-skew meets 0.6 ns and insertion misses 3.5 ns by about 1 ns. The far
-branches take six to eight inverter stages where the budget above counts
-four, because the Steiner tree branches off towards every far region on the
-way and each branch point that passes the stage load adds a stage, and the
-OCC takes 1.0 ns to the multiplexer output. The worst register clock pin
-slew at tt is 0.136 ns. At global route the far branches come out longer
-than estimated, the seq_clk sinks read 4.06 to 4.73 ns and the seq skew
-0.67 ns, so the tree-step skew target must keep its margin. The trials and
-their figures are in runs/clock_tree.rst.
+At the tree step on the placement of this design (wires estimated from
+placement, ss, derated), scripts/clock_tree.tcl reads:
+
+.. list-table:: Insertion at the tree step, ss (ns, skew in brackets)
+   :header-rows: 1
+
+   * - Mode
+     - seq
+     - adc
+     - apb
+   * - func and capture
+     - 2.84 to 3.26 (0.42)
+     - 2.01 to 2.35 (0.34)
+     - 1.15 to 1.25 (capture: test_clk, as shift)
+   * - shift
+     - 3.02 to 3.44 (0.42)
+     - 2.74 to 3.08 (0.34)
+     - 2.58 to 2.68 (0.10)
+
+Every mode meets 3.5 ns and 0.6 ns here, but shift misses the tree-step aim
+of 3.2 ns by 0.24 ns, because test_clk reaches the multiplexers about
+0.18 ns later than the functional clocks. In design 1 the seq tree read 4.05
+to 4.48 ns at the same step and 4.03 to 4.81 ns routed and extracted, so
+routing took about 0.33 ns of margin there. The worst register clock pin
+slew at tt is 0.141 ns. The trials and their figures are in
+runs/clock_tree.rst.
 
 Routing and repair
 ------------------

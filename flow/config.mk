@@ -102,21 +102,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
 # clock tree (plan, Clock tree)
 # Leaves of at most 20 flops within 150 um, register clock gates driving at
-# most 8 flops within 80 um directly, regions of at most 16 drivers within
-# 300 um, and clkinv_16 stages of at most 260 fF with clock wire at
-# 0.225 fF/um.
+# most 8 flops within 80 um directly, regions of at most 10 leaves or 16
+# gates within 300 um, and clkinv_16 stages of at most 0.32 pF with clock
+# wire at 0.225 fF/um. Far terminals lie north of the array's south edge
+# less the margin, read channel leaves within the reach of their rib, and a
+# line takes at most 8 terminals and a root inverter at most 6 lines.
 export CLOCK_LEAF_SIZE = 20
 export CLOCK_LEAF_SPAN = 150
 export CLOCK_GATE_SIZE = 8
 export CLOCK_GATE_SPAN = 80
-export CLOCK_REGION_SIZE = 16
+export CLOCK_REGION_SIZE = 10
+export CLOCK_GATED_REGION_SIZE = 16
 export CLOCK_REGION_SPAN = 300
-export CLOCK_ZONE_SIZE = 16
-export CLOCK_ZONE_SPAN = 500
-export CLOCK_FAR_SPAN = 2200
+export CLOCK_FAR_MARGIN = 60
+export CLOCK_SPINE_OFFSET = 12
+export CLOCK_LINE_TERMINALS = 8
+export CLOCK_ROOT_LINES = 6
+export CLOCK_RIB_REACH = 100
 export CLOCK_STAGE_LOAD = 0.32
-export CLOCK_TAP_HEADROOM = 0.12
-export CLOCK_REPEATER_SPACING = 250
 export CLOCK_WIRE_CAPACITANCE = 0.000225
 export CLOCK_BALANCE_TOLERANCE = 0.15
 export CBU_SDC_FILE := $(SDC_FILE)

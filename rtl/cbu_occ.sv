@@ -11,7 +11,6 @@ module cbu_occ (
   logic first_pulse;
   logic second_pulse;
   logic gate_enable;
-  logic gated_clk;
 
   // control registers run on the free-running clock and need no reset,
   // since scan_en held high in shift flushes them within four cycles
@@ -33,15 +32,10 @@ module cbu_occ (
   // capture window
   assign gate_enable = ~test_mode | first_pulse | second_pulse;
 
-  cbu_clock_gate_plain u_gate (
-    .clk      (clk),
-    .enable   (gate_enable),
-    .gated_clk(gated_clk)
-  );
-
   // scan_en must change while test_clk is low, so the switch leaves no runt pulse
-  cbu_clock_mux u_mux (
-    .clk0   (gated_clk),
+  cbu_gated_clock_mux u_mux (
+    .clk0   (clk),
+    .enable (gate_enable),
     .clk1   (test_clk),
     .select (test_mode & scan_en),
     .clk_out(clk_out)

@@ -639,3 +639,216 @@ stage load adds a repeater. The next design replaces the far tree by spines
 in the column gap and the west channel that carry only taps, with the read
 channels and the north and south channels as ribs, so that no far sink is
 more than four stages below the root.
+
+Lines and a divided near tree
+-----------------------------
+
+The second design of the distribution was built on trial 9's placement
+(same RTL, OCC and pins) and judged at the tree step before any balance, so
+that each change shows in the raw arrivals. The probe reads the latest
+register or SRAM clock pin of each sink group in func at ss with the
+constraints' derate and wires estimated from placement.
+
+.. list-table:: Latest arrival by group before balance, func, ss (ns)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - South region
+     - West band
+     - Loader
+     - North read channel
+     - SRAM pins
+     - adc
+   * - base
+     - design 1 (trial 9's tree)
+     - 4.07
+     - 4.34
+     - 4.71
+     - 4.30
+     - 4.26
+     - 4.04
+   * - d2a
+     - far terminals on spines and ribs, near terminals by division in four
+     - 3.35
+     - 4.30
+     - 4.39
+     - 4.15
+     - 3.74
+     - 2.66
+   * - d2b
+     - every spine and rib a line of its own from a driver beside the root
+     - 3.46
+     - 3.62
+     - 3.71
+     - 3.52
+     - 3.25
+     - 2.66
+   * - d2d
+     - read channel leaves straight on their rib, spines with more than 8
+       terminals split in two
+     - 3.58
+     - 3.56
+     - 3.76
+     - 3.44
+     - 3.41
+     - 2.66
+   * - d2e
+     - clkinv_8 leaves and region drivers chosen by polarity, far region
+       drivers at their centres
+     - 3.52
+     - 3.41
+     - 3.95
+     - 3.44
+     - 3.66
+     - 2.77
+   * - d2f
+     - far region drivers back on their line, regions of at most 10
+     - 3.48
+     - 3.32
+     - 3.36
+     - 3.44
+     - 3.62
+     - 2.75
+
+In design 1 the latest SRAM pin was 11 stages below the root: the far tree
+sent one branch up the column gap with a repeater every 300 to 700 um,
+because at each branch point the side branches towards other far regions
+(three to five of them, 38 fF each plus wire) filled the stage. The near tree
+took seven stages from the root to a zone driver 1 mm away. In d2a the near
+tree by division reached the same zones in three, and the adc domain came
+down by 1.4 ns, but the spines still carried the ribs' drivers and their
+taps. With a line of its own for each spine and rib (d2b) a stage covers
+1.25 mm of bare wire, 0.37 to 0.42 ns, and every far group came within
+0.5 ns of the others. The rest moved single groups by 0.1 to 0.4 ns: the
+inverting leaves save about 0.15 ns on every plain leaf but put 20 fF on the
+region drivers, so regions hold at most 10 leaves. A far region's driver on
+its line keeps the stub off the line's load (d2e to d2f: loader 3.95 to
+3.36 ns).
+
+With the balance and the repair after the tree (d2f, 4 threads):
+
+::
+
+   balance pass 0, latest sink by domain at ss: seq 3.586068 adc 2.754466 apb 1.229375
+   [INFO FLW-0987] clock delay cells: 423
+   [INFO RSZ-0032] Inserted 168 hold buffers.
+   worst slack max 0.03
+   worst slack min 0.10
+
+.. list-table:: scripts/clock_tree.tcl at ss, placement estimates (ns, skew in brackets)
+   :header-rows: 1
+
+   * - Mode
+     - seq
+     - adc
+     - apb
+   * - func, trial 9 (design 1)
+     - 4.05 to 4.48 (0.43)
+     - 3.39 to 3.82 (0.43)
+     - 1.03 to 1.09
+   * - func, d2f
+     - 3.22 to 3.65 (0.43)
+     - 2.36 to 2.72 (0.36)
+     - 1.16 to 1.22
+   * - shift, trial 9
+     - 4.13 to 4.56
+     - 3.89 to 4.32
+     - 3.70 to 3.76
+   * - shift, d2f
+     - 3.31 to 3.74 (0.43)
+     - 2.99 to 3.35 (0.36)
+     - 2.85 to 2.91
+
+The worst register clock pin slew at tt is 0.142 ns (none of 12,823 over
+150 ps), and no pin is over the 0.5 ns limit at ss on estimated wires. The
+second design takes 0.83 ns off the seq insertion at the same skew and
+0.97 ns off the shift insertion, but still misses 3.5 ns by 0.15 ns in func
+and 0.24 ns in shift at the tree step, before the margin that routing takes
+(0.33 ns in design 1). The multiplexer output is at 1.10 ns now that it
+drives two roots. The next changes are the OCC gate merged into the
+functional leg and test_clk beside seq_clk (below).
+
+Merged OCC gate and test_clk beside seq_clk
+-------------------------------------------
+
+The OCC's dlclkp_4 gate took 0.35 to 0.47 ns ahead of the multiplexer. It is
+now a dlxtn_1 latch whose output is the third input of a nand3b_4 on the
+multiplexer's functional leg (rtl/cbu_gated_clock_mux.sv), so the clock
+passes two NAND stages from the port. From the Liberty tables (rising
+edge, the port's buf_2 driver included) the port to the multiplexer output
+takes 0.69 ns against 0.88 ns before; OpenSTA on the synthesized netlist
+gives 0.57 against 0.77 ns without the driver's fixed part. The bench (18 of
+18), the design checks (14 of 14), the mutants check (29 of 30, 17 of 20
+control) and the OCC simulation on the synthesized netlist (two pulses,
+12.000 and 10.000 ns apart, in each of 6 captures) passed on the new RTL.
+test_clk moved beside seq_clk, because the seq tree is the latest in shift,
+and its port net drives the seq and apb test legs directly, with one
+clkbuf_16 for the long way to the adc multiplexer.
+
+The timer carries the latch's output through the functional leg and the
+whole tree as data, so pin arrivals on the tree read the latch's launch (the
+multiplexer output at 8.00 ns, the seq sinks at 10.0 to 10.4 ns). The
+timing checks are not affected: the clock gating check at the leg is met
+(setup +4.55 ns, hold +0.59 ns at ss), and the clock latencies that
+sign-off's port budgets take come from clock paths only. The project's own
+scripts (the balance, the port register delays and scripts/clock_tree.tcl)
+now cut that arc while they read arrivals. The first tree of this design
+was balanced with the contaminated arrivals; the figures below are from a
+rebuild with the arc cut.
+
+The latch's GATE_N then read 0.166 ns of slew at tt on the port net (one
+register clock pin over 150 ps), so the latch moved onto the control
+registers' clkbuf_4 leaf, whose registers also make its enable, and the leg
+and the leaf are placed at the pin. The port net then reads 0.133 ns.
+
+The design was placed from synthesis (4 threads) and the tree built on that
+placement with the balance and the repair after the tree (trial d23c):
+
+::
+
+   [INFO FLW-0984] seq tree: 4279 ungated sinks, 208 gates and 1851 copies, 364 leaves, 192 regions, 86 far and 179 near terminals, 120 line and branch drivers
+   [INFO FLW-0986] adc test_clk leg: lead 0.222 ns on the seq tree in shift, 0 delay cells
+   [INFO FLW-0987] clock delay cells: 188
+   [INFO RSZ-0032] Inserted 144 hold buffers.
+   worst slack max 0.04
+   worst slack min 0.10
+
+.. list-table:: scripts/clock_tree.tcl at ss, placement estimates (ns, skew in brackets)
+   :header-rows: 1
+
+   * - Mode
+     - seq
+     - adc
+     - apb
+   * - func, trial 9 (design 1)
+     - 4.05 to 4.48 (0.43)
+     - 3.39 to 3.82 (0.43)
+     - 1.03 to 1.09
+   * - func, d2f (design 2)
+     - 3.22 to 3.65 (0.43)
+     - 2.36 to 2.72 (0.36)
+     - 1.16 to 1.22
+   * - func, d23c (design 2, merged gate)
+     - 2.84 to 3.26 (0.42)
+     - 2.01 to 2.35 (0.34)
+     - 1.15 to 1.25
+   * - shift, trial 9
+     - 4.13 to 4.56
+     - 3.89 to 4.32
+     - 3.70 to 3.76
+   * - shift, d2f
+     - 3.31 to 3.74 (0.43)
+     - 2.99 to 3.35 (0.36)
+     - 2.85 to 2.91
+   * - shift, d23c
+     - 3.02 to 3.44 (0.42)
+     - 2.74 to 3.08 (0.34)
+     - 2.58 to 2.68 (0.10)
+
+Every mode meets 3.5 ns and 0.6 ns at the tree step, with the worst register
+clock pin slew at tt 0.141 ns, but shift misses the tree-step aim of 3.2 ns
+by 0.24 ns, and routing took 0.33 ns in design 1. The multiplexer output
+(nand2_8) now drives three roots and takes 0.40 ns with 0.38 ns of slew, the
+largest single stage left. Routing and extraction of this tree have not
+been run yet.

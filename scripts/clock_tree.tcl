@@ -59,6 +59,12 @@ if {$edited} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# The OCC gate latch reaches each multiplexer output as data, and the timer
+# folds that arrival into the pin arrivals of the whole tree, so the latch's
+# arc through the functional leg is cut here. Clock arrivals come through
+# the leg's clock input alone.
+set_disable_timing -from C -to Y [get_cells -quiet {u_seq_occ/u_mux/u_leg0 u_adc_occ/u_mux/u_leg0}]
+
 if {$parasitics in {placement global_routing}} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   estimate_parasitics -$parasitics

@@ -224,3 +224,8 @@ reason = "FIFO entries, read only once the synchronized write pointer shows them
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the two low address bits are ignored"
+
+[[allow]]
+what = "latch"
+names = ["u_seq_occ*u_mux*u_latch", "u_adc_occ*u_mux*u_latch"]
+reason = "each OCC's clock gate is a dlxtn latch, open while the functional clock is low, whose output is the third input of the multiplexer's functional NAND"

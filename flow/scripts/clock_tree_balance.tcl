@@ -85,8 +85,14 @@ foreach name [dict keys $::cbu_regions] {
       dict set region_sinks $name [cbu_driven_sinks [$iterm getNet]]
     }
   }
-  dict set region_domain $name [lindex [split $name _] 2]
+  dict set region_domain $name [dict get $::cbu_regions $name]
 }
+
+# The OCC gate latch reaches each multiplexer output as data, and the timer
+# folds that arrival into the pin arrivals of the whole tree, so the latch's
+# arc through the functional leg is cut while clock arrivals are read.
+set latch_legs [get_cells -quiet {u_seq_occ/u_mux/u_leg0 u_adc_occ/u_mux/u_leg0}]
+set_disable_timing -from C -to Y $latch_legs
 
 # regions in func mode
 # Each region whose latest sink leads the domain's latest by more than the
@@ -148,4 +154,5 @@ foreach domain {seq adc apb} {
 }
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from C -to Y $latch_legs
 utl::info FLW 987 "clock delay cells: $::cbu_delays"

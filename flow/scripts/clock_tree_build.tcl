@@ -11,15 +11,15 @@ proc cbu_master {name} {
   return $master
 }
 
-set inverter_master [cbu_master clkinv_16]
-set buffer_master [cbu_master clkbuf_16]
-set sram_leaf_master [cbu_master clkbuf_8]
-set parity_master [cbu_master clkinv_8]
-set wire_capacitance [expr {$::env(CLOCK_WIRE_CAPACITANCE) / double($dbu)}]
-set stage_load $::env(CLOCK_STAGE_LOAD)
-# clkinv_16 and clkbuf_16 inputs at ss, from the Liberty view
-set inverter_input 0.0383
-set tap_input 0.0075
+set ::cbu_inverter [cbu_master clkinv_16]
+set ::cbu_buffer [cbu_master clkbuf_16]
+set ::cbu_sram_buffer [cbu_master clkbuf_8]
+set ::cbu_sram_inverter [cbu_master clkinv_8]
+set ::cbu_leaf [cbu_master clkinv_8]
+set ::cbu_wire_capacitance [expr {$::env(CLOCK_WIRE_CAPACITANCE) / double($dbu)}]
+set ::cbu_stage_load $::env(CLOCK_STAGE_LOAD)
+# clkinv_16 input at ss, from the Liberty view
+set ::cbu_inverter_input 0.0383
 set ::cbu_cells 0
 set ::cbu_macro_boxes {}
 set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
@@ -83,37 +83,6 @@ proc cbu_partition {points size span} {
     [cbu_partition [lrange $sorted $first end] $size $span]]
 }
 
-# point at a distance along the path from a child across to its node's x and
-# then along y to the node
-proc cbu_edge_point {child_x child_y node_x node_y travelled} {
-  set across [expr {abs($child_x - $node_x)}]
-  if {$travelled <= $across} {
-    return [list [expr {$child_x + ($node_x > $child_x ? $travelled : -$travelled)}] $child_y]
-  }
-  return [list $node_x [expr {$child_y + ($node_y > $child_y ? 1 : -1) * ($travelled - $across)}]]
-}
-
-# A repeater that lands on a macro moves along its branch towards the
-# driver until it is clear of every macro and its halo.
-proc cbu_clear_of_macros {child_x child_y node_x node_y travelled length} {
-  while {$travelled < $length} {
-    lassign [cbu_edge_point $child_x $child_y $node_x $node_y $travelled] x y
-    set inside 0
-    foreach box $::cbu_macro_boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      return $travelled
-    }
-    set travelled [expr {min($length, $travelled + 5000)}]
-  }
-  return $length
-}
-
 proc cbu_centroid {points} {
   set sum_x 0
   set sum_y 0
@@ -131,31 +100,42 @@ foreach {occ port} {u_seq_occ seq_clk u_adc_occ adc_clk u_apb_clock_mux apb_clk}
   set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set row_y [expr {[$core yMin] + 2720}]
-  set offset 0
+  set members {}
   foreach inst [$block getInsts] {
     if {[string match $occ/* [$inst getName]]} {
-      $inst setLocation [expr {$pin_x + $offset}] $row_y
-      set offset [expr {-$offset + ($offset <= 0 ? 8000 : 0)}]
+      lappend members $inst
     }
+  }
+
+  # the functional leg nearest the pin
+  set leg [lsearch -all -inline -glob $members */u_leg0]
+  set offset 0
+  foreach inst [concat $leg [lsearch -all -inline -not -glob $members */u_leg0]] {
+    $inst setLocation [expr {$pin_x + $offset}] $row_y
+    set offset [expr {-$offset + ($offset <= 0 ? 8000 : 0)}]
   }
 }
 
 # OCC control registers
-# The port net drives the OCC gate and a clkbuf_4 for the five control
-# registers; on the net itself they took 171 ps of slew at tt.
+# The port net drives only the OCC's functional leg and a clkbuf_4 for the
+# five control registers and the gate latch. On the port net itself the
+# registers took 171 ps of slew at tt, and the latch 166 ps. The latch then
+# closes a little after the leg sees the rising edge, and the enable that it
+# holds comes from registers on the same leaf, so it still changes only
+# while the leg's clock is low (the gating check at the leg shows it).
 foreach port {seq_clk adc_clk} {
   set port_net [[$block findBTerm $port] getNet]
   set registers {}
   foreach iterm [$port_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
       lappend registers $iterm
     }
   }
   if {[llength $registers] == 0} {
     continue
   }
-  lassign [cbu_center [[lindex $registers 0] getInst]] x y
-  set leaf [cbu_cell [cbu_master clkbuf_4] ${port}_control_leaf $x $y]
+  set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set leaf [cbu_cell [cbu_master clkbuf_4] ${port}_control_leaf [$pin_box xMin] [expr {[$core yMin] + 5440}]]
   set net [cbu_net ${port}_control_net]
   foreach iterm $registers {
     $iterm disconnect
@@ -165,18 +145,289 @@ foreach port {seq_clk adc_clk} {
   [cbu_output $leaf] connect $net
 }
 
-# test_clk port buffer beside the pin, driving the test legs of the three
-# clock multiplexers
+# test_clk legs
+# The pin sits beside seq_clk, whose tree is the latest in shift, so the port
+# net drives the test legs of the seq and apb multiplexers nearby directly. A
+# clkbuf_16 beside the pin drives the long way to the adc multiplexer, whose
+# tree is earlier and whose leg the balance delays.
 set port_net [[$block findBTerm test_clk] getNet]
 set pin_box [lindex [[lindex [[$block findBTerm test_clk] getBPins] 0] getBoxes] 0]
-set test_buffer [cbu_cell $buffer_master test_clk_port_buffer [$pin_box xMin] [expr {[$core yMin] + 2720}]]
-set test_net [cbu_net test_clk_port_net]
+set far_net ""
 foreach iterm [$port_net getITerms] {
+  lassign [cbu_center [$iterm getInst]] x y
+  if {abs($x - [$pin_box xMin]) <= 300 * $dbu} {
+    continue
+  }
+  if {$far_net eq ""} {
+    set far_buffer [cbu_cell $::cbu_buffer test_clk_far_buffer [$pin_box xMin] [expr {[$core yMin] + 2720}]]
+    set far_net [cbu_net test_clk_far_net]
+    [$far_buffer findITerm A] connect $port_net
+    [cbu_output $far_buffer] connect $far_net
+  }
   $iterm disconnect
-  $iterm connect $test_net
+  $iterm connect $far_net
 }
-[$test_buffer findITerm A] connect $port_net
-[cbu_output $test_buffer] connect $test_net
+
+# A terminal's cell inverts where the inversions from the multiplexer output
+# to its net and those below it (a leaf's) would leave its sinks on the
+# falling edge.
+proc cbu_inverts {terminal parity} {
+  return [expr {($parity + [lindex $terminal 5]) % 2}]
+}
+
+proc cbu_terminal_input {terminal parity} {
+  set inverts [cbu_inverts $terminal $parity]
+  switch [lindex $terminal 2] {
+    sram {
+      return [expr {$inverts ? 0.0204 : 0.0039}]
+    }
+    leaf {
+      return [expr {$inverts ? 0.0204 : 0.0075}]
+    }
+  }
+  return [expr {$inverts ? $::cbu_inverter_input : 0.0075}]
+}
+
+proc cbu_terminal {terminal net parity x y} {
+  lassign $terminal terminal_x terminal_y kind name output
+  set inverts [cbu_inverts $terminal $parity]
+  if {$kind eq "leaf"} {
+    set cell [[ord::get_db_block] findInst $name]
+    if {!$inverts} {
+      # The leaf is made again as a buffer, since the two cells' pins have
+      # different names.
+      lassign [$cell getLocation] leaf_x leaf_y
+      set leaf_net [[cbu_output $cell] getNet]
+      odb::dbInst_destroy $cell
+      set cell [cbu_cell $::cbu_buffer $name $leaf_x $leaf_y]
+      [cbu_output $cell] connect $leaf_net
+    }
+    [$cell findITerm A] connect $net
+    return
+  }
+  if {$kind eq "sram"} {
+    set master [expr {$inverts ? $::cbu_sram_inverter : $::cbu_sram_buffer}]
+  } else {
+    set master [expr {$inverts ? $::cbu_inverter : $::cbu_buffer}]
+  }
+  set cell [cbu_cell $master $name $x $y]
+  [$cell findITerm A] connect $net
+  [cbu_output $cell] connect $output
+}
+
+# rectilinear minimum spanning tree length of points {x y ...}
+proc cbu_mst {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0
+  }
+  set done [lrepeat $count 0]
+  set distance [lrepeat $count 1e18]
+  lset distance 0 0
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    set nearest 1e18
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && [lindex $distance $i] < $nearest} {
+        set next $i
+        set nearest [lindex $distance $i]
+      }
+    }
+    lset done $next 1
+    set total [expr {$total + $nearest}]
+    lassign [lindex $points $next] next_x next_y
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i]} {
+        lassign [lindex $points $i] x y
+        set length [expr {abs($x - $next_x) + abs($y - $next_y)}]
+        if {$length < [lindex $distance $i]} {
+          lset distance $i $length
+        }
+      }
+    }
+  }
+  return $total
+}
+
+# points split in two at the median of their longer side
+proc cbu_halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set middle [expr {[llength $points] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc cbu_quarters {points} {
+  set groups {}
+  foreach half [cbu_halves $points] {
+    if {[llength $half] > 1} {
+      lappend groups {*}[cbu_halves $half]
+    } elseif {[llength $half] == 1} {
+      lappend groups $half
+    }
+  }
+  return $groups
+}
+
+# Near tree. A driver takes its terminals directly when their wire and
+# inputs fit its stage load. Otherwise they are divided in four by location,
+# and each part gets an inverter at its centre, pulled towards the driver
+# where the driver's own wire would not fit.
+proc cbu_near_tree {domain terminals net parity driver_x driver_y budget} {
+  set points [list [list $driver_x $driver_y]]
+  set load 0.0
+  foreach terminal $terminals {
+    lassign $terminal x y
+    lappend points [list $x $y]
+    set load [expr {$load + [cbu_terminal_input $terminal $parity]}]
+  }
+  set load [expr {$load + [cbu_mst $points] * $::cbu_wire_capacitance}]
+  if {$load <= $budget || [llength $terminals] == 1} {
+    foreach terminal $terminals {
+      lassign $terminal x y
+      cbu_terminal $terminal $net $parity $x $y
+    }
+    return
+  }
+  set groups [cbu_quarters $terminals]
+  set centres [lmap group $groups {cbu_centroid $group}]
+  set wire [expr {[cbu_mst [concat [list [list $driver_x $driver_y]] $centres]] * $::cbu_wire_capacitance}]
+  set room [expr {$budget - [llength $groups] * $::cbu_inverter_input}]
+  set scale [expr {$wire > $room ? max(0.0, $room / $wire) : 1.0}]
+  foreach group $groups centre $centres {
+    lassign $centre x y
+    set x [expr {int($driver_x + $scale * ($x - $driver_x))}]
+    set y [expr {int($driver_y + $scale * ($y - $driver_y))}]
+    set driver [cbu_cell $::cbu_inverter clock_branch_${domain}_$::cbu_drivers $x $y]
+    incr ::cbu_drivers
+    [$driver findITerm A] connect $net
+    set branch_net [cbu_net clock_branch_net_${domain}_$::cbu_drivers]
+    [cbu_output $driver] connect $branch_net
+    cbu_near_tree $domain $group $branch_net [expr {$parity + 1}] $x $y $::cbu_stage_load
+  }
+}
+
+# Lines are polylines from the root. Every attachment lies on a line's last
+# segment, and distances are counted along the line from its driver.
+proc cbu_line_distance {points x y} {
+  set distance 0
+  foreach from [lrange $points 0 end-2] to [lrange $points 1 end-1] {
+    set distance [expr {$distance + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  lassign [lindex $points end-1] last_x last_y
+  return [expr {$distance + abs($x - $last_x) + abs($y - $last_y)}]
+}
+
+proc cbu_line_point {points distance} {
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$distance <= $length || $to eq [lindex $points end]} {
+      set fraction [expr {$length > 0 ? min(1.0, $distance / double($length)) : 0.0}]
+      return [list [expr {int($from_x + $fraction * ($to_x - $from_x))}] [expr {int($from_y + $fraction * ($to_y - $from_y))}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+proc cbu_attachment_load {terminal parity x y} {
+  lassign $terminal terminal_x terminal_y kind
+  set load [cbu_terminal_input $terminal $parity]
+  if {$kind ne "region"} {
+    set load [expr {$load + (abs($terminal_x - $x) + abs($terminal_y - $y)) * $::cbu_wire_capacitance}]
+  }
+  return $load
+}
+
+# Lines. Each stage drives its wire and attachments up to the stage load, less
+# a repeater's input kept for the next stage, and a clkinv_16 repeater starts
+# the next stage as far along as that allows. A region's driver sits on the
+# line and drives the way to its region. Leaves and SRAM leaves stay in place,
+# and the line's wire reaches them.
+proc cbu_build_line {domain points attachments net parity} {
+  set items {}
+  foreach attachment $attachments {
+    lassign $attachment record x y
+    lappend items [list [cbu_line_distance $points $x $y] $record $x $y]
+  }
+  set limit [expr {$::cbu_stage_load - $::cbu_inverter_input}]
+  set stage_start 0.0
+  set load 0.0
+  foreach item [lsort -real -index 0 $items] {
+    lassign $item distance record x y
+    while {1} {
+      set attached [cbu_attachment_load $record $parity $x $y]
+      if {($distance - $stage_start) * $::cbu_wire_capacitance + $load + $attached <= $limit} {
+        break
+      }
+      if {$load == 0.0 && $distance <= $stage_start} {
+        break
+      }
+      set reach [expr {min($distance, $stage_start + max(0.0, ($limit - $load) / $::cbu_wire_capacitance))}]
+      lassign [cbu_line_point $points $reach] repeater_x repeater_y
+      set repeater [cbu_cell $::cbu_inverter clock_line_${domain}_$::cbu_drivers $repeater_x $repeater_y]
+      incr ::cbu_drivers
+      [$repeater findITerm A] connect $net
+      set net [cbu_net clock_line_net_${domain}_$::cbu_drivers]
+      [cbu_output $repeater] connect $net
+      incr parity
+      set stage_start $reach
+      set load 0.0
+    }
+    set load [expr {$load + $attached}]
+    if {[lindex $record 2] eq "region"} {
+      cbu_terminal $record $net $parity $x $y
+    } else {
+      cbu_terminal $record $net $parity [lindex $record 0] [lindex $record 1]
+    }
+  }
+}
+
+# macro array: columns, the channels between its rows, and the spines
+set columns {}
+foreach box [lsort -integer -index 0 $::cbu_macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $columns] > 0 && $x0 <= [lindex $columns end 1]} {
+    lset columns end 1 [expr {max([lindex $columns end 1], $x1)}]
+  } else {
+    lappend columns [list $x0 $x1]
+  }
+}
+set rows {}
+foreach box [lsort -integer -index 1 $::cbu_macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $rows] > 0 && $y0 <= [lindex $rows end 1]} {
+    lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
+  } else {
+    lappend rows [list $y0 $y1]
+  }
+}
+set ::cbu_channels {}
+for {set i 1} {$i < [llength $rows]} {incr i} {
+  lappend ::cbu_channels [expr {([lindex $rows [expr {$i - 1}] 1] + [lindex $rows $i 0]) / 2}]
+}
+set ::cbu_spines {}
+set ::cbu_array_x [list [lindex $columns 0 0] [expr {[lindex $columns end 1] + int(2 * ($::env(MACRO_HALO) + 4.0) * $dbu)}]]
+set ::cbu_gap_x 0
+set ::cbu_far_y 0
+if {[llength $columns] > 0} {
+  lappend ::cbu_spines [expr {[lindex $columns 0 0] - int($::env(CLOCK_SPINE_OFFSET) * $dbu)}]
+  set widest 0
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set gap [expr {[lindex $columns $i 0] - [lindex $columns [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set ::cbu_gap_x [expr {([lindex $columns $i 0] + [lindex $columns [expr {$i - 1}] 1]) / 2}]
+    }
+  }
+  lappend ::cbu_spines $::cbu_gap_x
+  set ::cbu_far_y [expr {[lindex $rows 0 0] - int($::env(CLOCK_FAR_MARGIN) * $dbu)}]
+}
 
 set domains {seq u_seq_occ/u_mux/u_out adc u_adc_occ/u_mux/u_out apb u_apb_clock_mux/u_out}
 set ::cbu_regions [dict create]
@@ -254,20 +505,37 @@ foreach {domain root_name} $domains {
   }
 
   # leaves of the ungated flops
+  set channel_leaves {}
   foreach group [cbu_partition $flops $::env(CLOCK_LEAF_SIZE) [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]] {
     lassign [cbu_centroid $group] x y
-    set leaf [cbu_cell $buffer_master clock_leaf_${domain}_$leaves $x $y]
+    set leaf [cbu_cell $::cbu_leaf clock_leaf_${domain}_$leaves $x $y]
     set net [cbu_net clock_leaf_net_${domain}_$leaves]
     [cbu_output $leaf] connect $net
     foreach point $group {
       [lindex $point 2] connect $net
     }
-    lappend drivers [list $x $y [$leaf findITerm A]]
+    # leaves in a read channel hang on the channel's rib themselves
+    set in_channel 0
+    if {[llength $sram_pins] > 0 && $x >= [lindex $::cbu_array_x 0] && $x <= [lindex $::cbu_array_x 1]} {
+      foreach channel_y $::cbu_channels {
+        if {abs($y - $channel_y) <= $::env(CLOCK_RIB_REACH) * $dbu} {
+          set in_channel 1
+        }
+      }
+    }
+    if {$in_channel} {
+      lappend channel_leaves [list $x $y leaf clock_leaf_${domain}_$leaves $net 0]
+      dict set ::cbu_regions clock_leaf_${domain}_$leaves $domain
+    } else {
+      lappend drivers [list $x $y [$leaf findITerm A]]
+    }
     incr leaves
   }
 
-  # SRAM leaves, just outside the halo level with the pin
+  # SRAM leaves, just outside the halo level with the pin; the cell is chosen
+  # once the polarity of the net that feeds it is known
   set leaf_offset [expr {int(($::env(MACRO_HALO) + 4.0) * $dbu)}]
+  set terminals $channel_leaves
   foreach iterm $sram_pins {
     set box [[$iterm getInst] getBBox]
     lassign [$iterm getAvgXY] found x y
@@ -279,305 +547,146 @@ foreach {domain root_name} $domains {
       2 { set y [expr {[$box yMin] - $leaf_offset}] }
       3 { set y [expr {[$box yMax] + $leaf_offset}] }
     }
-    set leaf [cbu_cell $sram_leaf_master clock_sram_leaf_${domain}_$leaves $x $y]
+    set name clock_sram_leaf_${domain}_$leaves
     set net [cbu_net clock_sram_leaf_net_${domain}_$leaves]
-    [cbu_output $leaf] connect $net
     $iterm connect $net
-    lappend drivers [list $x $y [$leaf findITerm A]]
+    lappend terminals [list $x $y sram $name $net 0]
+    dict set ::cbu_regions $name $domain
     incr leaves
   }
 
   # regions, gates apart from the other leaves
-  set regions {}
   set region_count 0
-  foreach {kind members} [list plain $drivers gated $gate_drivers] {
+  foreach {kind members size} [list plain $drivers $::env(CLOCK_REGION_SIZE) gated $gate_drivers $::env(CLOCK_GATED_REGION_SIZE)] {
     if {[llength $members] == 0} {
       continue
     }
-    foreach group [cbu_partition $members $::env(CLOCK_REGION_SIZE) [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]] {
+    foreach group [cbu_partition $members $size [expr {$::env(CLOCK_REGION_SPAN) * $dbu}]] {
       lassign [cbu_centroid $group] x y
       set net [cbu_net clock_region_net_${domain}_$region_count]
       foreach point $group {
         [lindex $point 2] connect $net
       }
-      lappend regions [list $x $y $net]
-      dict set ::cbu_regions clock_region_${domain}_$region_count $kind
+      lappend terminals [list $x $y region clock_region_${domain}_$region_count $net [expr {$kind eq "plain"}]]
+      dict set ::cbu_regions clock_region_${domain}_$region_count $domain
       incr region_count
     }
   }
 
-  # zones
-  # Where regions lie close together, a zone driver feeds up to 16 clkbuf_16
-  # region drivers, so that the distribution above sees a few terminals and
-  # its long branches are not re-driven for every region they pass. The far
-  # regions (within CLOCK_FAR_SPAN of the longest wire distance from the
-  # root) stay terminals themselves, one stage shallower.
+  # root inverter beside the multiplexer
   lassign [cbu_center $root] root_x root_y
-  set longest 0
-  foreach region $regions {
-    lassign $region x y
-    set longest [expr {max($longest, abs($x - $root_x) + abs($y - $root_y))}]
-  }
-  set far_limit [expr {$longest - $::env(CLOCK_FAR_SPAN) * $dbu}]
-  set terminals {}
-  set near_regions {}
-  foreach region $regions {
-    lassign $region x y
-    if {abs($x - $root_x) + abs($y - $root_y) >= $far_limit} {
-      lappend terminals [concat $region 2 far]
-    } else {
-      lappend near_regions $region
-    }
-  }
-  set zone_count 0
-  if {[llength $near_regions] > 0} {
-    foreach group [cbu_partition $near_regions $::env(CLOCK_ZONE_SIZE) [expr {$::env(CLOCK_ZONE_SPAN) * $dbu}]] {
-      if {[llength $group] == 1} {
-        lappend terminals [concat [lindex $group 0] 2 near]
-        continue
-      }
-      lassign [cbu_centroid $group] x y
-      set zone_net [cbu_net clock_zone_net_${domain}_$zone_count]
-      foreach region $group {
-        lassign $region region_x region_y region_net
-        set name [string map {clock_region_net_ clock_region_} [$region_net getName]]
-        set driver [cbu_cell $buffer_master $name $region_x $region_y]
-        [$driver findITerm A] connect $zone_net
-        [cbu_output $driver] connect $region_net
-      }
-      lappend terminals [list $x $y $zone_net 3 near]
-      incr zone_count
-    }
-  }
+  set root_inverter [cbu_cell $::cbu_inverter clock_root_$domain $root_x $root_y]
+  [$root_inverter findITerm A] connect $root_net
+  set root_output [cbu_net clock_root_net_$domain]
+  [cbu_output $root_inverter] connect $root_output
+  set ::cbu_drivers 0
 
-  # distribution: rectilinear Steiner arborescences from the root inverter
-  # beside the multiplexer, one for the far terminals and one for the near
-  # ones, so that the far branches pass no near terminal
-  set stage_length [expr {$stage_load / $wire_capacitance}]
-  set nodes [dict create]
+  # The SRAM leaves and the regions north of the array's south edge are far
+  # terminals, reached by lines along the channels. The others are near.
   set far {}
   set near {}
-  set index 0
   foreach terminal $terminals {
-    lassign $terminal x y net depth reach_class
-    dict set nodes $index [dict create x $x y $y children {} net $net depth $depth]
-    lappend $reach_class $index
-    incr index
-  }
-  set tops {}
-  foreach active [list $far $near] {
-    if {[llength $active] == 0} {
-      continue
+    lassign $terminal x y kind
+    if {[llength $sram_pins] > 0 && ($kind eq "sram" || $y >= $::cbu_far_y)} {
+      lappend far $terminal
+    } else {
+      lappend near $terminal
     }
-    while {[llength $active] > 1} {
-      set best -1
-      foreach first $active {
-        set first_x [dict get $nodes $first x]
-        set first_y [dict get $nodes $first y]
-        foreach second $active {
-          if {$second <= $first} {
-            continue
-          }
-          set second_x [dict get $nodes $second x]
-          set second_y [dict get $nodes $second y]
-          if {($first_x - $root_x) * ($second_x - $root_x) > 0} {
-            set merge_x [expr {abs($first_x - $root_x) < abs($second_x - $root_x) ? $first_x : $second_x}]
-          } else {
-            set merge_x $root_x
-          }
-          if {($first_y - $root_y) * ($second_y - $root_y) > 0} {
-            set merge_y [expr {abs($first_y - $root_y) < abs($second_y - $root_y) ? $first_y : $second_y}]
-          } else {
-            set merge_y $root_y
-          }
-          set reach [expr {abs($merge_x - $root_x) + abs($merge_y - $root_y)}]
-          if {$reach > $best} {
-            set best $reach
-            set pair [list $first $second $merge_x $merge_y]
-          }
-        }
-      }
-      lassign $pair first second merge_x merge_y
-      dict set nodes $index [dict create x $merge_x y $merge_y children [list $first $second] net "" depth 0]
-      set active [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $active $first] $second]
-      lappend active $index
-      incr index
-    }
-    lappend tops [lindex $active 0]
-  }
-  dict set nodes root [dict create x $root_x y $root_y children $tops net "" depth 0]
-
-  # repeaters, from the terminals towards the root
-  # A clkinv_16 goes along a branch wherever the load that its driver would
-  # see passes the stage limit, less room for taps. Where branches meet, every branch but the one
-  # with the longest reach gets a clkbuf_16 tap (7.5 fF), so that the long
-  # branch is not re-driven for each side branch that it passes. Reach counts
-  # wire and, for the stages below a terminal and for taps, one stage length
-  # (the wire that one stage drives) a stage.
-  set order {}
-  set stack [list root]
-  while {[llength $stack] > 0} {
-    set node [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    lappend order $node
-    foreach child [dict get $nodes $node children] {
-      lappend stack $child
-    }
-  }
-  set load [dict create]
-  set reach [dict create]
-  set repeaters [dict create]
-  set edge_end [dict create]
-  # a branch leaves room on its driver for the taps of the branches that
-  # meet it, so that a meeting point seldom needs a repeater of its own
-  set branch_load [expr {$stage_load - $::env(CLOCK_TAP_HEADROOM)}]
-  foreach node [lreverse $order] {
-    set children [dict get $nodes $node children]
-    if {[llength $children] == 0} {
-      dict set load $node $inverter_input
-      dict set reach $node [expr {[dict get $nodes $node depth] * $stage_length}]
-      continue
-    }
-    set node_x [dict get $nodes $node x]
-    set node_y [dict get $nodes $node y]
-    set shares {}
-    foreach child $children {
-      set child_x [dict get $nodes $child x]
-      set child_y [dict get $nodes $child y]
-      # path from the child across to the node's x, then along y to the node
-      set across [expr {abs($child_x - $node_x)}]
-      set along [expr {abs($child_y - $node_y)}]
-      set length [expr {$across + $along}]
-      set capacitance [dict get $load $child]
-      set travelled 0
-      set points {}
-      set distances {}
-      while {$capacitance + ($length - $travelled) * $wire_capacitance > $branch_load} {
-        set step [expr {max(0, int(($branch_load - $capacitance) / $wire_capacitance))}]
-        set travelled [cbu_clear_of_macros $child_x $child_y $node_x $node_y \
-          [expr {min($length, $travelled + $step)}] $length]
-        lappend points [concat [cbu_edge_point $child_x $child_y $node_x $node_y $travelled] inverter]
-        lappend distances $travelled
-        set capacitance $inverter_input
-        if {$travelled >= $length} {
-          break
-        }
-      }
-      # repeaters pushed into the same channel by the macros are merged
-      set kept {}
-      set last_travelled -1e12
-      foreach point $points distance $distances {
-        if {$distance - $last_travelled >= $::env(CLOCK_REPEATER_SPACING) * $::cbu_dbu} {
-          lappend kept $point
-          set last_travelled $distance
-        }
-      }
-      set points $kept
-      dict set repeaters $node,$child $points
-      dict set edge_end $child [list $child_x $child_y $length $travelled]
-      lappend shares [list $child [expr {$capacitance + ($length - $travelled) * $wire_capacitance}] \
-        [expr {$length + [dict get $reach $child]}]]
-    }
-    set shares [lsort -real -increasing -index 2 $shares]
-    if {$node eq "root" && [llength $shares] == 2} {
-      # the far tree stays on the root inverter and the near tree is tapped
-      set shares [list [lsearch -inline -exact -index 0 $shares [lindex $children 1]] \
-        [lsearch -inline -exact -index 0 $shares [lindex $children 0]]]
-      lset shares 0 2 0
-    }
-    set node_reach [lindex $shares end 2]
-    set longest $node_reach
-    foreach share [lrange $shares 0 end-1] {
-      lassign $share child capacitance child_reach
-      if {$capacitance > $tap_input && $child_reach + $stage_length <= $longest} {
-        dict lappend repeaters $node,$child [list $node_x $node_y tap]
-        lset shares [lsearch -exact -index 0 $shares $child] 1 $tap_input
-        set node_reach [expr {max($node_reach, $child_reach + $stage_length)}]
-      }
-    }
-    # Where the branches together still pass the limit, the longest one gets
-    # a repeater moved back from the meeting point far enough to leave the
-    # others their share, rather than a second inverter beside its last one.
-    set total [tcl::mathop::+ 0 {*}[lmap share $shares {lindex $share 1}]]
-    foreach share [lreverse $shares] {
-      if {$total <= $stage_load} {
-        break
-      }
-      lassign $share child capacitance
-      if {$capacitance <= $inverter_input} {
-        continue
-      }
-      lassign [dict get $edge_end $child] child_x child_y length travelled
-      set others [expr {$total - $capacitance}]
-      set back [expr {max(0, int(($stage_load - $others - $inverter_input) / $wire_capacitance))}]
-      set back [expr {min($back, $length - $travelled)}]
-      set points [dict get $repeaters $node,$child]
-      if {[llength $points] > 0 && ($length - $travelled - $back) * $wire_capacitance < $::env(CLOCK_TAP_HEADROOM)} {
-        # the branch's last repeater lies close behind: move it up instead
-        set points [lrange $points 0 end-1]
-      }
-      set travelled [cbu_clear_of_macros $child_x $child_y $node_x $node_y [expr {$length - $back}] $length]
-      lappend points [concat [cbu_edge_point $child_x $child_y $node_x $node_y $travelled] inverter]
-      dict set repeaters $node,$child $points
-      set total [expr {$others + $inverter_input + $back * $wire_capacitance}]
-    }
-    dict set load $node $total
-    dict set reach $node $node_reach
   }
 
-  # cells, from the root down; each region driver fixes the polarity so that
-  # every sink sees the rising edge of the port clock
-  set root_inverter [cbu_cell $inverter_master clock_root_$domain $root_x $root_y]
-  [$root_inverter findITerm A] connect $root_net
-  set net [cbu_net clock_root_net_$domain]
-  [cbu_output $root_inverter] connect $net
-  set stack [list [list root $net 1]]
-  set repeater_count 0
-  set tap_count 0
-  while {[llength $stack] > 0} {
-    lassign [lindex $stack end] node net inversions
-    set stack [lrange $stack 0 end-1]
-    foreach child [dict get $nodes $node children] {
-      set child_net $net
-      set child_inversions $inversions
-      foreach point [lreverse [dict get $repeaters $node,$child]] {
-        lassign $point x y kind
-        if {$kind eq "tap"} {
-          set repeater [cbu_cell $buffer_master clock_tap_${domain}_$tap_count $x $y]
-          set output_net [cbu_net clock_tap_net_${domain}_$tap_count]
-          incr tap_count
+  # far lines
+  # A far terminal hangs on the nearest spine (the west channel or the
+  # column gap) or rib (a channel between macro rows, reached up the column
+  # gap and then east or west along the channel). Each spine and each rib is
+  # a line of its own, so the way to the channels carries no load but wire.
+  set near_output $root_output
+  if {[llength $far] > 0} {
+    # the near tree gets a root of its own on the multiplexer output
+    set near_root [cbu_cell $::cbu_inverter clock_near_root_$domain $root_x $root_y]
+    [$near_root findITerm A] connect $root_net
+    set near_output [cbu_net clock_near_root_net_$domain]
+    [cbu_output $near_root] connect $near_output
+
+    set lines [dict create]
+    foreach terminal $far {
+      lassign $terminal x y
+      set best_stub 1e12
+      foreach spine_x $::cbu_spines {
+        set stub [expr {abs($x - $spine_x)}]
+        if {$stub < $best_stub} {
+          set best_stub $stub
+          set line [list spine $spine_x]
+          set attach [list $spine_x $y]
+        }
+      }
+      lassign $::cbu_array_x array_x0 array_x1
+      if {$x >= $array_x0 && $x <= $array_x1} {
+        foreach channel_y $::cbu_channels {
+          set stub [expr {abs($y - $channel_y)}]
+          if {$stub < $best_stub} {
+            set best_stub $stub
+            set line [list rib $channel_y [expr {$x < $::cbu_gap_x ? "west" : "east"}]]
+            set attach [list $x $channel_y]
+          }
+        }
+      }
+      dict lappend lines $line [list $terminal {*}$attach]
+    }
+
+    # a line with many terminals is split in two lines at its middle
+    foreach line [dict keys $lines] {
+      set attachments [dict get $lines $line]
+      if {[llength $attachments] > $::env(CLOCK_LINE_TERMINALS)} {
+        if {[lindex $line 0] eq "spine"} {
+          set attachments [lsort -integer -index 2 $attachments]
+        } elseif {[lindex $line 2] eq "east"} {
+          set attachments [lsort -integer -index 1 $attachments]
         } else {
-          set repeater [cbu_cell $inverter_master clock_repeater_${domain}_$repeater_count $x $y]
-          set output_net [cbu_net clock_repeater_net_${domain}_$repeater_count]
-          incr child_inversions
-          incr repeater_count
+          set attachments [lsort -integer -decreasing -index 1 $attachments]
         }
-        [$repeater findITerm A] connect $child_net
-        [cbu_output $repeater] connect $output_net
-        set child_net $output_net
+        set middle [expr {[llength $attachments] / 2}]
+        dict unset lines $line
+        dict set lines [list {*}$line south] [lrange $attachments 0 [expr {$middle - 1}]]
+        dict set lines [list {*}$line north] [lrange $attachments $middle end]
       }
-      set region_net [dict get $nodes $child net]
-      if {$region_net eq ""} {
-        lappend stack [list $child $child_net $child_inversions]
-        continue
+    }
+
+    # a root inverter on the multiplexer output for every few lines
+    set line_index 0
+    set line_root $root_output
+    dict for {line attachments} $lines {
+      if {$line_index > 0 && $line_index % $::env(CLOCK_ROOT_LINES) == 0} {
+        set extra_root [cbu_cell $::cbu_inverter clock_root_${domain}_$line_index $root_x $root_y]
+        [$extra_root findITerm A] connect $root_net
+        set line_root [cbu_net clock_root_net_${domain}_$line_index]
+        [cbu_output $extra_root] connect $line_root
       }
-      # The terminal driver is a clkinv_16. Where that leaves the sinks on the
-      # falling edge, a clkinv_8 beside it restores the polarity.
-      set name [string map {clock_region_net_ clock_region_ clock_zone_net_ clock_zone_} [$region_net getName]]
-      set x [dict get $nodes $child x]
-      set y [dict get $nodes $child y]
-      if {$child_inversions % 2 == 0} {
-        set parity [cbu_cell $parity_master ${name}_parity $x $y]
-        [$parity findITerm A] connect $child_net
-        set child_net [cbu_net ${name}_parity_net]
-        [cbu_output $parity] connect $child_net
+      incr line_index
+      set far_end [lindex [lsort -integer -index 2 $attachments] end]
+      if {[lindex $line 0] eq "spine"} {
+        set points [list [list $root_x $root_y] [list [lindex $line 1] $root_y] [list [lindex $line 1] [lindex $far_end 2]]]
+      } else {
+        set channel_y [lindex $line 1]
+        set ends [lsort -integer -index 1 $attachments]
+        set end_x [lindex [expr {[lindex $line 2] eq "west" ? [lindex $ends 0] : [lindex $ends end]}] 1]
+        set points [list [list $root_x $root_y] [list $::cbu_gap_x $root_y] [list $::cbu_gap_x $channel_y] [list $end_x $channel_y]]
       }
-      set driver [cbu_cell $inverter_master $name $x $y]
-      [$driver findITerm A] connect $child_net
-      [cbu_output $driver] connect $region_net
+      set driver [cbu_cell $::cbu_inverter clock_line_${domain}_$::cbu_drivers $root_x $root_y]
+      incr ::cbu_drivers
+      [$driver findITerm A] connect $line_root
+      set net [cbu_net clock_line_net_${domain}_$::cbu_drivers]
+      [cbu_output $driver] connect $net
+      cbu_build_line $domain $points $attachments $net 2
     }
   }
-  utl::info FLW 984 [format "%s tree: %d ungated sinks, %d gates and %d copies, %d leaves, %d regions, %d zones, %d repeaters, %d taps" \
-    $domain [expr {[llength $flops] + [llength $sram_pins]}] [llength $gates] $copies $leaves $region_count $zone_count $repeater_count $tap_count]
+
+  # near tree
+  if {[llength $near] > 0} {
+    cbu_near_tree $domain $near $near_output 1 $root_x $root_y $::cbu_stage_load
+  }
+
+  utl::info FLW 984 [format "%s tree: %d ungated sinks, %d gates and %d copies, %d leaves, %d regions, %d far and %d near terminals, %d line and branch drivers" \
+    $domain [expr {[llength $flops] + [llength $sram_pins]}] [llength $gates] $copies $leaves $region_count \
+    [llength $far] [llength $near] $::cbu_drivers]
 }
 utl::info FLW 985 "clock tree cells added: $::cbu_cells"

@@ -27,8 +27,9 @@ proc cbu_west_pins {} {
 }
 
 # south edge groups, each centred on its anchor where it can be: clock and
-# reset pins under their domains, test_clk between the seq and adc pins, and
-# the APB bus beyond the seq domain, where it stays clear of the clock pins
+# reset pins under their domains, test_clk beside seq_clk on the adc side
+# (the seq tree is the latest in shift), and the APB bus beyond the seq
+# domain, where it stays clear of the clock pins
 proc cbu_south_groups {anchors} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -40,7 +41,7 @@ proc cbu_south_groups {anchors} {
     [cbu_bus apb_pwdata 32] [cbu_bus apb_prdata 32] apb_pready apb_pslverr]
   return [list \
     [list $adc {adc_rst_n adc_clk}] \
-    [list [expr {($adc + $seq) / 2.0}] {test_mode test_clk scan_en}] \
+    [list [expr {$seq + ($adc < $seq ? -40.0 : 40.0)}] {test_mode test_clk scan_en}] \
     [list $seq {seq_clk seq_rst_n}] \
     [list [dict get $anchors apb] {apb_clk apb_rst_n}] \
     [list [expr {$seq + 60.0}] [concat evt_valid evt_taken [cbu_bus evt_entry 4]]] \

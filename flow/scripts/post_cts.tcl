@@ -52,6 +52,11 @@ proc cbu_port_registers {block patterns} {
 
 estimate_parasitics -placement
 set port_delays 0
+
+# The OCC gate latch reaches the multiplexer outputs as data, which the timer
+# folds into the pin arrivals, so its arc is cut while they are read.
+set latch_legs [get_cells -quiet {u_seq_occ/u_mux/u_leg0 u_adc_occ/u_mux/u_leg0}]
+set_disable_timing -from C -to Y $latch_legs
 foreach {clock patterns} {
   seq_clk {vload_valid vload_addr* vload_data* pcap_data* vload_ready vout_valid vout_data* evt_*}
   adc_clk {adc_valid adc_data*}
@@ -84,6 +89,7 @@ foreach {clock patterns} {
   puts [format "%s: %d port registers, mean clock arrival %.3f ns at ss" $clock [llength $registers] $mean]
 }
 puts "port register delay cells: $port_delays"
+unset_disable_timing -from C -to Y $latch_legs
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 

@@ -36,7 +36,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # test modes
 # Each clock mux is two NAND legs and a joining NAND: leg0 takes the
-# functional clock and leg1 test_clk.
+# functional clock on B and leg1 test_clk on A. In the OCCs leg0 is a nand3b
+# whose C input is the gate latch.
 set occ_functional_legs [get_cells {*u_seq_occ*u_mux*u_leg0 *u_adc_occ*u_mux*u_leg0}]
 set occ_test_legs [get_cells {*u_seq_occ*u_mux*u_leg1 *u_adc_occ*u_mux*u_leg1}]
 set apb_functional_leg [get_cells *u_apb_clock_mux*u_leg0]
@@ -169,7 +170,8 @@ if {$mode eq ""} {
 # checks against the select while test_mode and scan_en are free. The select
 # changes only while test_clk is low and the functional clock is gated off,
 # as the OCC simulation shows, so the checks are cut at the select pins. In
-# each mode the select is constant and there is no such check.
+# each mode the select is constant and there is no such check. The check
+# between each OCC's gate latch and its clock at leg0 is real and stays.
 if {$mode eq ""} {
   set_false_path -to [get_pins {*u_seq_occ*u_mux*u_leg0/A_N *u_adc_occ*u_mux*u_leg0/A_N *u_apb_clock_mux*u_leg0/A_N
     *u_seq_occ*u_mux*u_leg1/B *u_adc_occ*u_mux*u_leg1/B *u_apb_clock_mux*u_leg1/B}]
