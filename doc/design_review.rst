@@ -235,3 +235,115 @@ The reviewer found these cases working: the farthest SRAM clock pins at
 2.86 ns derated against the plan's 2.87 ns, the OCC share at 0.93 ns, the
 NAND multiplexer when the select changes with both clocks low, the OCC
 gate's enable timing, and the SRAM half-cycle read with the new tree.
+
+Second clock distribution
+-------------------------
+
+The distribution was built again with lines along the channels, a near tree
+by division and the OCC gate merged into the multiplexer (plan, Clock tree),
+and the rewritten section was reviewed in the same way by one reviewer who
+had only the requirements and the plan. The reviewer's figures are hand
+estimates from the Liberty tables, with the loads rebuilt from the plan's
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K6
+     - A leaf hung on a line takes the polarity of its line stage. As the
+       plan described it (every leaf a clkinv_8), the capture leaves at
+       x 1,580 to 1,730 um of the northern read channel hang on an even
+       stage and clock their registers on the falling edge.
+     - serious
+     - The script makes each line-hung leaf a clkinv_8 or a clkbuf_16 by
+       its stage's polarity, as it does for SRAM leaves. The plan now says
+       so.
+     - scripts/clock_tree.tcl, which reads each sink on its active edge;
+       the bench on the final netlist
+   * - K7
+     - The gated registers of the south region take the near root, three
+       branch levels, a clkbuf_16 region driver (0.49 to 0.52 ns) and the
+       gate, 3.42 to 3.73 ns derated.
+     - serious
+     - None yet. The tree as built puts them at 3.30 ns before the balance
+       (trial d23c). Hanging the gate copies on the near tree without a
+       region driver is the next change to try.
+     - scripts/clock_tree.tcl on the release run
+   * - K8
+     - Shift at 3.44 ns at the tree step leaves 0.06 ns for routing, which
+       took 0.33 ns in design 1. The test leg reaches the seq multiplexer
+       output 0.16 to 0.28 ns after the functional leg, because one
+       clkbuf_16 drove the seq and apb test legs.
+     - serious
+     - The port net drives only the seq test leg, and one clkbuf_16 the apb
+       and adc legs, which the balance delays.
+     - scripts/clock_tree.tcl in shift (runs/clock_tree.rst)
+   * - K9
+     - Skew is read with the late derate on both sinks. With 0.95 on the
+       early sink's own path the seq spread reads 0.61 ns.
+     - minor
+     - None to the design. The plan takes the specification's skew as the
+       spread of the derated late arrivals at ss, and the early derate
+       enters the setup and hold checks that sign-off judges. The reading
+       with the early derate is listed in the README.
+     - scripts/clock_tree.tcl
+   * - K10
+     - The test-leg rule (mean shift arrivals within 0.15 ns) is not met:
+       apb is 0.34 ns or more from seq.
+     - minor
+     - The rule now aims at the test_clk port registers lying within the
+       specification's 1.2 ns of their mean, as far as the delay cell steps
+       allow. No chain crosses domains.
+     - the sign-off command's clocks check in shift
+   * - K11
+     - A gate copy's group is bounded by its half-perimeter, not its wire.
+       8 flops on 160 um of wire reach 0.174 ns of slew at tt.
+     - minor
+     - None yet. The worst register clock pin at the tree step is 0.141 ns
+       at tt (trial d23c).
+     - the sign-off command's clock slew at tt
+   * - K12
+     - A region driver has no load bound. A clkbuf_16 with 10 clkinv_8
+       leaves and 600 um reaches 0.52 ns of slew at ss.
+     - minor
+     - None yet. No clock pin is over 0.5 ns at ss at the tree step.
+     - the sign-off command's electrical check
+   * - K13
+     - The OCC control registers arrive at 0.62 ns, outside the stated
+       insertion and skew.
+     - minor
+     - The plan states that they are counted in neither, since they clock
+       only the OCC's control. scripts/clock_tree.tcl lists them apart.
+     - scripts/clock_tree.tcl
+   * - K14
+     - If the select changes while test_clk is high, the NAND multiplexer
+       passes an extra edge or cuts a pulse. The constraints bound
+       scan_en's paths only as a whole, so they allow the select to change
+       later than the 20 ns low phase of test_clk.
+     - minor
+     - None yet in the constraints. The interface specification requires
+       scan_en to change only while test_clk is low, and the OCC simulation
+       changes it 5.0 to 16.6 ns after a falling edge.
+     - scripts/occ_sim.py
+   * - K15
+     - Stage figures of the plan: a line stage is 0.41 to 0.46 ns with its
+       wire, wire adds about 30 ps a millimetre, the 260 fF stage limit
+       contradicts the 0.32 pF rule, and the SRAM clkbuf_8 leaf is 0.25 to
+       0.35 ns.
+     - minor
+     - The table and the text are corrected.
+     - the plan, Clock tree
+
+The reviewer found these cases working: the OCC's functional leg at 0.70 ns
+with one root, the north-west SRAM clock pin at 3.08 to 3.50 ns and the
+north-east one at 2.97 to 3.07 ns derated, the loader at 3.07 to 3.36 ns,
+the latch's hold at ff (+0.36 ns) and setup at ss, the gating checks at the
+functional NAND (setup +3.7 ns, hold +0.14 ns at ff), two pulses at the
+functional period with no glitch or runt, the balance's delay steps, the
+clock pin formula and the SRAM half-cycle read.

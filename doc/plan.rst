@@ -860,6 +860,12 @@ within a domain is at most 0.6 ns. Sign-off also limits the slew at register
 and SRAM clock pins to 150 ps at the typical corner, every pin to 0.5 ns at
 ss, and every net to a fanout of 24. The arrivals are taken late and derated
 by 1.05, as the constraints set them, so the raw delay allowed is 3.33 ns.
+Skew is the spread of these derated late arrivals within a domain, which is
+1.05 times the raw spread. The early derate of 0.95 enters the setup and
+hold checks, which sign-off judges. The five control registers of each OCC
+are clocked ahead of its gate, clock only the OCC's own control and have no
+paths to the domain's registers, so they are counted in neither insertion
+nor skew.
 The tree is judged at the tree step against 3.2 ns and 0.45 ns, which leaves
 margin for routing and extraction.
 
@@ -874,8 +880,8 @@ Stage delays
 
 The table gives delays at ss_100C_1v60 from the Liberty tables, with clock
 wire at 0.225 fF/um and 0.16 ohm/um, the flow's slow-corner value for met3
-and met4. Wire resistance adds under 20 ps a millimetre at these lengths, so
-a stage is set by its driver and the capacitance that it drives.
+and met4. Wire resistance adds about 30 ps a millimetre at these lengths, so
+a stage is set mostly by its driver and the capacitance that it drives.
 
 .. list-table:: Clock stage delays at ss (estimate)
    :header-rows: 1
@@ -910,30 +916,34 @@ a stage is set by its driver and the capacitance that it drives.
      - 0.58 ns
      - 0.37 ns
    * - clkinv_16, region driver
-     - 800 um and 12 clkbuf_16 leaves
-     - 0.37 ns
-     - 0.30 ns
+     - 500 um and 10 clkinv_8 leaves
+     - 0.43 ns
+     - 0.35 ns
+   * - clkbuf_16, region driver
+     - 500 um and 10 clkinv_8 leaves
+     - 0.67 ns
+     - 0.49 ns
    * - clkinv_8, leaf
      - 150 um and 20 scan flops
      - 0.25 to 0.31 ns
      - 0.17 ns (0.14 ns at tt)
-   * - clkbuf_8, SRAM leaf
+   * - clkbuf_8 or clkinv_8, SRAM leaf
      - 20 um and one SRAM clock pin
-     - 0.38 ns
-     - 0.10 ns
+     - 0.35 or 0.14 ns
+     - 0.07 ns
    * - sdlclkp_4, register clock gate as a leaf
-     - 80 um and 14 scan flops
-     - 0.51 ns (0.33 ns at tt)
-     - 0.22 ns (0.14 ns at tt)
+     - 80 um and 8 scan flops
+     - 0.48 ns (0.26 ns at tt)
+     - 0.21 ns (0.12 ns at tt)
 
 A clkbuf_16 is two inverters, and its first one adds about 0.2 ns to every
 stage without driving the wire. Over the 3 to 3.6 mm from the south edge to
 the northern sinks, clkinv_16 stages of about 1 mm cost about 0.37 ns/mm and
 clkbuf_16 stages 0.58 ns/mm, so the long branches are built from clkinv_16
 and buffers are used only where a stage drives no long wire (leaves, and
-region drivers that need the polarity). A clkinv_16 stage is limited to about
-260 fF of load, which holds its delay near 0.37 ns and its output slew under
-0.3 ns at ss.
+region drivers that need the polarity). A clkinv_16 stage is limited to
+0.32 pF of load, about 1.25 mm of bare wire, which takes 0.40 to 0.46 ns with
+its wire and keeps its output slew under 0.36 ns at ss.
 
 Sink groups
 ~~~~~~~~~~~
@@ -1004,9 +1014,9 @@ edge). The apb clock multiplexer has no gate and is the two-input wrapper
 (cbu_clock_mux, nand2b_4 on the functional leg).
 
 The test_clk pin sits beside seq_clk, because the seq tree is the latest in
-shift. A clkbuf_16 beside the pin drives the test legs of the seq and apb
-multiplexers, and a second one the 800 um to the adc multiplexer, whose tree
-is earlier and whose leg the balance delays.
+shift. The port net drives the seq multiplexer's test leg alone, and a
+clkbuf_16 beside the pin drives the test legs of the apb and adc
+multiplexers, whose trees are earlier and whose legs the balance delays.
 
 Below each multiplexer the tree is built from the bottom:
 
@@ -1040,7 +1050,10 @@ Below each multiplexer the tree is built from the bottom:
    clkinv_16 repeater goes wherever the next stage would pass 0.32 pF, which
    is about 1.25 mm of bare wire. A region's driver sits on the line and
    drives the way to its region. Leaves and SRAM leaves stay where they are
-   and hang on the line by a short wire.
+   and hang on the line by a short wire. Each is made an inverter or a
+   buffer by the polarity of the line stage that it hangs on (a clkinv_8 or
+   a clkbuf_16 for a leaf, a clkinv_8 or a clkbuf_8 for an SRAM leaf), so
+   that its sinks see the rising edge.
 4. Near tree. The other terminals are divided in four by location (halves
    along the longer side, then each half again) until a driver can take its
    part directly within 0.32 pF. Each part gets a clkinv_16 at its centre,
@@ -1057,7 +1070,8 @@ The table counts the stages to each sink group in func at ss, as built at
 the tree step with the merged OCC gate, before the balance (placement
 estimates, derated). The multiplexer output is at 0.84 ns, because it
 drives the near root and two far roots. Each clkinv_16 line stage drives
-about 1.25 mm and takes 0.36 to 0.42 ns.
+about 1.25 mm, and its cell takes 0.36 to 0.42 ns and its wire about
+0.04 ns more.
 
 .. list-table:: Stages by sink group at ss (tree step, estimate)
    :header-rows: 1
@@ -1101,8 +1115,11 @@ Test clock legs
 In shift, test_clk reaches each multiplexer from its own pin and skips the
 OCC gate. The adc and apb trees are shorter than the seq tree, so after the
 balance the test_clk legs of the adc and apb multiplexers get delay cells
-until their trees' mean shift arrival is within 0.15 ns of the seq tree's,
-as far as the cell steps allow. The functional inputs are not delayed.
+that bring their trees' mean shift arrival towards the seq tree's, as far as
+the cell steps allow (0.33 ns the smallest). The aim is that every test_clk
+port register lies within the specification's 1.2 ns of their mean. Scan
+chains stay within their domain, so no path needs the trees closer. The
+functional inputs are not delayed.
 
 The NAND legs make the timer infer clock gating checks against the select,
 which changes only while test_clk is low and the functional clock is gated
@@ -1139,13 +1156,12 @@ placement, ss, derated), scripts/clock_tree.tcl reads:
      - 2.01 to 2.35 (0.34)
      - 1.15 to 1.25 (capture: test_clk, as shift)
    * - shift
-     - 3.02 to 3.44 (0.42)
-     - 2.74 to 3.08 (0.34)
-     - 2.58 to 2.68 (0.10)
+     - 2.91 to 3.33 (0.42)
+     - 2.67 to 3.01 (0.34)
+     - 2.46 to 2.56 (0.10)
 
-Every mode meets 3.5 ns and 0.6 ns here, but shift misses the tree-step aim
-of 3.2 ns by 0.24 ns, because test_clk reaches the multiplexers about
-0.18 ns later than the functional clocks. In design 1 the seq tree read 4.05
+Every mode meets 3.5 ns and 0.6 ns here, but func and shift miss the
+tree-step aim of 3.2 ns by 0.06 and 0.13 ns. In design 1 the seq tree read 4.05
 to 4.48 ns at the same step and 4.03 to 4.81 ns routed and extracted, so
 routing took about 0.33 ns of margin there. The worst register clock pin
 slew at tt is 0.141 ns. The trials and their figures are in

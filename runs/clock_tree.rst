@@ -852,3 +852,10 @@ by 0.24 ns, and routing took 0.33 ns in design 1. The multiplexer output
 (nand2_8) now drives three roots and takes 0.40 ns with 0.38 ns of slew, the
 largest single stage left. Routing and extraction of this tree have not
 been run yet.
+
+The review of this design (doc/design_review.rst, K6 to K15) found the test
+leg shared by the seq and apb multiplexers 0.16 to 0.28 ns late. With the
+port net on the seq test leg alone and one clkbuf_16 for the apb and adc
+legs (trial d23d, same placement), shift reads seq 2.91 to 3.33 ns, adc
+2.67 to 3.01 ns and apb 2.46 to 2.56 ns, and func is unchanged (seq 2.84 to
+3.26 ns). The worst register clock pin slew at tt stays at 0.141 ns.

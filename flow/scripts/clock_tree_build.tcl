@@ -147,26 +147,21 @@ foreach port {seq_clk adc_clk} {
 
 # test_clk legs
 # The pin sits beside seq_clk, whose tree is the latest in shift, so the port
-# net drives the test legs of the seq and apb multiplexers nearby directly. A
-# clkbuf_16 beside the pin drives the long way to the adc multiplexer, whose
-# tree is earlier and whose leg the balance delays.
+# net drives only the nearest leg, the seq multiplexer's. A clkbuf_16 beside
+# the pin drives the apb and adc legs, whose trees are earlier and whose legs
+# the balance delays.
 set port_net [[$block findBTerm test_clk] getNet]
 set pin_box [lindex [[lindex [[$block findBTerm test_clk] getBPins] 0] getBoxes] 0]
-set far_net ""
+set far_buffer [cbu_cell $::cbu_buffer test_clk_far_buffer [$pin_box xMin] [expr {[$core yMin] + 2720}]]
+set far_net [cbu_net test_clk_far_net]
 foreach iterm [$port_net getITerms] {
-  lassign [cbu_center [$iterm getInst]] x y
-  if {abs($x - [$pin_box xMin]) <= 300 * $dbu} {
-    continue
+  if {![string match u_seq_occ/* [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $far_net
   }
-  if {$far_net eq ""} {
-    set far_buffer [cbu_cell $::cbu_buffer test_clk_far_buffer [$pin_box xMin] [expr {[$core yMin] + 2720}]]
-    set far_net [cbu_net test_clk_far_net]
-    [$far_buffer findITerm A] connect $port_net
-    [cbu_output $far_buffer] connect $far_net
-  }
-  $iterm disconnect
-  $iterm connect $far_net
 }
+[$far_buffer findITerm A] connect $port_net
+[cbu_output $far_buffer] connect $far_net
 
 # A terminal's cell inverts where the inversions from the multiplexer output
 # to its net and those below it (a leaf's) would leave its sinks on the
