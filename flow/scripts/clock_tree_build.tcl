@@ -383,25 +383,24 @@ proc cbu_build_line {domain points attachments net parity} {
   }
 }
 
+# macro boxes merged into spans along one axis (0 for x, 1 for y)
+proc cbu_spans {axis} {
+  set spans {}
+  foreach box [lsort -integer -index $axis $::cbu_macro_boxes] {
+    set low [lindex $box $axis]
+    set high [lindex $box [expr {$axis + 2}]]
+    if {[llength $spans] > 0 && $low <= [lindex $spans end 1]} {
+      lset spans end 1 [expr {max([lindex $spans end 1], $high)}]
+    } else {
+      lappend spans [list $low $high]
+    }
+  }
+  return $spans
+}
+
 # macro array: columns, the channels between its rows, and the spines
-set columns {}
-foreach box [lsort -integer -index 0 $::cbu_macro_boxes] {
-  lassign $box x0 y0 x1 y1
-  if {[llength $columns] > 0 && $x0 <= [lindex $columns end 1]} {
-    lset columns end 1 [expr {max([lindex $columns end 1], $x1)}]
-  } else {
-    lappend columns [list $x0 $x1]
-  }
-}
-set rows {}
-foreach box [lsort -integer -index 1 $::cbu_macro_boxes] {
-  lassign $box x0 y0 x1 y1
-  if {[llength $rows] > 0 && $y0 <= [lindex $rows end 1]} {
-    lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
-  } else {
-    lappend rows [list $y0 $y1]
-  }
-}
+set columns [cbu_spans 0]
+set rows [cbu_spans 1]
 set ::cbu_channels {}
 for {set i 1} {$i < [llength $rows]} {incr i} {
   lappend ::cbu_channels [expr {([lindex $rows [expr {$i - 1}] 1] + [lindex $rows $i 0]) / 2}]
