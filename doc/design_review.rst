@@ -271,9 +271,11 @@ rules.
        branch levels, a clkbuf_16 region driver (0.49 to 0.52 ns) and the
        gate, 3.42 to 3.73 ns derated.
      - serious
-     - None yet. The tree as built puts them at 3.30 ns before the balance
-       (trial d23c). Hanging the gate copies on the near tree without a
-       region driver is the next change to try.
+     - None yet. The tree as built puts them at 3.26 to 3.30 ns before the
+       balance (trials d23c and d23e). Hanging the gate copies on the near
+       tree without a region driver (trial d23g) gave it 2,107 terminals
+       and a fourth branch level, and put the south region's latest
+       register at 3.70 ns, so it was not kept.
      - scripts/clock_tree.tcl on the release run
    * - K8
      - Shift at 3.44 ns at the tree step leaves 0.06 ns for routing, which

@@ -859,3 +859,12 @@ port net on the seq test leg alone and one clkbuf_16 for the apb and adc
 legs (trial d23d, same placement), shift reads seq 2.91 to 3.33 ns, adc
 2.67 to 3.01 ns and apb 2.46 to 2.56 ns, and func is unchanged (seq 2.84 to
 3.26 ns). The worst register clock pin slew at tt stays at 0.141 ns.
+
+Two more trials on the same placement, before the balance, were not kept.
+One far root for all eleven lines (in place of two roots of at most six)
+lightened the multiplexer output from 0.84 to 0.75 ns, but the root then
+drove 11 inputs at 0.48 ns with 0.44 ns of slew, close to the 0.5 ns limit,
+and the latest sink moved only from 3.26 to 3.24 ns (trial d23f). Hanging
+the near gate copies on the near tree without a region driver (review K7,
+trial d23g) gave the near tree 2,107 terminals and a fourth branch level, so
+the south region's latest register rose from 3.26 to 3.70 ns.
