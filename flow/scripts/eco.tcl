@@ -338,6 +338,12 @@ for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)}
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
+
+# Antenna diodes and fillers are placed without the conb_1 padding, as in
+# the route stage's fill. With the padding still set, check_placement read
+# one of them beside a conb_1 as a fault and stopped run 18's ECO stage
+# (DPL-0033).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
