@@ -460,6 +460,43 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
      - 0 (179 antenna nets left for the ECO stage)
      - 
+   * - trial d2f: clock distribution design 2
+     - 7a2e466's tree builder (old OCC) on trial 9's placement (4 threads)
+     - tree step and its repair
+     - +0.03 (placement estimates)
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
+   * - trial d23c: design 2 with the merged OCC gate
+     - 7a2e466 placed from synthesis (4 threads)
+     - tree step and its repair
+     - +0.04 (placement estimates)
+     - 0.0
+     - +0.10
+     - 
+     - 
+     - 
+   * - run 18, release run
+     - 6e62f89 (8 threads, 14 from global route)
+     - ECO stage, stopped at the placement check after the fill (DPL-0033)
+     - +0.094 at ss in func (ECO session estimate)
+     - 0.0
+     - +0.05 at ff
+     - 53 (first route)
+     - 0 (2 antenna nets left)
+     - 
+   * - run 19, release run
+     - 7a2e466, with bf7f977's ECO script set in its checkout before that
+       stage (8 threads, 14 from global route)
+     - global route (the rest had not finished at this commit)
+     - -0.087 (global route, 60 endpoints at -0.681 before its repair)
+     - -1.0
+     - +0.105
+     - 82 (first route)
+     - 
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

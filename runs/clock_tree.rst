@@ -868,3 +868,34 @@ and the latest sink moved only from 3.26 to 3.24 ns (trial d23f). Hanging
 the near gate copies on the near tree without a region driver (review K7,
 trial d23g) gave the near tree 2,107 terminals and a fourth branch level, so
 the south region's latest register rose from 3.26 to 3.70 ns.
+
+Run 19, the release run of 7a2e466, built the same tree as trial d23c on
+its own placement (8 threads; the same cell counts and tree-step figures).
+At its global route (82 gcells of overflow after the first route, setup
+-0.087 ns after repair on 60 endpoints, hold +0.105 ns with 30 buffers),
+scripts/clock_tree.tcl with the router's parasitics reads:
+
+.. list-table:: Run 19 at global route, ss (ns, skew in brackets)
+   :header-rows: 1
+
+   * - Mode
+     - seq
+     - adc
+     - apb
+   * - func and capture
+     - 2.79 to 3.39 (0.60)
+     - 2.07 to 2.43 (0.36)
+     - 1.17 to 1.28
+   * - shift
+     - 2.98 to 3.58 (0.60)
+     - 2.77 to 3.13 (0.36)
+     - 2.67 to 2.78
+
+The earliest seq sink is now a capture register on a read channel rib
+(2.79 ns) and the latest a pin match register of the near tree (3.39 ns):
+the lines came out a little faster and the near tree slower than their
+placement estimates, so the balance made on those estimates leaves 0.60 ns
+of skew, at the limit, and shift over 3.5 ns by 0.08 ns. Run 19 has the
+test leg that the review's K8 removed (0.11 ns in shift at the tree step).
+Balancing again on the router's parasitics, as the review proposed, is the
+next step.

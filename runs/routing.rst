@@ -921,3 +921,62 @@ iterations (run 17 was at 9 gcells of overflow after 20, 8 after 25, on
 SRAM pin edges of capacity 0) and the route, ECO and final stages run at
 14 threads. A release is projected at about four hours; none of this has
 been measured in a release run.
+
+Run 18
+------
+
+Run 18 is the first release run of the ECO stage in sign-off's view:
+`make signoff` from a clean checkout of 6e62f89 (design 1 of the clock
+distribution), 8 threads to the tree step and 14 from global route on. It
+stopped in the ECO stage, after the antenna rounds, at the placement check
+that follows the fill:
+
+::
+
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO DPL-0001] Placed 390852 filler instances.
+   [WARNING DPL-0011] Padding check failed (1).
+   [ERROR DPL-0033] detailed placement checks failed.
+   Error: eco.tcl, 342 DPL-0033
+
+The ECO stage had set the conb_1 padding for its own legalization, and a
+cell that the antenna repair or the fill placed without it (both ignore
+padding) lay beside a conb_1. The route stage's fill of the same run passes
+the same check with and without the padding. bf7f977 clears the padding
+before the fill. The finished layout, sign-off and the project's scripts of
+run 18 were not reached.
+
+.. list-table:: Run 18 by stage (elapsed)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 22 min (global placement 4, repair 12)
+     - as run 17
+   * - tree step
+     - 8 min
+     - setup +0.06 ns, hold +0.10 ns (placement estimates), as trial 9
+   * - global route
+     - 44 min (repair_design 33)
+     - 53 gcells of overflow after 20 iterations, 7,045,714 um; 2,172 slew
+       pins repaired (1,072 buffers), 9 hold buffers
+   * - detailed route
+     - 31 min
+     - 0 violations, 5,714,412 um, 175 nets over an antenna rule
+   * - ECO stage, six repair sessions
+     - 8 min
+     - func at ss from -0.189 to +0.094 ns setup, 3,182 to 650 slew pins;
+       capture at ss +0.051 ns; 10 hold buffers at ff
+   * - ECO stage, routing and antenna rounds
+     - 84 min
+     - 0 violations, 5,718,167 um; 229, 40, 10, 5 and 2 nets over an
+       antenna rule before each of the five rounds, 2 left
+
+To the end of the ECO stage the run took 3 h 16 min. Global route, detailed
+route and the ECO stage took 2 h 47 min of it, against 4 h 18 min (route
+126, ECO 132 minutes) in run 17. The time now goes to the ECO stage's detailed routes: the first,
+after the repair, starts from 35,879 violations, and each antenna round is
+a full detailed route of about 12 minutes. The route stage's repair_design
+(33 minutes) examines all 52,234 nets at about 26 a second.
