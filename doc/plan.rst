@@ -1164,8 +1164,15 @@ Every mode meets 3.5 ns and 0.6 ns here, but func and shift miss the
 tree-step aim of 3.2 ns by 0.06 and 0.13 ns. In design 1 the seq tree read 4.05
 to 4.48 ns at the same step and 4.03 to 4.81 ns routed and extracted, so
 routing took about 0.33 ns of margin there. The worst register clock pin
-slew at tt is 0.141 ns. The trials and their figures are in
-runs/clock_tree.rst.
+slew at tt is 0.141 ns.
+
+At the global route of run 19 (the test leg before the K8 fix), with the
+router's parasitics, seq reads 2.79 to 3.39 ns in func and 2.98 to 3.58 ns
+in shift, with 0.60 ns of skew, and adc 2.07 to 2.43 ns. The lines came out
+faster and the near tree slower than their placement estimates, so the
+balance, made on those estimates, no longer holds the domain together. A
+second balance on the router's parasitics is planned. The trials and their
+figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------

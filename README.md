@@ -52,25 +52,31 @@ The misses are setup -0.121 ns at ss on 4 endpoints, hold in shift (scan_in,
 port-register skew on seq_clk (0.526 ns) and test_clk (1.914 ns), one
 register clock pin at 152.2 ps at tt, and clock insertion and seq skew.
 
-Since run 17 the RTL and the flow have changed, and no release run has been
-made of them yet, so the table below still gives run 17's figures:
+Since run 17 the RTL and the flow have changed. Run 18, the release run of
+6e62f89 (design 1 of the scripted clock distribution), stopped in the ECO
+stage at the placement check after the fill (DPL-0033, a padding fault that
+bf7f977 removes), so it has no sign-off figures (runs/routing.rst). Run 19,
+the release run of 7a2e466 (design 2), had reached detailed routing when
+this commit was made. The table below therefore still gives run 17's
+figures. What changed:
 
 - The clock distribution is built by the project's own script from the
-  placed sinks (plan, Clock tree): leaves, register clock gate copies and
-  SRAM leaves, regions and zones, rectilinear Steiner trees of clkinv_16
-  repeaters from each OCC, and a balance with delay cells. The OCC
-  multiplexer is two NAND stages, and the seq_clk pin sits where the
-  farthest sink is nearest. At the tree step (wires estimated from
-  placement, ss) the seq_clk sinks land between 4.05 and 4.48 ns and the
-  adc_clk sinks between 3.39 and 3.82 ns in func, with 0.43 ns of skew, the
-  worst clock pin slew at tt is 0.136 ns, and the repair after the tree met
-  setup (+0.06 ns) and hold (+0.10 ns) with 250 hold buffers
-  (runs/clock_tree.rst, trial 9). Insertion still misses 3.5 ns by about
-  1 ns. At global route of that tree (overflow 37, setup +0.003 ns, hold
-  +0.103 ns) the seq_clk sinks read 4.06 to 4.73 ns, and after its
-  detailed route (0 violations), extracted, 4.03 to 4.81 ns with 0.78 ns of
-  skew (adc 3.31 to 3.76 ns, 0.45 ns), against run 17's 5.56 to 6.59 ns
-  and 1.04 ns.
+  placed sinks (plan, Clock tree). In its second design the far sinks (SRAM
+  clock pins, read channel registers, the west band and the loader) hang
+  on lines of their own along the west channel, the column gap and the
+  channels between macro rows, each with clkinv_16 repeaters about 1.25 mm
+  apart, and the rest on a tree made by dividing them in four. The OCC's
+  gate is a latch merged into the multiplexer's functional NAND, and
+  test_clk sits beside seq_clk. At the tree step (wires estimated from
+  placement, ss) the seq_clk sinks land between 2.84 and 3.26 ns in func
+  and 2.91 and 3.33 ns in shift, with 0.42 ns of skew, adc between 2.01 and
+  2.35 ns, and the worst clock pin slew at tt is 0.141 ns (trials d23c and
+  d23d, runs/clock_tree.rst). Design 1 gave 4.05 to 4.48 ns at the same
+  step and 4.03 to 4.81 ns routed and extracted; run 17's routed tree 5.56
+  to 6.59 ns. At run 19's global route, with the router's parasitics, seq
+  reads 2.79 to 3.39 ns in func and 2.98 to 3.58 ns in shift, with 0.60 ns
+  of skew. The second design was reviewed as the first was (doc/design_review.rst,
+  K6 to K15).
 - The branch decision reads decoded fields of the stream buffer's head and
   the loader hold compares full fetch addresses (8855eac), and the loader's
   registers are placed in a grid at the north end of the vout band. The
@@ -81,7 +87,9 @@ made of them yet, so the table below still gives run 17's figures:
   ports' worst slew fell from 1.764 to 0.332 ns (runs/routing.rst).
 - The ECO stage repairs in sign-off's own view, one mode at one corner a
   session, and routes SRAM read nets that detoured again inside their pins'
-  box (runs/routing.rst).
+  box (runs/routing.rst). In run 18 its six sessions took func at ss from
+  -0.189 to +0.094 ns of setup on its estimates, and its routing ended with
+  0 violations and 2 nets over an antenna rule.
 - `make views` builds and reads back the hand-off views (flow/views.mk).
 
 | Target (specification) | Limit | Measured | Run, commit |
@@ -155,9 +163,12 @@ Open (each with a row in signoff/pending where sign-off judges it):
   detoured 240 um and took 7 antenna diodes on the loop; the ECO stage now
   routes such nets again inside their pins' box, 7.1 fF of wire in the
   trial).
-- A release run took 5 h 57 min at 8 threads (run 17). Route, ECO and final
-  now run at 14 threads with fewer detailed routes in the ECO stage; about
-  four hours is projected, not measured.
+- A release run took 5 h 57 min at 8 threads (run 17). Run 18 reached the
+  end of the ECO stage in 3 h 16 min (global route 44, detailed route 31
+  and the ECO stage 92 minutes, 84 of them in its detailed routes and five
+  antenna rounds), so with the fill, the final report and sign-off (45
+  minutes in run 17) a release is estimated at about four and a half
+  hours, not yet measured to its end.
 - Port-register skew 0.526 ns on seq_clk at ss in run 17 (41 of 447 port
   registers, a loader slot the earliest) and 1.914 ns on test_clk in shift
   (the adc registers early). One register clock pin is at 152.2 ps at tt
@@ -166,12 +177,16 @@ Open (each with a row in signoff/pending where sign-off judges it):
   test_clk arrivals lie within 0.63 ns of each other, and no clock pin is
   over 150 ps at tt.
 - Clock insertion delay (3.5 ns) is missed by about 3 ns on seq_clk in
-  run 17, and seq skew is 1.04 ns. The scripted distribution brings them
-  to 4.48 ns and 0.43 ns at the tree step, still about 1 ns over: its far
-  branches take six to eight inverter stages where the plan's budget counts
-  four, and the OCC takes 1.0 ns. It is the first of the distribution
-  designs; the next replaces the far Steiner tree by spines in the column
-  gap and the west channel that carry only taps.
+  run 17, and seq skew is 1.04 ns. The second design of the distribution
+  meets both at the tree step (seq 3.26 ns in func, 3.33 ns in shift, skew
+  0.42 ns), but at run 19's global route shift reads 3.58 ns and skew
+  0.60 ns, because the balance was made on placement estimates and the
+  lines came out faster and the near tree slower. A balance on the router's
+  parasitics is the next step; routed and extracted figures of the second
+  design, and its sign-off, are not yet measured. Skew is read as the
+  spread of the derated late arrivals; with the early derate on the
+  earliest sink's own path the tree-step seq figure would read about
+  0.61 ns (review K9).
 - Four mutants survive, and no directed test can catch them: the read
   copy's enable in rtl/cbu_sequencer.sv, two conditions on the APB
   bridge's read data and the bank 1 read tag's enable in the prefetch unit.
