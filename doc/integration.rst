@@ -130,11 +130,11 @@ which scripts/pin_table.tcl writes from the final database with the other
 hand-off views. The pin table and the abstract LEF are the references for
 the chip's pin assignment. The groups above are only a guide.
 
-The south groups move with the clock pins. From commit 7a2e466 the seq_clk
-pin sits where the farthest seq sink is nearest (about x = 930 um) and the
-test group 40 um west of it, beside seq_clk, so run 17's positions above no
-longer hold for the current design. Its pin table comes from the next
-release run.
+The south groups move with the clock pins. From commit 209d2ed the seq_clk
+pin sits where the farthest seq sink is nearest (about x = 930 um), and
+from 7a2e466 the test group lies 40 um west of it, beside seq_clk, so run
+17's positions above no longer hold for the current design. Its pin table
+comes from the next release run.
 
 Supply
 ------
