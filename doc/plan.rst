@@ -1170,8 +1170,12 @@ At the global route of run 19 (the test leg before the K8 fix), with the
 router's parasitics, seq reads 2.79 to 3.39 ns in func and 2.98 to 3.58 ns
 in shift, with 0.60 ns of skew, and adc 2.07 to 2.43 ns. The lines came out
 faster and the near tree slower than their placement estimates, so the
-balance, made on those estimates, no longer holds the domain together. A
-second balance on the router's parasitics is planned. The trials and their
+balance, made on those estimates, no longer holds the domain together.
+Routed and extracted (maximum rules, ss) run 19 reads seq 2.80 to 3.46 ns in
+func and capture and 2.99 to 3.66 ns in shift, with 0.67 ns of skew, and adc
+2.02 to 2.37 ns, so shift insertion and seq skew miss the specification's
+limits by 0.16 and 0.07 ns. A second balance on the router's parasitics is
+planned. The trials and their
 figures are in runs/clock_tree.rst.
 
 Routing and repair

@@ -490,12 +490,21 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
    * - run 19, release run
      - 7a2e466, with bf7f977's ECO script set in its checkout before that
        stage (8 threads, 14 from global route)
-     - global route (the rest had not finished at this commit)
+     - global route
      - -0.087 (global route, 60 endpoints at -0.681 before its repair)
      - -1.0
      - +0.105
      - 82 (first route)
      - 
+     - 
+   * - run 19, detailed route
+     - as above
+     - detailed route, then the ECO stage (not finished at this commit)
+     - -0.076 (ECO stage's first session, extracted, func at ss)
+     - 
+     - +0.408
+     - 
+     - 0 (180 antenna nets left for the ECO stage)
      - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,

@@ -899,3 +899,43 @@ of skew, at the limit, and shift over 3.5 ns by 0.08 ns. Run 19 has the
 test leg that the review's K8 removed (0.11 ns in shift at the tree step).
 Balancing again on the router's parasitics, as the review proposed, is the
 next step.
+
+Run 19's detailed route (35 minutes at 14 threads) ended with 0 violations,
+5,753,907 um of wire and 180 nets over an antenna rule for the ECO stage.
+Extracted with the kit's maximum rules by the ECO stage (5_4_eco_slow.spef)
+and read at ss on the routed database:
+
+.. list-table:: Run 19 routed and extracted, ss (ns, skew in brackets)
+   :header-rows: 1
+
+   * - Mode
+     - seq
+     - adc
+     - apb
+   * - func and capture, run 17 (routed)
+     - 5.56 to 6.59 (1.04)
+     - 3.57 to 3.76 (0.19)
+     - 1.10 to 1.11
+   * - func, trial 9 (design 1, routed)
+     - 4.03 to 4.81 (0.78)
+     - 3.31 to 3.76 (0.45)
+     - 1.01 to 1.07
+   * - func and capture, run 19 (design 2, merged gate)
+     - 2.80 to 3.46 (0.67)
+     - 2.02 to 2.37 (0.35)
+     - 1.12 to 1.22
+   * - shift, run 19
+     - 2.99 to 3.66 (0.67)
+     - 2.72 to 3.07 (0.35)
+     - 2.55 to 2.65
+
+Routed and extracted, the second design meets the 3.5 ns insertion limit in
+func and capture (3.46 ns, 1.35 ns below design 1) but misses it in shift by
+0.16 ns, and seq skew misses 0.6 ns by 0.07 ns. The earliest and latest seq
+sinks are both stream buffer registers of the west band (slot[761] at
+2.80 ns, slot[299] at 3.46 ns in func), so the spread comes from the
+balance made on placement estimates. The ECO stage's first session read
+setup -0.076 ns and hold +0.408 ns at ss in func before its repair, with
+2,924 slew pins. Run 19's test leg is the one that the review's K8 removed
+(about 0.11 ns in shift). A balance on the router's parasitics and a faster
+near tree are the next steps.

@@ -56,8 +56,8 @@ Since run 17 the RTL and the flow have changed. Run 18, the release run of
 6e62f89 (design 1 of the scripted clock distribution), stopped in the ECO
 stage at the placement check after the fill (DPL-0033, a padding fault that
 bf7f977 removes), so it has no sign-off figures (runs/routing.rst). Run 19,
-the release run of 7a2e466 (design 2), had reached detailed routing when
-this commit was made. The table below therefore still gives run 17's
+the release run of 7a2e466 (design 2), had finished detailed routing and started
+its ECO stage when this commit was made. The table below therefore still gives run 17's
 figures. What changed:
 
 - The clock distribution is built by the project's own script from the
@@ -75,7 +75,9 @@ figures. What changed:
   step and 4.03 to 4.81 ns routed and extracted; run 17's routed tree 5.56
   to 6.59 ns. At run 19's global route, with the router's parasitics, seq
   reads 2.79 to 3.39 ns in func and 2.98 to 3.58 ns in shift, with 0.60 ns
-  of skew. The second design was reviewed as the first was (doc/design_review.rst,
+  of skew, and routed and extracted (maximum rules, ss) 2.80 to 3.46 ns in
+  func and capture and 2.99 to 3.66 ns in shift, with 0.67 ns of skew
+  (adc 2.02 to 2.37 ns). The second design was reviewed as the first was (doc/design_review.rst,
   K6 to K15).
 - The branch decision reads decoded fields of the stream buffer's head and
   the loader hold compares full fetch addresses (8855eac), and the loader's
@@ -179,11 +181,11 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - Clock insertion delay (3.5 ns) is missed by about 3 ns on seq_clk in
   run 17, and seq skew is 1.04 ns. The second design of the distribution
   meets both at the tree step (seq 3.26 ns in func, 3.33 ns in shift, skew
-  0.42 ns), but at run 19's global route shift reads 3.58 ns and skew
-  0.60 ns, because the balance was made on placement estimates and the
-  lines came out faster and the near tree slower. A balance on the router's
-  parasitics is the next step; routed and extracted figures of the second
-  design, and its sign-off, are not yet measured. Skew is read as the
+  0.42 ns), but routed and extracted in run 19 shift reads 3.66 ns and
+  seq skew 0.67 ns (func and capture 3.46 ns, within the limit), because
+  the balance was made on placement estimates. A balance on the router's
+  parasitics is the next step; the second design's sign-off is not yet
+  measured. Skew is read as the
   spread of the derated late arrivals; with the early derate on the
   earliest sink's own path the tree-step seq figure would read about
   0.61 ns (review K9).
