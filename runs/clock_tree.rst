@@ -939,3 +939,16 @@ setup -0.076 ns and hold +0.408 ns at ss in func before its repair, with
 2,924 slew pins. Run 19's test leg is the one that the review's K8 removed
 (about 0.11 ns in shift). A balance on the router's parasitics and a faster
 near tree are the next steps.
+
+A balance on the router's parasitics was tried on run 19's global route, in
+a session of its own with the balance script reading global-route
+parasitics. It put 113 delay cells ahead of the early terminals (latest seq
+sink 3.57 ns with the flow's fitted slow RC), and the incremental route of
+the changed nets then stopped:
+
+::
+
+   [ERROR GRT-0183] Net u_sequencer/u_cond_tree/_04137_: heap underflow during 3D maze routing.
+
+so its result was not measured. The net is a signal net of the condition
+tree, not one that the balance touched; the cause has not been found.
