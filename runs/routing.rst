@@ -980,3 +980,44 @@ route and the ECO stage took 2 h 47 min of it, against 4 h 18 min (route
 after the repair, starts from 35,879 violations, and each antenna round is
 a full detailed route of about 12 minutes. The route stage's repair_design
 (33 minutes) examines all 52,234 nets at about 26 a second.
+
+Run 19, the release run of 7a2e466, ran the ECO stage with bf7f977's script
+(set in its checkout before that stage began). Its six repair sessions, each
+in one of sign-off's modes at one corner on the extracted route (estimated
+parasitics on the nets that a session changed), read:
+
+.. list-table:: Run 19's ECO sessions, worst slack before and after repair (ns)
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+     - Slew pins
+   * - func, ss
+     - -0.076 to +0.050
+     - +0.408 to +0.295
+     - 2,924 to 688
+   * - capture, ss
+     - -0.015 to +0.074
+     - +0.335
+     - 844
+   * - shift, ss
+     - +3.013
+     - +0.477
+     - 844
+   * - func, ff
+     - +4.243
+     - +0.048 to +0.054
+     - 0
+   * - capture, ff
+     - +4.220
+     - +0.054
+     - 0
+   * - shift, ff
+     - +4.220
+     - +0.075
+     - 0
+
+The ECO's detailed route then ended with 0 violations, and 243 nets were
+over an antenna rule before its first antenna round. The rest of the stage,
+the finished layout and sign-off had not run when this record was written.
