@@ -1215,7 +1215,13 @@ loaded, as before, run 17's final database timed scan_in from a register
 0.33 ns later than sign-off's and read hold +0.190 ns where sign-off found
 -0.138 ns; in one session a mode, the stage's report agrees with sign-off
 within 0.5 ps on every endpoint compared. Each session repairs setup and
-hold with margins of 50 ps, and the first also slew and capacitance. Nets
+hold with margins of 50 ps, and the first also slew and capacitance. The
+repair passes over the nets of a constant, and test_mode and scan_en are
+constant in every mode, so the first session lifts their constants while it
+repairs slew and capacitance. Without that, the scan enable tree of the
+clock gate copies kept 408 pins over the slew limit after run 19's first
+session, and 688 pins were left in all; with it, a repeat of that session
+left 114. Nets
 that an earlier session changed are estimated from placement, so that a
 net made by the repair has a wire. The routing session (flow/scripts/eco.tcl)
 legalizes only new and resized cells, removes the wiring of every net whose

@@ -1021,3 +1021,44 @@ parasitics on the nets that a session changed), read:
 The ECO's detailed route then ended with 0 violations, and 243 nets were
 over an antenna rule before its first antenna round. The rest of the stage,
 the finished layout and sign-off had not run when this record was written.
+Run 19 stopped in its antenna rounds at the end of the session, so it has no
+finished layout or sign-off figures.
+
+Slew pins left by the ECO stage
+-------------------------------
+
+Of the 844 pins over the 0.5 ns slew limit after run 19's ECO sessions, 408
+were scan enable pins of clock gate copies and 101 more were scan enable
+pins of condition-tree flops and gates, all on the scan_en tree:
+
+.. code-block:: text
+
+   clock_gate_copy_seq_535/SCE             0.50    0.57   -0.07 (VIOLATED)
+   net12957: fanout12984 (buf_6) to 24 SCE pins, 0.106 pF of wire, 0.466 ns at its output
+
+The sign-off constraints hold scan_en and test_mode constant in every mode,
+and the resizer's repair_design passes over the nets of a constant, so the
+ECO stage never repaired them. The route stage's repair does see them, but
+on the router's estimates. A repeat of the first session (func at ss) on
+run 19's database with both constants lifted while repair_design runs, and
+set again before the timing repair, left:
+
+.. list-table:: First ECO session on run 19, slew pins over 0.5 ns at ss
+   :header-rows: 1
+
+   * - Session
+     - Before repair
+     - After repair
+   * - run 19, constants held
+     - 2,924
+     - 688
+   * - constants lifted for repair_design
+     - 2,924
+     - 114
+
+The first session of flow/scripts/eco_repair.tcl now lifts them. The 114
+pins left were not listed in that repeat. A second trial, which repaired
+run 19's first-session database again with the constants lifted, left 154,
+among them 30 antenna diodes, 18 SRAM write data pins (din0, up to 0.86 ns)
+and 28 condition-tree gate outputs. Why the repair leaves these has not been
+read yet. Run 20 was started before the change and does not have it.

@@ -168,7 +168,23 @@ if {![env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
   # (GRT-0703), and removal across sessions has not been tried.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+    # test_mode and scan_en are constant in every mode, and repair passes
+    # over the nets of a constant, though sign-off checks their slew (run 19:
+    # 408 scan enable pins of clock gate copies over the limit after its
+    # first session). Their constants are lifted while the design is repaired.
+    set constants {}
+    foreach port [get_ports {test_mode scan_en}] {
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend constants $port $value
+        unset_case_analysis $port
+      }
+    }
     repair_design -verbose -slew_margin 10 -cap_margin 10
+    foreach {port value} $constants {
+      set_case_analysis $value $port
+    }
+    puts "eco test port constants lifted for design repair: [expr {[llength $constants] / 2}]"
   }
   repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
