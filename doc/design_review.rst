@@ -275,7 +275,9 @@ rules.
        balance (trials d23c and d23e). Hanging the gate copies on the near
        tree without a region driver (trial d23g) gave it 2,107 terminals
        and a fourth branch level, and put the south region's latest
-       register at 3.70 ns, so it was not kept.
+       register at 3.70 ns, so it was not kept. Smaller or narrower
+       regions and more terminals on lines (trials e1 to e3, e5 and e6) did not lower
+       the latest register either.
      - scripts/clock_tree.tcl on the release run
    * - K8
      - Shift at 3.44 ns at the tree step leaves 0.06 ns for routing, which

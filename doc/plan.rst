@@ -1109,6 +1109,20 @@ cell lightens the net above it. After the tree and the register clock gates,
 each port register that leads its domain's mean by more than 0.3 ns gets a
 delay cell of its own, as before.
 
+The route stage balances the tree a second time, on the global router's
+parasitics (flow/scripts/clock_tree_route_balance.tcl). On run 19 the
+extraction differed from the placement estimates by 0.08 ns from sink to
+sink (one standard deviation) and from the router's estimates by 0.04 ns.
+The block is routed once, and each terminal's own arrival (its latest sink
+less its delay cells) is read. A terminal that lags the domain's latest own
+arrival by more than 0.15 ns gets delay cells up to 80 ps past it, because
+the smallest cell, 0.33 ns, would otherwise leave most terminals short, and
+a terminal whose cells make it more than 50 ps late has them exchanged for
+smaller ones. Cells are not taken out, since a terminal's driver loads its
+line more than a delay cell does. The flow's own global route follows. The
+tree step's balance stays, because the setup and hold repair of that stage
+needs a balanced tree.
+
 Test clock legs
 ~~~~~~~~~~~~~~~
 
@@ -1174,9 +1188,11 @@ balance, made on those estimates, no longer holds the domain together.
 Routed and extracted (maximum rules, ss) run 19 reads seq 2.80 to 3.46 ns in
 func and capture and 2.99 to 3.66 ns in shift, with 0.67 ns of skew, and adc
 2.02 to 2.37 ns, so shift insertion and seq skew miss the specification's
-limits by 0.16 and 0.07 ns. A second balance on the router's parasitics is
-planned. The trials and their
-figures are in runs/clock_tree.rst.
+limits by 0.16 and 0.07 ns. On run 19's tree the second balance, at the
+route stage, took seq from 3.02 to 3.58 ns (0.56 ns) to 3.13 to 3.54 ns
+(0.41 ns) in func on the router's estimates, which read about 0.12 ns later
+than the extraction (trial g3). It has not yet been through a release run.
+The trials and their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------

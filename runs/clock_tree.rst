@@ -952,3 +952,163 @@ the changed nets then stopped:
 
 so its result was not measured. The net is a signal net of the condition
 tree, not one that the balance touched; the cause has not been found.
+
+Estimates against the extraction
+--------------------------------
+
+Run 19's seq sinks in func at ss were read three ways on the same tree: on
+the tree step's database with placement estimates (the flow's fitted slow
+RC), on its global route with the router's estimates, and routed with the
+ECO stage's extraction (maximum rules). Per sink, the extraction differs
+from the estimates by:
+
+.. list-table:: Run 19, seq sinks in func at ss, extracted less estimated (ns)
+   :header-rows: 1
+
+   * - Estimate
+     - Range read
+     - Mean
+     - Standard deviation
+     - Least to most
+   * - placement (tree step)
+     - 2.885 to 3.301
+     - +0.071
+     - 0.079
+     - -0.184 to +0.234
+   * - global route
+     - 3.017 to 3.575
+     - -0.123
+     - 0.040
+     - -0.332 to -0.038
+   * - extracted
+     - 2.797 to 3.462
+     -
+     -
+     -
+
+Scaling the clock wire's resistance in the placement estimate from 0.16 to
+0.36 ohm/um moved the mean by 0.02 ns and left the deviation at 0.08 ns, so
+the spread is not a matter of one wire constant. Stage by stage, the near
+tree's branch inverters take 0.41 ns with 0.335 ns of output slew on
+placement estimates and 0.46 ns with 0.42 ns routed, while the lines change
+less, which is why a balance made on placement estimates spreads again
+after routing. The router's estimates follow the extraction twice as
+closely, which is what a second balance after global route would use.
+
+Balance on the global route
+---------------------------
+
+Four trials balanced the tree again at the start of the route stage, on
+run 19's tree-step database, with the block routed once, the balance run on
+the router's parasitics and the flow's own global route after it (routing
+repair left out, 4 threads). Figures are the router's estimates after that
+second route, func at ss, against 3.017 to 3.575 ns (0.558 ns) for run 19's
+own global route.
+
+.. list-table:: Balance on the global route, seq in func at ss (ns)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - seq
+     - Skew
+   * - run 19
+     - none (tree-step balance only)
+     - 3.017 to 3.575
+     - 0.558
+   * - g1
+     - tree-step delay cells taken out, balance again
+     - 3.022 to 3.663
+     - 0.640
+   * - g2
+     - tree-step cells kept, cells added, or exchanged for smaller ones
+     - 3.011 to 3.553
+     - 0.542
+   * - g3
+     - as g2, cells added up to 80 ps past the target
+     - 3.131 to 3.537
+     - 0.406
+   * - g4
+     - as g3, with 50 ps, and region drivers made one size smaller where
+       they lag by 0.1 ns or more
+     - 3.171 to 3.629
+     - 0.458
+
+In g1 the resizer's remove_buffers, given the 186 delay cells, took out
+every buffer of the block (13,288) at the first attempt, so the cells were
+then taken out by moving their loads in the database. The balance's target
+after the first route was 3.48 ns, but the own arrivals fell to 3.39 ns once
+its delay cells were in, because a delay cell's input loads its line or
+branch less than the terminal driver that it replaces there, and the
+balance does not take cells back. g2 keeps the tree step's cells, so the
+lines keep their loads, and exchanges cells for smaller ones where a
+terminal is late. It gained 0.016 ns. Its own-arrival table after the
+second route shows why: 241 of the 265 seq terminals lie 0.1 to 0.4 ns
+behind the target, 182 of them by 0.15 to 0.33 ns, more than the tolerance
+and less than the smallest delay cell (clkbuf_16, about 0.33 ns into a
+clkinv_16), and a region's own sinks
+spread by up to 0.22 ns (clock_region_seq_57, 3.01 to 3.23 ns), which a
+balance on each region's latest sink leaves as it is.
+
+g3 lets a cell carry a terminal up to 80 ps past the target, so that a
+lag between the tolerance and the smallest cell is made up. It added 164
+cells and exchanged 4, and took 0.15 ns off the skew and 0.04 ns off the
+latest sink; in shift it reads 3.32 to 3.73 ns on the router's estimates,
+with run 19's test leg from before the K8 change. g4 gave the finer step of
+a smaller region driver (about 0.1 ns at 0.15 pF). A smaller driver raises
+the terminal's own arrival, so the target rose with it (3.505 to 3.527 ns)
+and the latest sink came out 0.09 ns later than in g3.
+
+g3 is the route stage's second balance (flow/scripts/clock_tree_route_balance.tcl).
+On run 19 the router's estimates read the seq sinks 0.12 ns later than the
+extraction on average. Applied to g3, that offset gives about 3.0 to 3.4 ns
+routed in func, which has not been measured: the balance has not yet been
+through a release run. The extra global route and the
+balance took 471 s at 4 threads beside other runs.
+
+Near tree settings
+------------------
+
+Five settings of the near tree were tried at the tree step on the same
+placement as d23d, to shorten the gated registers' path (review case K7).
+None lowered the latest seq sink:
+
+.. list-table:: Near tree settings at the tree step, func at ss (ns)
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - seq
+     - Latest gated, own
+   * - e0
+     - as committed
+     - 2.885 to 3.301
+     - 3.243
+   * - e1
+     - CLOCK_GATED_REGION_SIZE 8
+     - 3.000 to 3.471
+     - 3.151
+   * - e2
+     - CLOCK_REGION_SPAN 200
+     - 2.939 to 3.363
+     - 3.254
+   * - e3
+     - CLOCK_FAR_MARGIN 500, CLOCK_ROOT_LINES 8
+     - 3.081 to 3.492
+     - 3.137
+   * - e5
+     - CLOCK_GATED_REGION_SIZE 8, CLOCK_REGION_SIZE 16
+     - 2.952 to 3.387
+     - 3.177
+   * - e6
+     - CLOCK_GATED_REGION_SIZE 12
+     - 2.803 to 3.311
+     - 3.204
+
+Smaller gated regions make the gated path up to 0.09 ns shorter but give
+the near tree more terminals, and its ungated registers then reach 3.34 to
+3.42 ns.
+The latest gated register of e0 lies 700 um from the multiplexer and still
+takes three branch levels, a region driver (0.43 ns) and its gate (0.47
+ns). The division in four sets the depth by the number of terminals (179
+near terminals, three levels) rather than by distance.
