@@ -710,9 +710,15 @@ Since run 17 the flow has changed (the README, Status): the clock tree is
 now built by the project's own script, the OCC multiplexer is two NAND
 stages, the loader registers are placed in a grid, the branch decision and
 the loader hold were rebuilt, and the output port buffers sit beside their
-pins. None of this has been through sign-off yet, so views built from the
-present flow will differ from run 17, and the figures in these notes must
-then be taken again from that build.
+pins. Run 20, the release run of 67179a6 with these changes, reached
+sign-off with 153 nets that its ECO stage left unrouted, so its figures are
+not carried into these notes. Its clocks, read by scripts/clock_tree.tcl on
+the final SPEF at ss, arrive much earlier than run 17's: seq at 2.70 to 3.32
+ns in func and capture and 2.83 to 3.44 ns in shift, adc at 1.96 to 2.28 ns
+and apb at 1.12 to 1.22 ns in func. Hold and port-register skew are met
+there in every mode at every corner (the README gives its other figures).
+The views and figures of these notes will be taken again from the next
+release whose routing is complete.
 
 Known limitations and open items
 --------------------------------

@@ -499,13 +499,22 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
    * - run 19, detailed route
      - as above
-     - detailed route, then the ECO stage (not finished at this commit)
+     - ECO stage, stopped in its antenna rounds when the session ended
      - -0.076 (ECO stage's first session, extracted, func at ss)
      - 
      - +0.408
      - 
      - 0 (180 antenna nets left for the ECO stage)
      - 
+   * - run 20, release run
+     - 67179a6 (8 threads, 14 from global route)
+     - sign-off, SIGNOFF FAIL (153 open nets), in 4 h 34 min
+     - -0.212 at ss in func and capture (14 endpoints)
+     - -2.025
+     - +0.048 at ff
+     - 76 (first route)
+     - 0 (153 nets unrouted)
+     - 3,197,032 (920,724 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -1062,3 +1062,84 @@ run 19's first-session database again with the constants lifted, left 154,
 among them 30 antenna diodes, 18 SRAM write data pins (din0, up to 0.86 ns)
 and 28 condition-tree gate outputs. Why the repair leaves these has not been
 read yet. Run 20 was started before the change and does not have it.
+
+Run 20
+------
+
+Run 20 is the release run of 67179a6 (`make signoff` from a clean checkout,
+8 threads to the tree step and 14 from global route on), the second clock
+design with the K8 test leg and bf7f977's ECO script. It reached sign-off:
+
+.. list-table:: Run 20, stage times (started 22:05)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+   * - synthesis and floorplan
+     - 22:08
+     - 3
+   * - placement
+     - 22:29
+     - 21
+   * - tree step
+     - 22:35
+     - 6
+   * - global route (repair_design 28 min) and detailed route (37 min)
+     - 23:52
+     - 77
+   * - ECO stage (six repair sessions, routing, five antenna rounds, six
+       report sessions)
+     - 01:34
+     - 102
+   * - fill, final report and GDS
+     - 01:39
+     - 5
+
+Global route left 76 gcells of overflow after its first route, and its
+repair took setup from -0.657 ns on 50 endpoints to +0.003 ns, with hold
++0.101 ns. The detailed route ended with 0 violations, 5,750,280 um of
+wire and 164 nets over an antenna rule. The ECO stage's first session, func
+at ss in sign-off's view, took setup from -0.149 to +0.110 ns and slew pins
+from 2,601 to 607; its routing session re-routed 5,776 nets with changed
+pins and 497 reset nets, and its five antenna rounds started from 215,
+40, 6, 2 and 1 nets over a rule and left none. Its closing reports, extracted again, read setup -0.212 ns at ss in
+func and capture, hold at least +0.048 ns at ff and 1,260 slew pins at ss.
+
+Sign-off gave SIGNOFF FAIL: routing, LVS and parasitics failed on the
+unrouted nets below, record on three figures that the new tree moved, and
+slack (setup -0.212 ns at ss in func and capture, from g_stream[0] fill[0]
+to its slots), clocks (155.2 ps of clock slew at tt on 8 register clock
+pins) and electrical (1,260 slew pins at ss) were open. DRC, antennas, IR
+drop and hold in every mode at every corner passed, and so did
+port-register skew, which run 17 missed. The scan flush, OCC simulation,
+four-state check and final floorplan check passed; the clock tree script
+read seq skew 0.613 ns. Sign-off took about 50 minutes, set by the DRC
+deck, which ended 2,854 s after the start; the project's scripts took 10
+minutes more.
+
+Unrouted nets
+~~~~~~~~~~~~~
+
+Sign-off's parasitics, routing and LVS checks each found the same 153 open
+nets:
+
+.. code-block:: text
+
+   fail ss_100C_1v60: 153 of 53087 loaded nets have no or partial parasitics (unrouted or open?)
+   fail opens: 153 of 53089 signal nets open: u_sequencer/u_ctrl/net14441 (...)
+   fail opens: 153 opens: u_adc_front/net14299 is in 6 pieces, ...
+
+Every one is a net that the ECO stage's first repair session made (net14264
+to net14441, driven by its new buffers). After the routing session's
+incremental global route, those 153 nets had no guides at all, while the
+other 6,123 nets that it had to route had theirs, so the detailed router
+never routed them. Marking them again and repeating the incremental route
+on run 20's routed database gave them no guides either; why the router
+passes over them has not been found. flow/scripts/eco.tcl now gives a net
+without guides the same widened box over its pins that a detoured net gets,
+before each detailed route. It has not run yet: a detailed route of run
+20's routed database in a session of its own, to test it, was stopped at
+44 GB of memory before its first iteration (the ECO stage's own routes
+peak at about 8 GB). The `make views` readback of run 20 failed on
+the same 153 nets in each corner's SPEF.

@@ -147,34 +147,43 @@ proc cbu_widen_detoured_guides {block} {
     }
   }
 
+  # Run 20's incremental global route gave 153 new nets of the first
+  # repair session no guides at all, even when they were marked again, and
+  # the detailed router left them unrouted. Such a net gets the widened box
+  # too.
   set widened 0
+  set unguided 0
   foreach net [$block getNets] {
     set guides [$net getGuides]
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $guides] == 0
-        || [dict exists $::cbu_original_guides [$net getName]]} {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $::cbu_original_guides [$net getName]]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    set x_values {}
-    set y_values {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      lappend x_values [$box xMin] [$box xMax]
-      lappend y_values [$box yMin] [$box yMax]
-    }
-    set guide_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] \
-      + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
     set pins [$net getTermBBox]
     set pin_span [expr {[$pins xMax] - [$pins xMin] + [$pins yMax] - [$pins yMin]}]
     set column_first [expr {max(0, [$pins xMin] / $gcell - 6)}]
     set column_last [expr {[$pins xMax] / $gcell + 6}]
     set row_first [expr {max(0, [$pins yMin] / $gcell - 6)}]
     set row_last [expr {[$pins yMax] / $gcell + 6}]
-    set inside [expr {[tcl::mathfunc::min {*}$x_values] >= $column_first * $gcell \
-      && [tcl::mathfunc::max {*}$x_values] <= ($column_last + 1) * $gcell \
-      && [tcl::mathfunc::min {*}$y_values] >= $row_first * $gcell \
-      && [tcl::mathfunc::max {*}$y_values] <= ($row_last + 1) * $gcell}]
-    if {$inside || $guide_span <= 2 * $pin_span + 100 * $dbu} {
-      continue
+    if {[llength $guides] == 0} {
+      incr unguided
+    } else {
+      set x_values {}
+      set y_values {}
+      foreach guide $guides {
+        set box [$guide getBox]
+        lappend x_values [$box xMin] [$box xMax]
+        lappend y_values [$box yMin] [$box yMax]
+      }
+      set guide_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] \
+        + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+      set inside [expr {[tcl::mathfunc::min {*}$x_values] >= $column_first * $gcell \
+        && [tcl::mathfunc::max {*}$x_values] <= ($column_last + 1) * $gcell \
+        && [tcl::mathfunc::min {*}$y_values] >= $row_first * $gcell \
+        && [tcl::mathfunc::max {*}$y_values] <= ($row_last + 1) * $gcell}]
+      if {$inside || $guide_span <= 2 * $pin_span + 100 * $dbu} {
+        continue
+      }
     }
 
     # gcell rows of the widened box, cut where a macro lies unless a pin is there
@@ -235,7 +244,7 @@ proc cbu_widen_detoured_guides {block} {
     }
     incr widened
   }
-  puts "eco nets given widened guides: $widened"
+  puts "eco nets given widened guides: $widened, $unguided of them without a global route"
 }
 
 # A widened net that the router could not finish inside its box (run 11:
