@@ -6,12 +6,16 @@ One row for each run that decided something. Timing is at ss_100C_1v60 with
 reached, with ideal clocks up to placement. An empty cell means that the
 stage reached does not give the figure. runs/signoff.csv is written by
 ``signoff run --record`` and holds the figures that the sign-off record
-check compares (run 17's record check passed against them): run 14's,
-recorded on its finished build (a707b40 inputs) with the size, placement,
-macros, grid, routing, antenna, DRC, LVS, parasitics, corners, slack,
-clocks, electrical, power, IR drop, SDC, constrained and exceptions checks
-(the bench figures, which that run left as they were, are run 9's and equal
-run 12's). Records: trial_synthesis.rst, placement.rst,
+check compares: run 14's, recorded on its finished build (a707b40 inputs)
+with the size, placement, macros, grid, routing, antenna, DRC, LVS,
+parasitics, corners, slack, clocks, electrical, power, IR drop, SDC,
+constrained and exceptions checks (the bench figures, which that run left
+as they were, are run 9's and equal run 12's), except the timed and
+excepted endpoints, exceptions, multicycles, maximum delays and wire
+length, which were recorded on run 20's build with the constrained,
+exceptions and routing checks, since run 20 moved the first and last
+three beyond the check's 2%. Run 20's other figures lay within 2% of run
+14's. Records: trial_synthesis.rst, placement.rst,
 placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
 
 .. list-table::

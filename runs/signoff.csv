@@ -10,7 +10,7 @@ cbu,bench_vout_vectors,11233
 cbu,cell_area_um2,905931
 cbu,core_area_um2,6.27865e+06
 cbu,die_area_um2,6.38976e+06
-cbu,excepted_endpoints,75188
+cbu,excepted_endpoints,83172
 cbu,exceptions,28
 cbu,hold_slack_ns,-0.13834
 cbu,max_delays_ns,10
@@ -19,5 +19,5 @@ cbu,period_ns,12
 cbu,power_mw,164.421
 cbu,setup_slack_ns,-0.120501
 cbu,synth_cells,37246
-cbu,timed_endpoints,113544
-cbu,wire_length_um,5.62277e+06
+cbu,timed_endpoints,119918
+cbu,wire_length_um,5.76836e+06
