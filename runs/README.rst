@@ -13,9 +13,9 @@ constrained and exceptions checks (the bench figures, which that run left
 as they were, are run 9's and equal run 12's), except the timed and
 excepted endpoints, exceptions, multicycles, maximum delays and wire
 length, which were recorded on run 20's build with the constrained,
-exceptions and routing checks, since run 20 moved the first and last
-three beyond the check's 2%. Run 20's other figures lay within 2% of run
-14's. Records: trial_synthesis.rst, placement.rst,
+exceptions and routing checks after run 20 moved three of them (timed and
+excepted endpoints, wire length) beyond the check's 2%. Run 20's other
+figures lay within 2% of run 14's. Records: trial_synthesis.rst, placement.rst,
 placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
 
 .. list-table::
