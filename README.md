@@ -35,7 +35,7 @@ scripts. It took 4 h 34 min (runs/routing.rst). The verdict is SIGNOFF
 FAIL. Routing, LVS and parasitics fail on 153 nets that the ECO stage left
 unrouted, and record fails on three figures that the new tree and ECO stage
 moved (timed and excepted endpoints, wire length), which have since been
-recorded. Slack, clocks and electrical are open. The other 22 checks pass,
+recorded from run 20's build (112cd53). Slack, clocks and electrical are open. The other 22 checks pass,
 among them the bench, coverage, mutants, the bench on both netlists,
 equivalence, the RTL and crossing checks, DRC, antennas, the power grid, IR
 drop and placement. Five did not apply: lock (the release checkout has no
@@ -62,8 +62,9 @@ release run:
   router's parasitics. On run 19's tree it took seq skew from 0.558 to 0.406
   ns and the latest sink from 3.575 to 3.537 ns in func, on the router's
   estimates (trial g3, runs/clock_tree.rst).
-- The ECO stage gives a net that its incremental global route left without
-  guides a widened box of guides over its pins (runs/routing.rst).
+- 4362104: the ECO stage gives a net that its incremental global route left
+  without guides a widened box of guides over its pins (runs/routing.rst).
+  It has not run yet.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
