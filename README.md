@@ -29,10 +29,10 @@ Run 20 is the release run of 67179a6: `make signoff` from a clean checkout,
 8 threads to the tree step and 14 from global route on, from synthesis and
 scan insertion through the floorplan, placement, the scripted clock
 distribution (its second design, with the merged OCC gate), global and
-detailed route, the ECO stage, fill and GDS, then every check of the sign-
-off command in all three modes at ss, tt and ff, and the project's scripts.
-It took 4 h 34 min (runs/routing.rst). The verdict is SIGNOFF FAIL.
-Routing, LVS and parasitics fail on 153 nets that the ECO stage left
+detailed route, the ECO stage, fill and GDS, then every check of the
+sign-off command in all three modes at ss, tt and ff, and the project's
+scripts. It took 4 h 34 min (runs/routing.rst). The verdict is SIGNOFF
+FAIL. Routing, LVS and parasitics fail on 153 nets that the ECO stage left
 unrouted, and record fails on three figures that the new tree and ECO stage
 moved (timed and excepted endpoints, wire length), which have since been
 recorded from run 20's build (112cd53). Slack, clocks and electrical are
