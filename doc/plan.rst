@@ -1192,7 +1192,11 @@ limits by 0.16 and 0.07 ns. On run 19's tree the second balance, at the
 route stage, took seq from 3.02 to 3.58 ns (0.56 ns) to 3.13 to 3.54 ns
 (0.41 ns) in func on the router's estimates, which read about 0.12 ns later
 than the extraction (trial g3). It has not yet been through a release run.
-The trials and their figures are in runs/clock_tree.rst.
+Run 20, the release of the second design with the K8 test leg and before
+the second balance, reads seq 2.70 to 3.32 ns in func and capture and 2.83
+to 3.44 ns in shift, with 0.613 ns of skew, on its final SPEF, and 3.51 ns
+in shift and 0.624 ns with the ECO stage's maximum-rule SPEF. The trials
+and their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------
@@ -1246,11 +1250,13 @@ detailed wiring in up to five rounds with the route stage's 30% margin. The
 router lost the access to flop reset pins on reset nets that the repair had
 not touched (DRT-1231), so every net with a RESET_B pin is routed again with
 the touched nets, and the route is repeated if a pin still has no access
-point. The result is extracted again and reported in all six views, which
-is the stage's last report. Route, ECO and final stages run at 14 threads.
-This stage has not yet run end to end: a trial on run 17's routed database
-repaired every view and was stopped after its main detailed route
-(runs/routing.rst).
+point. A net that the incremental global route leaves without any guides
+(153 nets of the first repair session in run 20, never routed) gets the
+same widened box over its pins as a detoured net. The result is extracted
+again and reported in all six views, which is the stage's last report.
+Route, ECO and final stages run at 14 threads. The stage first ran end to
+end in run 20, in 102 minutes (runs/routing.rst); the guide rule for nets
+without guides came after it and has not run yet.
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin
