@@ -213,6 +213,21 @@ epoch is not enough, because a buffer can be flushed on two consecutive
 edges (a taken branch followed at once by an untaken one) while a read is
 still in flight, and that read would then match again.
 
+Each slot also keeps the vector address of its vector. A port 0 write is
+copied into an update register set (valid, address, data) at the edge at
+which the macro writes, and at the next edge every slot of either buffer
+that holds the written vector takes the new data. So does a vector that
+enters a FIFO at that edge from a capture register, since it was read one
+edge before the write. A read sampled at the write edge is of another row
+(the loader's hold), and every later read returns the new contents, so no
+copy older than the write survives it by more than one edge. Without the
+update, the buffer holding the next target stream could replay a copy
+fetched before the write after the active stream had output the new
+contents.
+
+The fill count of each FIFO is one-hot, so the push slot enables and the
+head valid flag come from flops with one gate between.
+
 A read tag is used only when its vector is pushed, which needs the capture
 valid flag, and that flag follows the bank's read enable through the same
 three stages as the tag. The enable on the bank 1 tag register therefore
@@ -723,6 +738,15 @@ site and row grid, with the core about 10 um inside it.
 The read path change after the freeze (commit 259f61c, for the crossings
 check) gives 539,545 um2 at synthesis (37,246 cells) and 609,850 um2 at the
 floorplan, still 46.0% of the same core.
+
+The update of held copies in the stream buffers (Stream buffers and bank
+schedule) is a later change with a failing case as its reason. A vector
+rewritten while the sequencer ran was output with the new contents on the
+straight pass and then with the old contents when a branch replayed a copy
+that the other buffer had fetched before the write (the bench's rewrite
+test, and case 3 of the stream pipeline model). The same change makes the
+FIFO fill count one-hot, for the setup path from the fill count into the
+slots that run 20 missed at ss.
 
 Macro array
 ~~~~~~~~~~~

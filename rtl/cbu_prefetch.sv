@@ -24,7 +24,10 @@ module cbu_prefetch #(
   output logic [1:0][8:0]    read_row,
   input  logic [1:0][127:0]  read_data,
   output logic [1:0]         issue,
-  output logic [1:0][9:0]    issue_address
+  output logic [1:0][9:0]    issue_address,
+  input  logic [1:0]         write_select_n,
+  input  logic [8:0]         write_row,
+  input  logic [127:0]       write_data
 );
 
   logic               phase;
@@ -37,7 +40,12 @@ module cbu_prefetch #(
   logic [1:0]         push;
   logic [1:0][127:0]  push_data;
   logic [1:0][14:0]   push_tag;
+  logic [1:0][9:0]    push_address;
+  logic [1:0]         push_update;
   logic [1:0]         arrival_bank;
+  logic               update_valid;
+  logic [9:0]         update_address;
+  logic [127:0]       update_data;
 
   logic [1:0]         read_select;
   logic [1:0]         sample_valid;
@@ -48,6 +56,9 @@ module cbu_prefetch #(
   logic [1:0][1:0]    read_epoch;
   logic [1:0][1:0]    sample_epoch;
   logic [1:0][1:0]    capture_epoch;
+  logic [1:0][8:0]    sample_row;
+  logic [1:0][8:0]    capture_row;
+  logic [1:0]         capture_update;
   logic [1:0][127:0]  capture_data;
 
   // bank schedule
@@ -92,6 +103,11 @@ module cbu_prefetch #(
       .push            (push[stream]),
       .push_data       (push_data[stream]),
       .push_tag        (push_tag[stream]),
+      .push_address    (push_address[stream]),
+      .push_update     (push_update[stream]),
+      .update_valid    (update_valid),
+      .update_address  (update_address),
+      .update_data     (update_data),
       .pop             (pop[stream]),
       .head_valid      (head_valid[stream]),
       .head_data       (head_data[stream]),
@@ -130,9 +146,13 @@ module cbu_prefetch #(
       end
       sample_tag[bank] <= read_tag[bank];
       sample_epoch[bank] <= read_epoch[bank];
+      sample_row[bank] <= read_row[bank];
       capture_tag[bank] <= sample_tag[bank];
       capture_epoch[bank] <= sample_epoch[bank];
+      capture_row[bank] <= sample_row[bank];
     end
+
+    assign capture_update[bank] = update_valid && (update_address == {capture_row[bank], 1'(bank)});
 
     // dout1 goes straight into the capture register
     always_ff @(posedge clk) begin
@@ -142,12 +162,30 @@ module cbu_prefetch #(
     assign read_select_n[bank] = !read_select[bank];
   end
 
+  // copy of each memory write, one edge behind the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= !(&write_select_n);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(&write_select_n)) begin
+      update_address <= {write_row, write_select_n[0]};
+      update_data <= write_data;
+    end
+  end
+
   // A read that buffer A issued three cycles ago arrives in bank !phase, and one of B in bank phase.
   for (genvar stream = 0; stream < 2; stream++) begin : g_arrival
     assign arrival_bank[stream] = (stream == 0) ? !phase : phase;
     assign push[stream] = capture_valid[arrival_bank[stream]] && (capture_epoch[arrival_bank[stream]] == epoch[stream]);
     assign push_data[stream] = capture_data[arrival_bank[stream]];
     assign push_tag[stream] = capture_tag[arrival_bank[stream]];
+    assign push_address[stream] = {capture_row[arrival_bank[stream]], arrival_bank[stream]};
+    assign push_update[stream] = capture_update[arrival_bank[stream]];
   end
 
 endmodule

@@ -232,7 +232,10 @@ module cbu_sequencer #(
     .read_row        (read_row),
     .read_data       (read_data),
     .issue           (stream_read),
-    .issue_address   (stream_address)
+    .issue_address   (stream_address),
+    .write_select_n  (write_select_n),
+    .write_row       (write_row),
+    .write_data      (write_data)
   );
 
   cbu_vout u_vout (

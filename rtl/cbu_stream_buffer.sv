@@ -21,6 +21,11 @@ module cbu_stream_buffer #(
   input  logic              push,
   input  logic [127:0]      push_data,
   input  logic [14:0]       push_tag,
+  input  logic [9:0]        push_address,
+  input  logic              push_update,
+  input  logic              update_valid,
+  input  logic [9:0]        update_address,
+  input  logic [127:0]      update_data,
   input  logic              pop,
   output logic              head_valid,
   output logic [127:0]      head_data,
@@ -41,11 +46,12 @@ module cbu_stream_buffer #(
   logic                    entry_valid;
   logic                    source_hit;
   logic [2:0]              reserved;
-  logic [2:0]              fill;
-  logic [DEPTH-1:0]        fill_at;
-  logic [DEPTH-1:0]        fill_above;
+  logic [DEPTH:0]          fill;
   logic [DEPTH-1:0]        push_slot;
-  logic [DEPTH-1:0][142:0] slot;
+  logic [DEPTH-1:0][127:0] slot_data;
+  logic [DEPTH-1:0][14:0]  slot_tag;
+  logic [DEPTH-1:0][9:0]   slot_address;
+  logic [DEPTH-1:0]        slot_update;
   logic [NUM_CONDITIONS+4:0] head_decision;
 
   // fetch engine
@@ -84,43 +90,63 @@ module cbu_stream_buffer #(
     end
   end
 
-  // room counts vectors held and reads in flight
+  // room counts reads in flight as well as vectors held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= 3'd0;
-      fill <= 3'd0;
     end else if (flush) begin
       reserved <= 3'd0;
-      fill <= 3'd0;
     end else begin
       reserved <= reserved + 3'(issue) - 3'(pop);
-      fill <= fill + 3'(push) - 3'(pop);
+    end
+  end
+
+  // The fill count is one-hot, so the push slot enables come straight from
+  // flops. The decoded count set the setup path into the slots at ss in
+  // run 20 (fill[0] to a slot, -0.212 ns).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= (DEPTH + 1)'(1);
+    end else if (flush) begin
+      fill <= (DEPTH + 1)'(1);
+    end else if (push && !pop) begin
+      fill <= fill << 1;
+    end else if (pop && !push) begin
+      fill <= fill >> 1;
     end
   end
 
   // shift queue, slot 0 is the head
-  // The push slot is decoded from the registered fill on both sides of the pop
-  // select, which keeps the late pop to one mux level ahead of the slot enables.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_fill_decode
-    assign fill_at[i] = (fill == 3'(i));
-    assign fill_above[i] = (fill == 3'(i + 1));
+  for (genvar i = 0; i < DEPTH; i++) begin : g_push_slot
+    assign push_slot[i] = push && (pop ? fill[i + 1] : fill[i]);
   end
 
-  assign push_slot = push ? (pop ? fill_above : fill_at) : '0;
+  // A write to the vector memory also updates every held copy of the vector,
+  // one edge after the macro write. The copy arriving from a capture register
+  // at that edge was read one edge before the write, so it is replaced too.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot_update
+    assign slot_update[i] = update_valid && (slot_address[i] == update_address);
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (push_slot[i]) begin
-        slot[i] <= {push_tag, push_data};
+        slot_data[i] <= push_update ? update_data : push_data;
+        slot_tag[i] <= push_tag;
+        slot_address[i] <= push_address;
       end else if (pop && (i < DEPTH - 1)) begin
-        slot[i] <= slot[(i < DEPTH - 1) ? i + 1 : i];
+        slot_data[i] <= slot_update[(i < DEPTH - 1) ? i + 1 : i] ? update_data : slot_data[(i < DEPTH - 1) ? i + 1 : i];
+        slot_tag[i] <= slot_tag[(i < DEPTH - 1) ? i + 1 : i];
+        slot_address[i] <= slot_address[(i < DEPTH - 1) ? i + 1 : i];
+      end else if (slot_update[i]) begin
+        slot_data[i] <= update_data;
       end
     end
   end
 
-  assign head_valid = (fill != 3'd0);
-  assign head_data = slot[0][127:0];
-  assign head_tag = slot[0][142:128];
+  assign head_valid = |fill[DEPTH:1];
+  assign head_data = slot_data[0];
+  assign head_tag = slot_tag[0];
 
   // decision fields of the head
   // The tag's condition index, kind and polarity are decoded into these fields as
@@ -158,7 +184,7 @@ module cbu_stream_buffer #(
     if (push_slot[0]) begin
       head_decision <= decision_of(push_tag);
     end else if (pop) begin
-      head_decision <= decision_of(slot[1][142:128]);
+      head_decision <= decision_of(slot_tag[1]);
     end
   end
 
