@@ -27,7 +27,16 @@ registers, with the sizes given in the next section:
   buffer that feeds vout from edge d+1 and flushes the other buffer at edge
   d+1;
 - the loader's skid register and write register, with the collision hold;
-- a version bit for every vector (old or new contents).
+- the update registers (update_valid, update_address), loaded at the write
+  edge W, which give the new version at edge W+1 to every FIFO slot of
+  either buffer that holds the written vector (after the head has left for
+  vout_data) and to the FIFO write from a capture register;
+- a version bit for every vector (old or new contents), carried by every
+  read and FIFO slot, and for every vector the newest version output so far.
+
+A load is forgotten once its read window has passed, its write has taken
+place and no old copy of the vector is held in a FIFO or in flight. The new
+contents then count as the old version, which keeps the state space small.
 
 The program is chosen nondeterministically at start. Branch outcomes of
 conditional entries and every load (address and cycle) are nondeterministic
@@ -90,6 +99,12 @@ Each check ends the run with an error statement or a failed invariant.
      - every output vector carries the version it was read with, and a read
        issued ``READ_AFTER`` (6) or more edges after the load was accepted
        carries the new version
+   * - Version order
+     - no vector loaded into vout_data carries a version older than the
+       newest one already output for that vector
+   * - Output bound
+     - for a load accepted at edge a, every vector loaded into vout_data at
+       edge a+``OUTPUT_AFTER`` (8) or later carries the new version
    * - Hold bound
      - a write is held at most ``HOLD_LIMIT`` (4) cycles
    * - Throughput
@@ -120,11 +135,41 @@ Results
      - States
      - Time
      - Result
-   * - ``make model`` (2-bit epoch, hold 4, read after 6, loads up to 5
-       vectors)
-     - 13 290 106
-     - 280 s
+   * - ``make model`` (2-bit epoch, hold 4, read after 6, write update,
+       output after 8, loads up to 5 vectors)
+     - 11 217 980
+     - 246 s
      - no error
+   * - no write update, output bound not checked
+     - 573 789
+     - 11 s
+     - vector output older than an earlier output (case 3, one-vector loop)
+   * - no write update, output bound not checked, target of entry 0 below
+       its source
+     - 256 218
+     - 7 s
+     - vector output older than an earlier output (case 3)
+   * - no write update
+     - 574 091
+     - 13 s
+     - old vector output at a+8, a copy of a target stream read before
+       the write
+   * - write update of FIFO slots only, none of the capture registers
+     - 564 124
+     - 12 s
+     - old vector output at a+8, read sampled at W-1
+   * - output after 7
+     - 11 217 980
+     - 256 s
+     - no error
+   * - output after 6
+     - 11 217 980
+     - 247 s
+     - no error
+   * - output after 5
+     - 435 789
+     - 8 s
+     - old vector output at a+5, the edge after a write at a+4
    * - 1-bit epoch, loads up to 8 vectors
      - 20 415 897
      - 184 s
@@ -147,8 +192,9 @@ Results
      - no error
 
 The runs use two threads and need at most 2 GB. Only the first row is
-repeated by ``make model``. The others were made with the constants changed
-as listed and are kept here because they fix the two changes below.
+repeated by ``make model``. The others were made with the constants or the
+write update changed as listed and are kept here because they fix the three
+changes below.
 
 Counterexamples
 ---------------
@@ -231,6 +277,63 @@ the new contents. Reads keep their priority, so throughput and the bank
 schedule are unchanged. ``make model`` checks hold 4 and read after 6, and
 the run with hold 3 and read after 5 shows that no smaller bound is needed
 at the model's size.
+
+**Case 3, vector output new and then old.** Program: START_ADDR 0, entry 0
+conditional with S = 3 and T = 2, entry 1 unconditional with S = 4 and
+T = 0. The phase is high before edge 1. A load of vector 2 is accepted at
+edge 1 (a = 1), and entry 0 is taken at its first decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - B issues vector 2, the first vector of the target stream of entry 0.
+       The load of vector 2 is accepted.
+   * - 2
+     - the macro samples B's read of vector 2 (old). The write register is
+       loaded.
+   * - 3
+     - the macro writes vector 2.
+   * - 4
+     - A issues vector 2. B's old copy of vector 2 is written into B's FIFO.
+   * - 5
+     - the macro samples A's read of vector 2 (new).
+   * - 6, 7
+     - vectors 0 and 1 are loaded into vout_data.
+   * - 8
+     - vector 2 is loaded into vout_data with the new version.
+   * - 9
+     - vector 3 is loaded into vout_data and entry 0 is taken, so B becomes
+       active.
+   * - 10
+     - vector 2 is loaded into vout_data from B with the old version.
+
+The output sequence is 0, 1, 2, 3, 2 with vector 2 new and then old. Both
+reads of vector 2 start less than 6 edges after the acceptance and every
+output carries the version it was read with, so the load-effect check passes
+the case. The case comes from the run with the target of entry 0 below its
+source. Without that restriction the model finds the same sequence one edge
+earlier with S = T = 2 in entry 0 and S = 3 in entry 1, where vector 2 is
+output new at edge 8 and old at edge 9. The buffer that is not active holds
+such copies from the start and again after every decision, when it fetches
+the target stream of the next branch.
+
+Change: the write update of held copies, with the update registers listed
+under Model. A read sampled at W-2 or earlier is in a FIFO by W, a read
+sampled at W is of another row because of the collision hold, and a later
+read returns the new contents. Every vector loaded into vout_data at W+2 or
+later is therefore new, while the head loaded at W+1 can still be old. The
+write takes place at a+2 after no hold and at a+6 after four holds, so every
+output from a+8 on is new. Throughput, the branch latency and the
+vload_ready bound are unchanged, because nothing is refetched or held.
+``make model`` checks the version order and output after 8. The runs with
+output after 7 and 6 show no error, because the model reaches three holds
+(case 2) and no old copy reaches the FIFO head at the edge after a write at
+a+5. The run with output after 5 fails with two holds, a write at a+4 and
+the old head loaded at a+5. The update of FIFO slots alone misses the
+capture register written at W+1.
 
 Decisions
 ---------

@@ -23,6 +23,10 @@ const
   HOLD_LIMIT: 4;
   READ_AFTER: 6;
 
+  -- the write update of held copies makes every output from W+2 new, and
+  -- the write is at a+6 at the latest
+  OUTPUT_AFTER: 8;
+
   START_BOUND: 8;
   IDLE_BOUND: 8;
   SEGMENT: 8;
@@ -105,9 +109,12 @@ var
 
   skid: write_rec;
   wreg: write_rec;
+  update_valid: boolean;
+  update_address: address_t;
   memory: array [address_t] of boolean;
   loaded: array [address_t] of boolean;
-  since: array [address_t] of 0..READ_AFTER;
+  since: array [address_t] of 0..OUTPUT_AFTER;
+  newest: array [address_t] of boolean;
 
 -- functions
 
@@ -153,6 +160,23 @@ begin
   return n;
 end;
 
+-- an old copy still held or in flight keeps the load from being forgotten
+function old_copy(a: address_t): boolean;
+begin
+  for s: buffer_id do
+    for i: 0..DEPTH-1 do
+      if i < stream[s].count & stream[s].fifo[i].address = a & !stream[s].fifo[i].data then
+        return true;
+      endif;
+    endfor;
+  endfor;
+  for k: bank_t do
+    if dout[k].valid & dout[k].address = a & !dout[k].data then return true; endif;
+    if capture[k].valid & capture[k].address = a & !capture[k].data then return true; endif;
+  endfor;
+  return false;
+end;
+
 function head_decides(): boolean;
 begin
   return stream[active].count > 0
@@ -170,6 +194,34 @@ procedure clear_write(var w: write_rec);
 begin
   undefine w;
   w.valid := false;
+end;
+
+-- once every copy is new, the new contents become the old version
+procedure settle(a: address_t);
+begin
+  loaded[a] := false;
+  memory[a] := false;
+  undefine since[a];
+  newest[a] := false;
+  for s: buffer_id do
+    for i: 0..DEPTH-1 do
+      if i < stream[s].count & stream[s].fifo[i].address = a then
+        stream[s].fifo[i].data := false;
+        stream[s].fifo[i].fresh := false;
+      endif;
+    endfor;
+  endfor;
+  for k: bank_t do
+    if dout[k].valid & dout[k].address = a then
+      dout[k].data := false;
+      dout[k].fresh := false;
+    endif;
+    if capture[k].valid & capture[k].address = a then
+      capture[k].data := false;
+      capture[k].fresh := false;
+    endif;
+  endfor;
+  if started & vout_address = a then vout_data := false; endif;
 end;
 
 procedure restart(var s: buffer_rec; e: entry_t);
@@ -191,6 +243,8 @@ var
   old_dout: array [bank_t] of read_rec;
   old_capture: array [bank_t] of read_rec;
   old_wreg: write_rec;
+  old_update_valid: boolean;
+  old_update_address: address_t;
   room: array [buffer_id] of boolean;
   flushed: buffer_id;
   flushing: boolean;
@@ -208,6 +262,8 @@ begin
   old_dout := dout;
   old_capture := capture;
   old_wreg := wreg;
+  old_update_valid := update_valid;
+  if update_valid then old_update_address := update_address; endif;
   flushing := flush_pending;
   if flushing then
     flushed := flush_buffer;
@@ -233,6 +289,14 @@ begin
     stream[active].count := stream[active].count - 1;
     if head.address != expect then error "vector out of program order"; endif;
     if head.fresh & !head.data then error "stale vector after an accepted load"; endif;
+    if loaded[head.address] & since[head.address] >= OUTPUT_AFTER-1 & !head.data then
+      error "old vector output after the load bound";
+    endif;
+    if head.data then
+      newest[head.address] := true;
+    elsif newest[head.address] then
+      error "vector output older than an earlier output of it";
+    endif;
     vout_valid := true;
     vout_address := head.address;
     vout_data := head.data;
@@ -296,6 +360,17 @@ begin
     endif;
   endfor;
 
+  -- write update of held copies, after the head has left
+  if old_update_valid then
+    for s: buffer_id do
+      for i: 0..DEPTH-1 do
+        if i < stream[s].count & stream[s].fifo[i].address = old_update_address then
+          stream[s].fifo[i].data := true;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
   -- flush and refetch of the losing buffer
   if flushing then
     restart(stream[flushed], refetch);
@@ -348,8 +423,12 @@ begin
   endfor;
 
   -- loader
+  update_valid := old_wreg.valid;
   if old_wreg.valid then
     memory[old_wreg.address] := true;
+    update_address := old_wreg.address;
+  else
+    undefine update_address;
   endif;
   clear_write(wreg);
   if skid.valid then
@@ -364,17 +443,18 @@ begin
     endif;
   endif;
 
-  -- a load is forgotten once its read window has passed, so that the
-  -- memory returns to one version and the state space stays small
+  -- a load is forgotten once its read window has passed and no old copy is
+  -- left, so that the memory returns to one version and the state space
+  -- stays small
   for a: address_t do
     if loaded[a] then
-      if since[a] < READ_AFTER then since[a] := since[a] + 1; endif;
-      if since[a] = READ_AFTER & memory[a]
+      if since[a] < OUTPUT_AFTER then since[a] := since[a] + 1; endif;
+      if since[a] >= READ_AFTER & memory[a]
          & !(skid.valid & skid.address = a) & !(wreg.valid & wreg.address = a)
-         & !(row_reg[bank(a)].valid & row_reg[bank(a)].address = a) then
-        loaded[a] := false;
-        memory[a] := false;
-        undefine since[a];
+         & !(update_valid & update_address = a)
+         & !(row_reg[bank(a)].valid & row_reg[bank(a)].address = a)
+         & !old_copy(a) then
+        settle(a);
       endif;
     endif;
   endfor;
@@ -446,10 +526,13 @@ ruleset s0: address_t; s1: address_t; t0: address_t; t1: address_t;
 
     clear_write(skid);
     clear_write(wreg);
+    update_valid := false;
+    undefine update_address;
     for a: address_t do
       memory[a] := false;
       loaded[a] := false;
       undefine since[a];
+      newest[a] := false;
     endfor;
   endstartstate;
 endruleset;
