@@ -181,7 +181,7 @@ Clocks and resets
      - APB slave
    * - test_clk
      - 40.0 ns
-     - scan shift, and the APB slave in capture
+     - scan shift
 
 The four clocks are asynchronous to each other. Each domain has its own
 active-low reset, which is asserted asynchronously and released
@@ -249,17 +249,18 @@ as follows.
 
 Ordering rules:
 
-- Transfers are written in the order in which they are accepted. A read of
-  vector V by the sequencer after the write of V has been accepted returns
-  either the old or the new contents of V, never a mixture, and every read
-  that starts at least six seq_clk cycles after the acceptance returns the
-  new contents. A read starts at the edge that loads its row register.
+- Transfers are written in the order in which they are accepted. An output
+  of vector V after a transfer to V has been accepted returns either the old
+  or the new contents of V, never a mixture. Every output of V loaded into
+  vout_data at the twelfth seq_clk edge after the acceptance, or later,
+  carries the new contents, and from the eighth edge when the port accepted
+  no other transfer at the four edges before. Once an output of V has
+  carried some contents, no later output of V carries contents accepted
+  earlier.
 - Bank 0 of the vector memory holds the even vectors and bank 1 the odd
   ones, and the row of vector V is V[9:1]. A write is held while its row is
   the row that either stream buffer reads from that bank in the same cycle,
   so no read ever meets a write of its row.
-- A vector that has already been fetched into a stream buffer is output as
-  fetched. A write to it shows on the next pass through that address.
 - A transfer accepted before seq_rst_n falls is written completely or not at
   all. No write ever changes a vector other than the one addressed.
 
@@ -318,22 +319,26 @@ of the following holds:
 - a conditional, loop or unconditional entry has no valid entry at or
   after T.
 
-The check takes 18 seq_clk cycles from the edge that ends the CTRL write,
-and STATUS changes only at its end. A start that is accepted clears
-STATUS.start_error and STATUS.halted and sets STATUS.running. A refused start
-sets STATUS.start_error and leaves STATUS.halted as it was. START_ADDR and
-the loop reload values are copied when CTRL.start is written. From that
-write until the end of the check, table and condition writes are refused as
-if the sequencer were running, and a CTRL.stop cancels the start without
-changing STATUS. A CTRL write with both bits set starts a stopped sequencer
-and stops a running one. The first vector appears at vout within 64 seq_clk
-cycles of the start. The sequence then runs until a halt entry or a stop.
+The check takes 18 seq_clk cycles from the seq_clk edge at which the
+sequencer takes the CTRL write, and STATUS changes only at its end. At the
+rated clocks it ends before a later APB access reaches the seq_clk domain. A
+start that is accepted clears STATUS.start_error and STATUS.halted and sets
+STATUS.running. A refused start sets STATUS.start_error and leaves
+STATUS.halted as it was. START_ADDR and the loop reload values are copied
+when CTRL.start is written. From that write until the end of the check,
+table and condition writes are refused as if the sequencer were running, and
+a CTRL.stop cancels the start without changing STATUS. A CTRL write with both
+bits set starts a stopped sequencer and stops a running one. The first vector
+appears at vout within 64 seq_clk cycles of the end of the CTRL write at the
+APB port. The sequence then runs until a halt entry or a stop.
 
 **Stop.** Writing 1 to CTRL.stop while running ends the sequence. The last
 vector output is a vector of the sequence (the sequence is cut, never
 altered), and vout_valid is low from at most 8 cycles after the write
-completes at the APB port. A halt ends the sequence after its S, sets
-STATUS.halted and clears STATUS.running.
+completes at the APB port. A halt ends the sequence after its S. It sets
+STATUS.halted and clears STATUS.running at the edge that loads its S into
+vout_data, which evt_valid marks. A stop that takes effect earlier ends the
+sequence before S.
 
 **Throughput.** The segment of a branch is the run of vectors from the first
 vector after the previous branch (or the start vector) up to and including
@@ -395,16 +400,20 @@ they were.
   8 x AVG_LOW[c] or above 8 x AVG_HIGH[c]. It is zero until eight valid
   samples have been taken since adc_rst_n was released.
 
+A threshold write changes no flag by itself. It applies to every sample
+taken after its APB access has ended.
+
 The flags of consecutive adc_clk cycles are taken in pairs, counted from the
-release of adc_rst_n, and each pair is sent to seq_clk as the OR of its two
-flag sets. A flag therefore covers a window of two samples, and two channels
-that are outside in the two different samples of one pair read as outside
-together. The pairs reach the condition tree inputs in order, one per
-seq_clk cycle, between 40 ns and 140 ns after the adc_clk edge that
-registered the later sample of the pair. Between pairs the inputs hold the
-last pair. While either seq_rst_n or adc_rst_n is low, and until the first
-pair taken after both are high has arrived, the analog flags at the
-condition tree inputs are zero.
+later release of adc_rst_n and seq_rst_n, and each pair is sent to seq_clk as
+the OR of its two flag sets. A flag therefore covers a window of two samples,
+and two channels that are outside in the two different samples of one pair
+read as outside together. The pairs reach the condition tree inputs in
+order, one per seq_clk cycle, between 40 ns and 140 ns after the adc_clk
+edge that registered the later sample of the pair. Between pairs the inputs
+hold the last pair. From the third seq_clk edge after either reset falls
+(the fourth when the fall comes close to an edge), and until the first pair
+taken after both are high has arrived, the analog flags at the condition
+tree inputs are zero.
 
 Condition tree
 --------------
@@ -558,7 +567,9 @@ The slave is an APB3 slave with a 12-bit byte address. apb_paddr[1:0] are
 ignored. Every access has a setup cycle and at least one wait cycle, and
 ends in the cycle in which apb_pready is high, which lasts one cycle.
 apb_prdata and apb_pslverr are valid in that cycle. An access completes
-within 64 apb_clk cycles when its target domain is out of reset.
+within 64 apb_clk cycles when its target domain is out of reset. A write
+takes effect in its register domain at one clock edge during the access,
+before apb_pready.
 
 - An access to a register domain whose reset is low when the access starts
   ends with pslverr, reads zero and has no effect. The target's reset is seen
@@ -597,7 +608,8 @@ Test modes
      - 1
      - 0
      - two pulses of seq_clk and of adc_clk at their functional periods
-       from the on-chip clock controllers; apb_clk registers on test_clk
+       from the on-chip clock controllers; apb_clk registers on test_clk,
+       which stays low
 
 Each on-chip clock controller (OCC) passes exactly two functional clock
 pulses per capture, starting about four functional cycles after it has seen
@@ -607,8 +619,6 @@ at least 16 cycles of the slower functional clock for the capture to finish.
 The OCCs' own control registers are not scanned. Paths between domains are
 not captured. The APB domain is shifted but never captured, because test_clk
 is used for shift only and the APB domain has no OCC, so its logic is not
-covered by at-speed capture. In capture the APB slave still runs on
-test_clk, with the APB signals timed to it. An access to a register domain
-held in reset then ends with pslverr and zero read data, as in functional
-mode. An access to a domain out of reset is undefined in capture, since its
-clock runs only for the capture pulses.
+covered by at-speed capture. The three resets must be held high in shift
+and capture, and test_clk stays low during a capture, so the APB slave takes
+no access in test mode.
