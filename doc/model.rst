@@ -72,7 +72,11 @@ Sizes
      - all
    * - Loads in their read window at a time
      - 1
-     - 1 (one skid register)
+     - 2 (a two-entry queue)
+
+With one load at a time the model does not explore a transfer that waits
+behind another in the loader's queue. The interface bound of thirteen edges
+for that case rests on the hold bound and the argument in the plan (Loader).
 
 Entry 0 is conditional or unconditional, and entry 1 is unconditional and
 closes the path (every target lies at or before its source). Sources and

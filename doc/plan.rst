@@ -285,6 +285,17 @@ vload_valid is high or not, so the enables of the 276 slot bits come from the
 flags alone, and vload_valid and the collision hold reach only the flags and
 pointers.
 
+A transfer alone in the queue moves to the write registers at the latest
+in the cycle that starts four edges after its acceptance (four cycles of
+hold), and the macro writes it two edges later. A transfer accepted behind
+another finds that one at the head of the queue, where it waits at most
+five cycles, and then waits its own four. The write of a transfer accepted
+at edge a therefore lands by edge a+6 when it is alone and by a+11 in any
+case. With the update of held copies, every vector loaded into vout_data
+from the second edge after the write carries the new contents, which is
+the interface specification's bound of thirteen edges. The stream model
+holds one load at a time and checks the bound of eight for that case.
+
 The row and data registers of port 0 and the port 1 row registers have no
 reset. The chip-select registers have no reset either and are loaded at
 clock edges from control registers that seq_rst_n clears. Every register
