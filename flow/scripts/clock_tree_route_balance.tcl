@@ -89,6 +89,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts "route balance pass $pass, latest own arrival by domain at ss: $target"
 
+  # The edits are made inside an incremental route, so that the next pass
+  # reads router parasitics for the new nets as well. Run 22 edited without
+  # it and stopped in its first pass (EST-0104, inconsistent parasitics).
+  global_route -start_incremental
   set added 0
   set exchanged 0
   dict for {name record} $own {
@@ -123,6 +127,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
     }
   }
+  detailed_placement
+  global_route -end_incremental
   puts "route balance pass $pass: $added cells added, $exchanged exchanged"
   if {$added == 0 && $exchanged == 0} {
     break
