@@ -149,10 +149,12 @@ proc cbu_widen_detoured_guides {block} {
 
   # Run 20's incremental global route gave 153 new nets of the first
   # repair session no guides at all, even when they were marked again, and
-  # the detailed router left them unrouted. Such a net gets the widened box
-  # too.
+  # the detailed router left them unrouted. Such a net gets a path of
+  # guides from its driver to each sink instead. The widened box over their
+  # pins, up to 800 um across, took run 21's detailed router past 45 GB.
   set widened 0
   set unguided 0
+  set pathed 0
   foreach net [$block getNets] {
     set guides [$net getGuides]
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $::cbu_original_guides [$net getName]]
@@ -167,6 +169,14 @@ proc cbu_widen_detoured_guides {block} {
     set row_last [expr {[$pins yMax] / $gcell + 6}]
     if {[llength $guides] == 0} {
       incr unguided
+      set strips [cbu_path_strips $net $gcell $macro_boxes]
+      if {[llength $strips] > 0} {
+        foreach box $strips {
+          cbu_guide_box $net $guide_layers $box
+        }
+        incr pathed
+        continue
+      }
     } else {
       set x_values {}
       set y_values {}
@@ -234,17 +244,91 @@ proc cbu_widen_detoured_guides {block} {
     }
     dict set ::cbu_original_guides [$net getName] $original
     foreach box $rows {
-      for {set index 0} {$index < [llength $guide_layers]} {incr index} {
-        set layer [lindex $guide_layers $index]
-        odb::dbGuide_create $net $layer $layer $box 0
-        if {$index + 1 < [llength $guide_layers]} {
-          odb::dbGuide_create $net $layer [lindex $guide_layers [expr {$index + 1}]] $box 0
-        }
-      }
+      cbu_guide_box $net $guide_layers $box
     }
     incr widened
   }
-  puts "eco nets given widened guides: $widened, $unguided of them without a global route"
+  puts "eco nets without a global route: $unguided, $pathed given paths of guides"
+  puts "eco nets given widened guides: $widened"
+}
+
+proc cbu_guide_box {net guide_layers box} {
+  for {set index 0} {$index < [llength $guide_layers]} {incr index} {
+    set layer [lindex $guide_layers $index]
+    odb::dbGuide_create $net $layer $layer $box 0
+    if {$index + 1 < [llength $guide_layers]} {
+      odb::dbGuide_create $net $layer [lindex $guide_layers [expr {$index + 1}]] $box 0
+    }
+  }
+}
+
+# guide strips three gcells wide from the driver to each sink, along one
+# of the two L shapes that stays off the macros, or none where both cross one
+proc cbu_path_strips {net gcell macro_boxes} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set source [$driver getBBox]
+  } elseif {[llength [$net getBTerms]] > 0} {
+    set source [[lindex [$net getBTerms] 0] getBBox]
+  } else {
+    return {}
+  }
+  set column [expr {([$source xMin] + [$source xMax]) / 2 / $gcell}]
+  set row [expr {([$source yMin] + [$source yMax]) / 2 / $gcell}]
+
+  # A pin on a macro's edge lies inside its box, so the macros are shrunk by
+  # two gcells for the test.
+  set inner {}
+  foreach box $macro_boxes {
+    lappend inner [list [expr {[$box xMin] + 2 * $gcell}] [expr {[$box yMin] + 2 * $gcell}] \
+      [expr {[$box xMax] - 2 * $gcell}] [expr {[$box yMax] - 2 * $gcell}]]
+  }
+
+  set die [[$net getBlock] getDieArea]
+  set strips {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    if {$term eq $driver} {
+      continue
+    }
+    set box [$term getBBox]
+    set sink_column [expr {([$box xMin] + [$box xMax]) / 2 / $gcell}]
+    set sink_row [expr {([$box yMin] + [$box yMax]) / 2 / $gcell}]
+    set chosen {}
+    foreach corner [list [list $sink_column $row] [list $column $sink_row]] {
+      lassign $corner corner_column corner_row
+      set legs {}
+      foreach {column_a row_a column_b row_b} [list $column $row $corner_column $corner_row \
+          $corner_column $corner_row $sink_column $sink_row] {
+        set x0 [expr {(min($column_a, $column_b) - 1) * $gcell}]
+        set y0 [expr {(min($row_a, $row_b) - 1) * $gcell}]
+        set x1 [expr {(max($column_a, $column_b) + 2) * $gcell}]
+        set y1 [expr {(max($row_a, $row_b) + 2) * $gcell}]
+        lappend legs [list [expr {max([$die xMin], $x0)}] [expr {max([$die yMin], $y0)}] \
+          [expr {min([$die xMax], $x1)}] [expr {min([$die yMax], $y1)}]]
+      }
+      set blocked 0
+      foreach leg $legs {
+        lassign $leg x0 y0 x1 y1
+        foreach macro $inner {
+          lassign $macro mx0 my0 mx1 my1
+          if {$mx0 < $x1 && $x0 < $mx1 && $my0 < $y1 && $y0 < $my1} {
+            set blocked 1
+          }
+        }
+      }
+      if {!$blocked} {
+        set chosen $legs
+        break
+      }
+    }
+    if {[llength $chosen] == 0} {
+      return {}
+    }
+    foreach leg $chosen {
+      lappend strips [odb::new_Rect {*}$leg]
+    }
+  }
+  return $strips
 }
 
 # A widened net that the router could not finish inside its box (run 11:
