@@ -89,9 +89,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts "route balance pass $pass, latest own arrival by domain at ss: $target"
 
-  # The edits are made inside an incremental route, so that the next pass
-  # reads router parasitics for the new nets as well. Run 22 edited without
-  # it and stopped in its first pass (EST-0104, inconsistent parasitics).
+  # The edits are made on placement parasitics and inside an incremental
+  # route, so that the next pass reads router parasitics for the new nets as
+  # well. Run 22 edited on the router's parasitics and stopped in its first
+  # pass (EST-0104, inconsistent parasitics state), with and without the
+  # incremental route.
+  estimate_parasitics -placement
   global_route -start_incremental
   set added 0
   set exchanged 0
