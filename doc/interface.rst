@@ -253,8 +253,9 @@ Ordering rules:
   of vector V after a transfer to V has been accepted returns either the old
   or the new contents of V, never a mixture. Every output of V loaded into
   vout_data at the thirteenth seq_clk edge after the acceptance, or later,
-  carries the new contents. Once an output of V has carried some contents,
-  no later output of V carries contents accepted earlier.
+  carries the contents of that transfer or of a later one. Once an output
+  of V has carried the contents of a transfer, no later output of V carries
+  contents accepted before it.
 - Bank 0 of the vector memory holds the even vectors and bank 1 the odd
   ones, and the row of vector V is V[9:1]. A write is held while its row is
   the row that either stream buffer reads from that bank in the same cycle,

@@ -6,6 +6,7 @@ package cbu_model_pkg;
   localparam int COUNTERS = 4;
   localparam int CHANNELS = 12;
   localparam int VECTORS = 1024;
+  localparam int LOAD_BOUND = 13;
   localparam int HISTORY = 64;
   localparam int MAX_CONDITIONS = 32;
   localparam int MAX_VERSIONS = 16;
@@ -158,8 +159,7 @@ package cbu_model_pkg;
 
     // vector memory
     version_t versions[VECTORS][$];
-    longint output_cycles[VECTORS][$];
-    longint fetch_floor = 0;
+    longint shown[VECTORS];
 
     // condition configuration
     logic [55:0] care[MAX_CONDITIONS][2];
@@ -275,6 +275,7 @@ package cbu_model_pkg;
         v.optional = 0;
         v.known = 0;
         versions[a].push_back(v);
+        shown[a] = v.accepted;
       end
       for (int i = 0; i < HISTORY; i++) begin
         h_time[i] = 0.0;
@@ -446,36 +447,50 @@ package cbu_model_pkg;
       end
     endfunction
 
-    function int outputs_since(int address, longint from_cycle, longint before_cycle);
-      int n;
-      n = 0;
-      foreach (output_cycles[address][i]) begin
-        if (output_cycles[address][i] >= from_cycle && output_cycles[address][i] < before_cycle) n++;
+    // An output at edge c carries the newest transfer accepted at c - LOAD_BOUND or
+    // earlier, or a later one, and never contents older than those of an
+    // earlier output, whose acceptance edge shown[] holds. A transfer that a
+    // seq reset may have dropped sets no floor.
+    function bit vector_allowed(int address, logic [127:0] data, longint cycle,
+                                output longint contents, output string allowed);
+      longint floor;
+      bit matched, unknown;
+      floor = shown[address];
+      for (int i = versions[address].size() - 1; i >= 0; i--) begin
+        if (!versions[address][i].optional && versions[address][i].accepted + LOAD_BOUND <= cycle) begin
+          if (versions[address][i].accepted > floor) floor = versions[address][i].accepted;
+          break;
+        end
       end
-      return n;
-    endfunction
-
-    // The read time of a prefetched vector cannot be seen, so a version is
-    // taken as superseded once the vector has been output twice at least
-    // six cycles after the newer write, or once a start followed that write.
-    function bit vector_allowed(int address, logic [127:0] data, longint cycle, output string allowed);
       allowed = "";
+      contents = floor;
+      matched = 0;
+      unknown = 0;
       for (int i = versions[address].size() - 1; i >= 0; i--) begin
         version_t v;
         v = versions[address][i];
         if (v.accepted > cycle - 2) continue;
-        if (!v.known) return 1;
-        if (v.data == data) return 1;
-        allowed = {allowed, $sformatf(" %032h(at %0d)", v.data, v.accepted)};
-        if (!v.optional && (outputs_since(address, v.accepted + 6, cycle) >= 2 || v.accepted + 6 <= fetch_floor))
-          break;
+        if (v.accepted < floor) break;
+        if (!v.known) begin
+          unknown = 1;
+        end else if (v.data == data) begin
+          matched = 1;
+          contents = v.accepted;
+        end else begin
+          allowed = {allowed, $sformatf(" %032h(at %0d)", v.data, v.accepted)};
+        end
+      end
+      if (matched || unknown) return 1;
+      foreach (versions[address][i]) begin
+        if (versions[address][i].known && versions[address][i].data == data && versions[address][i].accepted < floor)
+          allowed = {allowed, $sformatf(", not the contents accepted at %0d, replaced since %0d",
+                                        versions[address][i].accepted, floor)};
       end
       return 0;
     endfunction
 
-    function void record_output(int address, longint cycle);
-      output_cycles[address].push_back(cycle);
-      if (output_cycles[address].size() > 4) void'(output_cycles[address].pop_front());
+    function void record_output(int address, longint contents);
+      shown[address] = contents;
     endfunction
 
     function bit vector_is_known(int address);
@@ -821,6 +836,7 @@ package cbu_model_pkg;
           fail($sformatf("cycle %0d: vector %032h output while no sequence runs", cycle, vdata));
         end else begin
           string allowed;
+          longint contents;
           int e;
           awaiting_first = 0;
           if (latency_base >= 0) begin
@@ -829,9 +845,8 @@ package cbu_model_pkg;
             if (latency > figure_latency_max) figure_latency_max = latency;
             latency_base = -1;
           end
-          if (!vector_allowed(cur_addr, vdata, cycle, allowed))
-            fail($sformatf("cycle %0d: vector %0d is %032h, expected one of%s", cycle, cur_addr, vdata, allowed));
-          record_output(cur_addr, cycle);
+          if (vector_allowed(cur_addr, vdata, cycle, contents, allowed)) record_output(cur_addr, contents);
+          else fail($sformatf("cycle %0d: vector %0d is %032h, expected one of%s", cycle, cur_addr, vdata, allowed));
           vout_count++;
           figure_vectors++;
           seg_len++;
@@ -1081,7 +1096,6 @@ package cbu_model_pkg;
           vout_count = 0;
           taken_count = 0;
           untaken_count = 0;
-          fetch_floor = cycle;
         end else begin
           st_start_error = 1;
         end

@@ -263,6 +263,11 @@ module cbu_tb;
 
   int seq_edges_released = 0;
 
+  // a transfer presented first at a given edge
+  transfer_t vload_timed;
+  longint vload_timed_edge = -1;
+  longint vload_last_edge = -1;
+
   always @(posedge seq_clk) begin
     seq_cycle++;
     seq_edge_time = $realtime;
@@ -281,6 +286,7 @@ module cbu_tb;
     if (vload_valid && vload_ready_seen && seq_rst_n && !(seq_fall_time > previous_negedge)) begin
       model.vector_accept(int'(vload_addr), vload_data, k);
       vload_accepted++;
+      vload_last_edge = k;
       void'(vload_queue.pop_front());
     end
     if (vload_checks) begin
@@ -307,6 +313,10 @@ module cbu_tb;
       x.addr = 10'(rng.range(vload_low, vload_high));
       x.data = rng.vector();
       vload_queue.push_back(x);
+    end
+    if (vload_timed_edge == k + 1) begin
+      vload_queue.push_front(vload_timed);
+      vload_timed_edge = -1;
     end
     if (vload_queue.size() > 0) begin
       vload_valid = 1;
@@ -1344,6 +1354,243 @@ module cbu_tb;
     vload_rate = 0;
     wait_loader();
     require(model.figure_vectors >= 2400, "too few vectors in the loader test");
+    rewrite_cases();
+  endtask
+
+  // vectors rewritten while the sequencer runs
+
+  typedef struct {
+    bit valid;
+    logic [127:0] data;
+    bit branch;
+    bit taken;
+  } trace_t;
+
+  bit trace_on = 0;
+  trace_t trace[longint];
+
+  always @(negedge seq_clk) begin
+    if (trace_on) begin
+      trace[seq_cycle].valid = vout_valid;
+      trace[seq_cycle].data = vout_data;
+      trace[seq_cycle].branch = evt_valid;
+      trace[seq_cycle].taken = evt_taken;
+    end
+  end
+
+  function automatic string vector_name(logic [127:0] data);
+    for (int a = 0; a < VECTORS; a++) begin
+      foreach (model.versions[a][i]) begin
+        if (model.versions[a][i].known && model.versions[a][i].data == data)
+          return $sformatf("vector %0d as accepted at %0d", a, model.versions[a][i].accepted);
+      end
+    end
+    return $sformatf("%032h", data);
+  endfunction
+
+  function automatic longint first_output(longint from);
+    foreach (trace[n]) begin
+      if (n >= from && trace[n].valid) return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint next_output_of(logic [127:0] data, longint from);
+    foreach (trace[n]) begin
+      if (n >= from && trace[n].valid && trace[n].data == data) return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_vector(string label, longint a, int offset, int address, logic [127:0] data, string contents);
+    longint n;
+    n = a + offset;
+    if (!trace.exists(n) || !trace[n].valid)
+      tb_fail($sformatf("%s: no vector at a+%0d (edge %0d), expected vector %0d with the %s contents",
+                        label, offset, n, address, contents));
+    else if (trace[n].data != data)
+      tb_fail($sformatf("%s: vout_data at a+%0d (edge %0d) is %s, expected vector %0d with the %s contents",
+                        label, offset, n, vector_name(trace[n].data), address, contents));
+  endfunction
+
+  function automatic void expect_taken(string label, longint a, int offset);
+    longint n;
+    n = a + offset;
+    if (!trace.exists(n) || !trace[n].branch || !trace[n].taken)
+      tb_fail($sformatf("%s: no taken branch at a+%0d (edge %0d)", label, offset, n));
+  endfunction
+
+  function automatic void schedule_transfer(int address, logic [127:0] data, longint edge_number);
+    vload_timed.addr = 10'(address);
+    vload_timed.data = data;
+    vload_timed_edge = edge_number;
+  endfunction
+
+  function automatic void expect_transfer_at(string label, longint edge_number);
+    if (vload_last_edge != edge_number)
+      tb_fail($sformatf("%s: transfer accepted at edge %0d, expected %0d", label, vload_last_edge, edge_number));
+  endfunction
+
+  // Ten seq_clk periods make three of apb_clk, so a CTRL write issued here
+  // meets the same phases each time and the first vector follows it by a
+  // fixed number of edges.
+  task automatic align_to_apb(output longint edge_number);
+    @(negedge seq_clk);
+    while (seq_cycle % 10 != 0) @(negedge seq_clk);
+    edge_number = seq_cycle;
+  endtask
+
+  task automatic wait_output(logic [127:0] data, int max_cycles, output longint edge_number);
+    int n;
+    n = 0;
+    while (!(vout_valid && vout_data == data) && n < max_cycles) begin
+      @(negedge seq_clk);
+      n++;
+    end
+    edge_number = vout_valid && vout_data == data ? seq_cycle : -1;
+  endtask
+
+  // The target stream 392 to 396 is fetched at the launch. 394 is rewritten
+  // at edge a, just after that read and one edge before the first vector.
+  task automatic rewrite_case_a();
+    logic [127:0] old_data, new_data;
+    longint start, lead, a, third;
+    string label;
+    label = "case A";
+    load_vectors(376, 397);
+    clear_program();
+    set_entry(2, 396, 392, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(9, 397, 0, KIND_HALT, 0, 0, 0);
+    start_address = 376;
+    load_program();
+    old_data = model.vector_newest(394);
+    new_data = rng.vector();
+
+    // first vector without a transfer
+    trace.delete();
+    trace_on = 1;
+    align_to_apb(start);
+    start_sequence();
+    seq_cycles(100);
+    lead = first_output(start) - start;
+    stop_sequence();
+    trace_on = 0;
+    if (lead < 4) begin
+      tb_fail($sformatf("%s: no first vector after CTRL.start", label));
+      return;
+    end
+
+    trace.delete();
+    trace_on = 1;
+    align_to_apb(start);
+    a = start + lead - 1;
+    schedule_transfer(394, new_data, a);
+    start_sequence();
+    while (seq_cycle < a + 60) @(negedge seq_clk);
+    stop_sequence();
+    trace_on = 0;
+    expect_transfer_at(label, a);
+    expect_vector(label, a, 1, 376, model.vector_newest(376), "loaded");
+    expect_vector(label, a, 19, 394, new_data, "new");
+    expect_vector(label, a, 21, 396, model.vector_newest(396), "loaded");
+    expect_taken(label, a, 21);
+    expect_vector(label, a, 22, 392, model.vector_newest(392), "loaded");
+    expect_vector(label, a, 23, 393, model.vector_newest(393), "loaded");
+    expect_vector(label, a, 24, 394, new_data, "new");
+    third = next_output_of(old_data, a + 25);
+    if (third < 0) third = next_output_of(new_data, a + 25);
+    if (third < 0) tb_fail($sformatf("%s: no third pass through 394", label));
+    else expect_vector(label, a, int'(third - a), 394, new_data, "new");
+  endtask
+
+  // 900 to 905 are fetched at the launch, and 902 is rewritten 500 vectors
+  // before the straight pass reaches it.
+  task automatic rewrite_case_b();
+    logic [127:0] new_data;
+    longint seen, a;
+    string label;
+    label = "case B";
+    load_vectors(100, 906);
+    clear_program();
+    set_entry(5, 905, 900, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(7, 906, 0, KIND_HALT, 0, 0, 0);
+    start_address = 100;
+    load_program();
+    new_data = rng.vector();
+
+    trace.delete();
+    trace_on = 1;
+    start_sequence();
+    wait_output(model.vector_newest(400), 500, seen);
+    if (seen < 0) begin
+      tb_fail($sformatf("%s: vector 400 not output", label));
+      stop_sequence();
+      trace_on = 0;
+      return;
+    end
+    a = seen + 2;
+    schedule_transfer(902, new_data, a);
+    seq_cycles(560);
+    stop_sequence();
+    trace_on = 0;
+    expect_transfer_at(label, a);
+    expect_vector(label, a, 0, 402, model.vector_newest(402), "loaded");
+    expect_vector(label, a, 500, 902, new_data, "new");
+    expect_vector(label, a, 503, 905, model.vector_newest(905), "loaded");
+    expect_taken(label, a, 503);
+    expect_vector(label, a, 506, 902, new_data, "new");
+  endtask
+
+  // 611 to 618 are fetched one cycle after the branch from 105, and 613 is
+  // rewritten k edges after that branch.
+  task automatic rewrite_case_c();
+    logic [127:0] new_data;
+    longint seen, d, a;
+    string label;
+    load_vectors(100, 105);
+    load_vectors(600, 619);
+    clear_program();
+    set_entry(4, 105, 600, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(11, 618, 611, KIND_UNCONDITIONAL, 0, 0, 0);
+    set_entry(13, 619, 0, KIND_HALT, 0, 0, 0);
+    start_address = 100;
+    load_program();
+    for (int k = 1; k <= 8; k++) begin
+      label = $sformatf("case C, transfer at d+%0d", k);
+      new_data = rng.vector();
+      trace.delete();
+      trace_on = 1;
+      start_sequence();
+      wait_output(model.vector_newest(103), 200, seen);
+      if (seen < 0) begin
+        tb_fail($sformatf("%s: vector 103 not output", label));
+        stop_sequence();
+        trace_on = 0;
+        continue;
+      end
+      d = seen + 2;
+      a = d + k;
+      schedule_transfer(613, new_data, a);
+      seq_cycles(60);
+      stop_sequence();
+      trace_on = 0;
+      expect_transfer_at(label, a);
+      expect_taken(label, d, 0);
+      if (k <= 6) expect_vector(label, a, 14 - k, 613, new_data, "new");
+      expect_taken(label, a, 19 - k);
+      expect_vector(label, a, 22 - k, 613, new_data, "new");
+    end
+  endtask
+
+  task automatic rewrite_cases();
+    rewrite_case_a();
+    rewrite_case_b();
+    rewrite_case_c();
+  endtask
+
+  task automatic test_rewrite();
+    bring_up();
+    rewrite_cases();
   endtask
 
   // analog flag crossing
@@ -2062,6 +2309,7 @@ module cbu_tb;
       "registers": test_registers();
       "access_resets": test_access_resets();
       "loader": test_loader();
+      "rewrite": test_rewrite();
       "flags": test_flags();
       "branches": test_branches();
       "capture": test_capture();

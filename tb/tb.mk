@@ -1,4 +1,4 @@
-# make -f tb/tb.mk [build | run | run-one PLUSARGS="+test=flags"]
+# make -f tb/tb.mk [build | run | run-one PLUSARGS="+test=flags"] [CONDITIONS=12]
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD ?= $(ROOT)/build/tb
@@ -13,6 +13,14 @@ RTL := $(shell $(call JSON,print(' '.join(d['files']))))
 BENCH := $(shell $(call JSON,print(' '.join(d['bench']['files']))))
 PERIOD := $(shell $(call JSON,print(d['clocks'][0]['period_ns'])))
 
+# The bench keeps the design's parameters, so CONDITIONS=12 builds a copy of
+# the top with that default in place of rtl/cbu.sv.
+CONDITIONS ?=
+SOURCES := $(RTL)
+ifneq ($(CONDITIONS),)
+SOURCES := $(filter-out rtl/cbu.sv,$(RTL)) $(BUILD)/cbu-$(CONDITIONS).sv
+endif
+
 SIM := $(BUILD)/obj/Vcbu_tb
 
 .PHONY: build run run-one clean
@@ -24,13 +32,18 @@ $(BUILD)/sram_quiet.v: $(SRAM)
 	mkdir -p $(BUILD)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
-$(SIM): $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(BUILD)/sram_quiet.v
+$(BUILD)/cbu-%.sv: $(ROOT)/rtl/cbu.sv
+	mkdir -p $(BUILD)
+	sed -E 's/(parameter int NUM_CONDITIONS = )[0-9]+/\1$*/' $< > $@
+	grep -q 'parameter int NUM_CONDITIONS = $*,' $@
+
+$(SIM): $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(BUILD)/sram_quiet.v $(if $(CONDITIONS),$(BUILD)/cbu-$(CONDITIONS).sv)
 	cd $(ROOT) && verilator --binary --timing -j $(JOBS) --threads 1 --output-groups 4 --output-split-cfuncs 1000 \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  -DFUNCTIONAL -DUNIT_DELAY=#0 --timescale 1ns/1ps \
 	  --top-module cbu_tb -Mdir $(BUILD)/obj \
 	  $(CELLS)/primitives.v $(CELLS)/sky130_fd_sc_hd.v $(BUILD)/sram_quiet.v \
-	  $(RTL) $(BENCH) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; exit 1)
+	  $(SOURCES) $(BENCH) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; exit 1)
 
 run: $(SIM)
 	@cd $(ROOT) && $(call JSON,print('\n'.join(d['bench']['plusargs']))) | while read -r args; do \
@@ -46,4 +59,4 @@ run-one: $(SIM)
 	cd $(ROOT) && $(SIM) $(PLUSARGS) +period_ns=$(PERIOD)
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/sram_quiet.v
+	rm -rf $(BUILD)/obj $(BUILD)/sram_quiet.v $(BUILD)/cbu-*.sv
