@@ -351,3 +351,49 @@ the latch's hold at ff (+0.36 ns) and setup at ss, the gating checks at the
 functional NAND (setup +3.7 ns, hold +0.14 ns at ff), two pulses at the
 functional period with no glitch or runt, the balance's delay steps, the
 clock pin formula and the SRAM half-cycle read.
+
+Update of held copies
+---------------------
+
+The update of held copies in the stream buffers (plan, Stream buffers and
+bank schedule, and Loader) and the interface's bound for a rewritten vector
+were reviewed in the same way by one reviewer who had the requirements, the
+plan and the interface specification. The cases were worked by hand against
+the plan and the RTL, without simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - A transfer to vector 16 is accepted at edge a and seq_rst_n falls
+       before edge a+1. The transfer is never written, and after a restart
+       vector 16 is output with its old contents long after a+13, against
+       the bound as first written.
+     - minor
+     - The interface states that a transfer is written when seq_rst_n is
+       still high at the tenth edge after its acceptance. The plan's Loader
+       section derives the ten edges.
+     - +test=resets, the bench's reset window of ten edges
+   * - U2
+     - The update adds 295 flops and an update select on every slot data
+       bit, which the plan's Size section did not count.
+     - minor
+     - The Size section gives the synthesized count with the update (run
+       22). NUM_CONDITIONS stays at 24, since the outline was fixed at RTL
+       freeze.
+     - run 22's synthesis report
+
+The reviewer found these cases working: reads in flight in each stage of
+the read pipeline at the write edge, two writes to one vector on
+consecutive edges, a write during a flush or refetch, two flushes on
+consecutive edges, the collision hold's compare and bank bit, a write queued
+behind a held one (vload_ready low for at most four cycles), seq_rst_n
+between the write registers and the macro write, start, stop and halt, and
+a FIFO shift during an update. The reviewer put the queued write at a+10
+and the bound at twelve edges, one edge inside the plan's thirteen.

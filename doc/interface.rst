@@ -261,7 +261,10 @@ Ordering rules:
   the row that either stream buffer reads from that bank in the same cycle,
   so no read ever meets a write of its row.
 - A transfer accepted before seq_rst_n falls is written completely or not at
-  all. No write ever changes a vector other than the one addressed.
+  all. It is written when seq_rst_n is still high at the tenth seq_clk edge
+  after its acceptance, and the bound above then applies to the outputs
+  after the reset. No write ever changes a vector other than the one
+  addressed.
 
 Vector output port
 ------------------

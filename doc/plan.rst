@@ -121,8 +121,14 @@ loader's skid and write registers 278, and the sequencer control with its
 successor tables and loop counters about 350.
 
 The branch decision fields and the loader hold add 2 x (NUM_CONDITIONS + 5)
-+ 2 flops, 60 at 24 conditions. The synthesized netlist at 24 conditions has
-12,819 flops in 37,843 cells (12,759 in 37,246 before).
++ 2 flops, 60 at 24 conditions. The update of held copies adds 120 slot
+address bits, 139 bits of update registers and 36 row bits behind the read
+ports, and an update select on each of the 1,536 slot data bits. The
+synthesized netlist at 24 conditions had 12,819 flops in 37,843 cells
+before the update, and has 13,358 flops and latches in 43,165 cells with
+it (39,800 without buffers and ties, from run 22's synthesis), 17% above
+the planned 34,000. NUM_CONDITIONS stays at 24, because the outline was
+fixed at RTL freeze and the update came after it.
 
 NUM_CONDITIONS may be set from 12 to 24. It is fixed at the trial netlist to
 the value whose measured cell count comes nearest 34,000. The estimate puts
@@ -294,7 +300,10 @@ at edge a therefore lands by edge a+6 when it is alone and by a+11 in any
 case. With the update of held copies, every vector loaded into vout_data
 from the second edge after the write carries the new contents, which is
 the interface specification's bound of thirteen edges. The stream model
-holds one load at a time and checks the bound of eight for that case.
+holds one load at a time and checks the bound of eight for that case. The
+write registers are loaded by edge a+10 at the latest, and the chip
+selects have no reset, so a seq_rst_n that falls after that edge leaves
+the write to complete, and one that falls earlier can drop the transfer.
 
 The row and data registers of port 0 and the port 1 row registers have no
 reset. The chip-select registers have no reset either and are loaded at

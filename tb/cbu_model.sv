@@ -721,7 +721,7 @@ package cbu_model_pkg;
       last_evt_entry = '0;
       latency_base = -1;
       status_epoch++;
-      vector_reset_window(cycle - 8);
+      vector_reset_window(cycle - 10);
     endfunction
 
     function void seq_reset_release(real t);
