@@ -68,7 +68,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$capture_nets != 256} {
   utl::error FLW 960 "Expected 256 capture flops, found $capture_nets."
 }
-
-# The stage scripts share their variables at the top level, and this file is
-# sourced inside a procedure of the flow.
-uplevel #0 [list source $::env(FLOW_SCRIPTS)/clock_tree_route_balance.tcl]
