@@ -272,8 +272,12 @@ func, and the ten OCC control registers, which belong to no domain, are
 clocked at 0.460 to 0.603 ns. At ss the seq domain misses both limits in
 all three modes, the adc domain misses the insertion limit, and the apb
 domain misses it in shift and capture. The script runs the slow and fast
-corners only, and the insertion range at tt_025C_1v80 was not measured. It
-reads the one SPEF that the final stage writes at both corners.
+corners only, and the insertion range at tt_025C_1v80 was not measured.
+Run 17's figures were read from the one SPEF that the final stage writes,
+extracted at nominal RC, at both corners. The script now reads a SPEF
+extracted with the kit's maximum rules at ss and one extracted with its
+minimum rules at ff, as the hand-off views are, and refuses a SPEF that
+names no rules.
 
 Port timing counts from the mean clock arrival at the port registers of a
 domain, which the sign-off clocks check gives at every corner. The spread is
@@ -388,20 +392,36 @@ mode and corner.
      - 28.8
      - +24.168 (shift)
      - +0.391 (shift, ff)
-   * - scan_en
+   * - scan_en, shift
      - test_clk
      - 28.8
      - not measured
      - not measured
+   * - scan_en, fall in capture
+     - test_clk
+     - bound of 25.0, of which 10.0 outside
+     - not yet measured on a final layout
+     - none, bound only
 
 The vload inputs miss their share by 63 ps at ss. scan_in[11] and
 scan_in[14] miss hold in shift at every corner (-0.138 ns at ss, -0.074 ns
 at tt, -0.078 ns at ff), and apb_paddr[2] misses hold by 23 ps at ff in
 capture. Until the block is repaired, the chip can cover a hold miss by
 holding that input for at least the missing time after the clock edge at
-the mean arrival. Run 17 gives no slack for the scan_en budget, because
-sign-off holds scan_en constant in each mode. The resets and test_mode have
-no budget.
+the mean arrival. Run 17 gives no slack for scan_en, because sign-off holds
+scan_en constant in each mode. The resets and test_mode have no budget.
+
+In capture the fall of scan_en must reach every scan enable pin (SCE of
+the scan flops and of the sdlclkp clock gates) before the first capture
+pulse, which each OCC passes about three functional periods after its
+synchronizer first samples scan_en low. The constraints bound the fall
+from scan_en as the table above gives it. The bound counts the outside
+delay and the test_clk arrival at the reference register, which leaves the
+block about 10 ns. scripts/scan_en_fall.tcl (``make scan-en-fall``) times the fall on
+the final database at ss with the maximum-rule SPEF, in capture with
+scan_en free, and fails where a pin is over the bound or cannot be timed.
+The chip can check the same fall with the scan_en fall constraints of the
+hand-off views (see Hand-off views).
 
 Resets
 ------
@@ -646,6 +666,11 @@ VIEWS_COMMIT, or "run local" and the checkout's commit).
      - the constraints of func, shift and capture at each corner, as the
        sign-off command reads them (the reference pins of the port budgets
        differ by corner)
+   * - scan_en fall SDC
+     - cbu_scan_en_fall_CORNER.sdc
+     - the capture constraints at each corner with scan_en free and the
+       bound on its fall, under which the chip's STA times the fall from
+       scan_en to every SCE pin
    * - Liberty
      - cbu_MODE_CORNER.lib
      - a timing model for each mode and corner, written in a session with
@@ -666,7 +691,9 @@ the LEF's ports or leave a cell supply pin unconnected, when a SPEF leaves a
 loaded net without parasitics, when a Liberty model does not read against
 the netlist, or when KLayout finds a LEF pin without its shape and label in
 place in the GDS. It was seen failing on a copy of run 17's views with a
-SPEF removed, a Liberty file cut short and two pin shapes swapped.
+SPEF removed, a Liberty file cut short and two pin shapes swapped. The
+scan_en fall constraints are only checked to be there and not empty, and
+are not read back.
 
 The Liberty models are optimistic and must not be used for sign-off timing
 yet. OpenSTA's model writer leaves out the constraints' derates and clock

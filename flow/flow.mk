@@ -11,6 +11,7 @@ FLOW_KEYS = $(FLOW_WORK)/keys
 MACRO_VIEWS = $(FLOW_WORK)/macros
 
 FLOW_SDC ?= flow/sdc/cbu.sdc
+FLOW_SCAN_EN_SDC = flow/sdc/scan_en_fall.sdc
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # FLOW_ARGS passes further variables to every stage
@@ -26,14 +27,14 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB = $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
 
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slow.lib
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SCAN_EN_SDC) $(FLOW_CONFIG) $(MACRO_VIEWS)/$(SRAM)_slow.lib
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) \
 	$(addprefix flow/scripts/,pins.tcl scan_replace.tcl macros.tcl taps.tcl pdn.tcl supply_pins.tcl layer_rc.tcl) \
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
 CTS_INPUTS = $(addprefix flow/scripts/,cts.tcl clock_tree_build.tcl clock_tree_delays.tcl clock_tree_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
 ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco.tcl)
-PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) \
+PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_SCAN_EN_SDC) \
 	$(addprefix flow/scripts/,capture_flops.tcl loader_region.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
 .PHONY: synth floorplan global-place place cts route eco final flow-keys-force
@@ -154,7 +155,8 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 # routing session then routes the changed nets and repairs antennas, and the
 # result is extracted and timed again in every view for the stage's report.
 ECO_EXTRACT = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
-ECO_REPAIR = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl
+ECO_REPAIR = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+	CBU_SCAN_EN_SDC_FILE=$(abspath $(FLOW_SCAN_EN_SDC))
 ECO = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_VIEWS = func:slow capture:slow shift:slow func:fast capture:fast shift:fast
 # Each diode_2 raises a met4 side-area limit by about 174, and one repair adds
@@ -163,7 +165,7 @@ ECO_VIEWS = func:slow capture:slow shift:slow func:fast capture:fast shift:fast
 ECO_ARGS = ECO_ANTENNA_ROUNDS=5
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
-	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS); echo '$(FLOW_ARGS) $(ROUTE_THREADS) $(ECO_ARGS) $(ECO_VIEWS)'; } | sha256sum >$@.new
+	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS) $(FLOW_SCAN_EN_SDC); echo '$(FLOW_ARGS) $(ROUTE_THREADS) $(ECO_ARGS) $(ECO_VIEWS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key

@@ -15,7 +15,7 @@ VIEWS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/$(SRAM).lef
 
 VIEWS_ENV = VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS) VIEWS_RUN=$(VIEWS_RUN) VIEWS_COMMIT=$(VIEWS_COMMIT) \
-	VIEWS_SDC=$(abspath $(FLOW_SDC)) VIEWS_ROOT=$(CURDIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	VIEWS_SDC=$(abspath $(FLOW_SDC)) VIEWS_SCAN_EN_SDC=$(abspath $(FLOW_SCAN_EN_SDC)) VIEWS_ROOT=$(CURDIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
 	VIEWS_MODES="$(VIEWS_MODES)" VIEWS_LEFS="$(VIEWS_LEFS)"
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
@@ -43,6 +43,9 @@ views views-only: $(MACRO_VIEWS)/$(SRAM).lef
 	    $(call views_run,VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_ENV) \
 	      $(VIEWS_OPENROAD) $(CURDIR)/flow/scripts/views_timing.tcl,$${step}_$${mode}_$$corner); \
 	  done; done; done
+	for corner in $(VIEWS_CORNERS); do \
+	  test -s $(VIEWS)/cbu_scan_en_fall_$$corner.sdc || { echo "views: no scan_en fall constraints at $$corner"; exit 1; }; \
+	done
 	{ echo "# cbu clock insertion from each clock pin, run $(VIEWS_RUN), commit $(VIEWS_COMMIT)"; \
 	  echo "# rows written by flow/scripts/views_timing.tcl, one session a mode and corner, and gathered by flow/views.mk"; \
 	  echo "# earliest and latest arrival at the register and SRAM clock pins behind the OCCs, without derates,"; \

@@ -1,6 +1,7 @@
 # openroad takes no script arguments, so each run (one mode at one corner) is
-# set by environment variables. CLOCK_TREE_PARASITICS names a SPEF, or is
-# placement or global_routing to estimate them.
+# set by environment variables. CLOCK_TREE_PARASITICS names a SPEF extracted
+# with the kit's rules for the corner, or is placement or global_routing to
+# estimate them.
 
 proc cbu_stop {message} {
   puts "ERROR: $message"
@@ -43,6 +44,23 @@ foreach file $inputs {
   }
 }
 
+# The slow corner takes the maximum rules and the fast corner the minimum
+# rules. views_extract.tcl names its rules below the first line of each
+# SPEF, and a SPEF that names none (the final stage's, at nominal RC) is
+# refused.
+if {$parasitics ni {placement global_routing}} {
+  set stream [open $parasitics]
+  set head [read $stream 1000]
+  close $stream
+  if {![regexp {rules\.openrcx\.sky130A\.(\w+)\.calibre} $head -> rules]} {
+    cbu_stop "$parasitics names no extraction rules"
+  }
+  set corner_rules [dict get {slow max fast min} $corner]
+  if {$rules ne $corner_rules} {
+    cbu_stop "$parasitics was extracted with the $rules rules, not the $corner_rules rules of the $corner corner"
+  }
+}
+
 define_corners $corner
 foreach library $libraries {
   read_liberty -corner $corner $library
@@ -71,7 +89,7 @@ if {$parasitics in {placement global_routing}} {
   set parasitics_note "estimated from $parasitics"
 } else {
   read_spef $parasitics
-  set parasitics_note "read from $parasitics"
+  set parasitics_note "read from $parasitics ($rules rules)"
 }
 
 # A SPEF of another database leaves clock nets without parasitics, which

@@ -186,6 +186,25 @@ if {![env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
     }
     puts "eco test port constants lifted for design repair: [expr {[llength $constants] / 2}]"
   }
+
+  # scan_en fall
+  # Capture at ss is the view in which the scan_en fall check times the
+  # fall, so this session lifts the scan_en constant, reads the bound on the
+  # fall and repairs the scan_en tree to it before scan_en is held again. In
+  # func, test_clk reaches no register and the fall would count from the
+  # bare test_clk edge, 2.5 ns earlier than from capture's reference register
+  # on run 21's clock tree.
+  if {$::env(ECO_MODE) eq "capture" && $::env(ECO_CORNER) eq "slow"} {
+    set scan_en_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(CBU_SCAN_EN_SDC_FILE)
+    puts "eco scan_en fall before repair"
+    report_checks -path_delay max -fall_from [get_ports scan_en] -format full -fields {slew cap fanout} -digits 3
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+    puts "eco scan_en fall after repair, estimated parasitics on the changed nets"
+    report_checks -path_delay max -fall_from [get_ports scan_en] -format full -fields {slew cap fanout} -digits 3
+    set_case_analysis $scan_en_value [get_ports scan_en]
+  }
   repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
   cbu_report "after repair, estimated parasitics on the changed nets"

@@ -1,7 +1,7 @@
 # openroad takes no script arguments. VIEWS_STEP is constraints, which writes
 # the mode's SDC as sign-off reads it, or model, which writes the Liberty view
 # from that SDC. One corner and one mode are loaded in each session.
-foreach name {VIEWS_STEP VIEWS_ODB VIEWS_DIR VIEWS_CORNER VIEWS_MODE VIEWS_SDC VIEWS_ROOT VIEWS_RUN VIEWS_COMMIT PDK_ROOT} {
+foreach name {VIEWS_STEP VIEWS_ODB VIEWS_DIR VIEWS_CORNER VIEWS_MODE VIEWS_SDC VIEWS_SCAN_EN_SDC VIEWS_ROOT VIEWS_RUN VIEWS_COMMIT PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
     exit 1
@@ -51,15 +51,29 @@ if {$step eq "constraints"} {
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
-  write_sdc -no_timestamp -digits 6 $views/$name.sdc.raw
-  set in [open $views/$name.sdc.raw]
-  set out [open $views/$name.sdc w]
-  puts $out "# cbu constraints as sign-off reads them, $stamp"
-  puts $out "# written by flow/scripts/views_timing.tcl from [file tail $::env(VIEWS_SDC)] on [file tail $::env(VIEWS_ODB)] with [file tail $spef]"
-  fcopy $in $out
-  close $in
-  close $out
-  file delete $views/$name.sdc.raw
+  proc write_stamped_sdc {file title sources} {
+    write_sdc -no_timestamp -digits 6 $file.raw
+    set in [open $file.raw]
+    set out [open $file w]
+    puts $out "# $title, $::stamp"
+    puts $out "# written by flow/scripts/views_timing.tcl from $sources on [file tail $::env(VIEWS_ODB)] with [file tail $::spef]"
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $file.raw
+  }
+  write_stamped_sdc $views/$name.sdc "cbu constraints as sign-off reads them" [file tail $::env(VIEWS_SDC)]
+
+  # scan_en fall
+  # Capture holds scan_en low, so the chip's timing of its fall gets the
+  # capture constraints with scan_en free and the bound that the
+  # implementation view reads.
+  if {$mode eq "capture"} {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(VIEWS_SCAN_EN_SDC)
+    write_stamped_sdc $views/cbu_scan_en_fall_$corner.sdc "cbu constraints for the fall of scan_en in capture" \
+      "[file tail $::env(VIEWS_SDC)] and [file tail $::env(VIEWS_SCAN_EN_SDC)]"
+  }
   exit 0
 }
 

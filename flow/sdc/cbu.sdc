@@ -157,13 +157,11 @@ set outside [at_mean_arrival test_clk]
 set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
-# In capture each OCC opens its gate two functional periods (20 ns at
-# adc_clk) after its synchronizer sees scan_en fall, so the fall must reach
-# every scan enable pin sooner than that. The bound counts the 10 ns outside
-# and the reference register's clock arrival (3 to 5 ns), which leaves about
-# 10 ns inside the block.
+# The fall of scan_en in capture has a bound of its own, which the modes
+# cannot time while scan_en is constant. The path counts from the project's
+# root, as sign-off reads the constraints.
 if {$mode eq ""} {
-  set_max_delay -ignore_clock_latency 25.0 -from [get_ports scan_en]
+  source flow/sdc/scan_en_fall.sdc
 }
 
 # The clock mux legs are NAND gates, on which the timer infers clock gating
