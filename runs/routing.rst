@@ -1143,3 +1143,53 @@ before each detailed route. It has not run yet: a detailed route of run
 44 GB of memory before its first iteration (the ECO stage's own routes
 peak at about 8 GB). The `make views` readback of run 20 failed on
 the same 153 nets in each corner's SPEF.
+
+Run 21
+------
+
+Run 21 is the release run of 294a519, the RTL before the update of held
+copies, started from a clean checkout with 8 threads to the tree step and
+14 from global route. It was the first run of the route stage's second
+clock balance, the ECO stage's scan enable repair and its guides for nets
+without a global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - global route, with the second balance and repair
+     - 42.6 min
+     - balance passes 0 to 2: 102, 13 and 0 cells added, latest own seq
+       arrival 3.486 to 3.498 ns on the router's estimates; after repair
+       setup +0.008 ns, hold +0.101 ns, overflow 102
+   * - detailed route
+     - 35.2 min
+     - 0 violations, 6.3 GB
+   * - ECO, func at ss (first session)
+     - 
+     - extracted -0.028 ns before repair, +0.065 ns on its estimates after
+   * - ECO, routing session
+     - stopped
+     - killed by the kernel at 45 GB while its detailed router read the
+       guides
+
+The ECO stage found 160 nets without a global route and gave them the
+widened box over their pins, on five layers:
+
+.. code-block:: text
+
+   eco nets given widened guides: 296, 160 of them without a global route
+   Out of memory: Killed process 1644 (openroad.bin) total-vm:46699968kB, anon-rss:45113932kB
+
+The 160 nets are those of the first repair session's wire, slew and hold
+buffers, 2 to 20 pins each, with pins up to 800 um apart (for example
+u_vmem g_bank[0].g_field[0] u_sram net14625, 302 by 449 um, to an SRAM pin).
+Their boxes held more guide area than the rest of the block's nets together,
+and the detailed router's routes of run 20 had peaked at about 8 GB. Since
+c64d02d each such net gets strips three gcells wide from its driver to each
+sink along an L shape that stays off the macros. On run 21's repaired
+database 158 of the 160 nets take a path, 3.1 mm2 of strips in all; two SRAM
+pin nets, whose two L shapes both cross a macro, keep the box. The stage has
+not run with it yet.
