@@ -406,9 +406,11 @@ mode and corner.
 The vload inputs miss their share by 63 ps at ss. scan_in[11] and
 scan_in[14] miss hold in shift at every corner (-0.138 ns at ss, -0.074 ns
 at tt, -0.078 ns at ff), and apb_paddr[2] misses hold by 23 ps at ff in
-capture. Until the block is repaired, the chip can cover a hold miss by
-holding that input for at least the missing time after the clock edge at
-the mean arrival. Run 17 gives no slack for scan_en, because sign-off holds
+capture. The constraints time the APB ports to test_clk in capture, though
+test_clk stays low there and the APB slave takes no access in test mode, so
+the capture miss has no effect. Until the block is repaired, the chip can
+cover the scan_in misses by holding those inputs for at least the missing
+time after the clock edge at the mean arrival. Run 17 gives no slack for scan_en, because sign-off holds
 scan_en constant in each mode. The resets and test_mode have no budget.
 
 In capture the fall of scan_en must reach every scan enable pin (SCE of
@@ -771,7 +773,7 @@ figures. On run 17 they are as follows.
        Port budgets)
    * - Hold in capture
      - -0.023 ns at ff from apb_paddr[2] (7 endpoints)
-     - the same for apb_paddr[2] at ff
+     - none, since the APB slave takes no access in test mode
    * - Slew
      - 862 pins over 0.5 ns at ss (113 at tt, 28 at ff), the worst on
        vout_data[38] at 1.650 ns at ss

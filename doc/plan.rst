@@ -438,8 +438,9 @@ table below gives how the structure achieves it.
      - The sample registers, fill counts, running sums, thresholds and the
        sample counter are cleared, and the average flags stay low until
        eight valid samples have entered. Both sides of the flag FIFO are
-       cleared, so a running sequence goes on with zero analog flags until
-       the first pair after the release arrives. The bridge ends an access
+       cleared, so from the third seq_clk edge after the fall a running
+       sequence goes on with zero analog flags until the first pair taken
+       after the later release of the two resets arrives. The bridge ends an access
        to the adc domain with pslverr.
    * - apb_rst_n
      - The bridge and its request are cleared. A target that has taken the
