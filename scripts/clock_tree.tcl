@@ -44,21 +44,10 @@ foreach file $inputs {
   }
 }
 
-# The slow corner takes the maximum rules and the fast corner the minimum
-# rules. views_extract.tcl names its rules below the first line of each
-# SPEF, and a SPEF that names none (the final stage's, at nominal RC) is
-# refused.
+# the maximum rules at the slow corner, the minimum rules at the fast one
 if {$parasitics ni {placement global_routing}} {
-  set stream [open $parasitics]
-  set head [read $stream 1000]
-  close $stream
-  if {![regexp {rules\.openrcx\.sky130A\.(\w+)\.calibre} $head -> rules]} {
-    cbu_stop "$parasitics names no extraction rules"
-  }
-  set corner_rules [dict get {slow max fast min} $corner]
-  if {$rules ne $corner_rules} {
-    cbu_stop "$parasitics was extracted with the $rules rules, not the $corner_rules rules of the $corner corner"
-  }
+  source [file join [file dirname [info script]] spef_rules.tcl]
+  set rules [cbu_spef_rules $parasitics [dict get {slow max fast min} $corner]]
 }
 
 define_corners $corner

@@ -37,19 +37,10 @@ foreach file $inputs {
   }
 }
 
-# The slow corner takes the maximum rules. views_extract.tcl names its rules
-# below the first line of each SPEF, and a SPEF that names none (the final
-# stage's, at nominal RC) is refused.
+# the maximum rules at the slow corner
 if {$parasitics ni {placement global_routing}} {
-  set stream [open $parasitics]
-  set head [read $stream 1000]
-  close $stream
-  if {![regexp {rules\.openrcx\.sky130A\.(\w+)\.calibre} $head -> rules]} {
-    cbu_stop "$parasitics names no extraction rules"
-  }
-  if {$rules ne "max"} {
-    cbu_stop "$parasitics was extracted with the $rules rules, not the maximum rules"
-  }
+  source [file join [file dirname [info script]] spef_rules.tcl]
+  set rules [cbu_spef_rules $parasitics max]
 }
 
 define_corners slow

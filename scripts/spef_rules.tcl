@@ -1,0 +1,14 @@
+# views_extract.tcl names its extraction rules below the first line of each
+# SPEF. The final stage's SPEF, at nominal RC, names none and is refused.
+proc cbu_spef_rules {parasitics wanted} {
+  set stream [open $parasitics]
+  set head [read $stream 1000]
+  close $stream
+  if {![regexp {rules\.openrcx\.sky130A\.(\w+)\.calibre} $head -> rules]} {
+    cbu_stop "$parasitics names no extraction rules"
+  }
+  if {$rules ne $wanted} {
+    cbu_stop "$parasitics was extracted with the $rules rules, not the $wanted rules"
+  }
+  return $rules
+}
