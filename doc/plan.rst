@@ -1154,8 +1154,11 @@ cell lightens the net above it. After the tree and the register clock gates,
 each port register that leads its domain's mean by more than 0.3 ns gets a
 delay cell of its own, as before.
 
-The route stage balances the tree a second time, on the global router's
-parasitics (flow/scripts/clock_tree_route_balance.tcl). On run 19 the
+A second balance at the route stage, on the global router's parasitics
+(flow/scripts/clock_tree_route_balance.tcl), is written but not run. On run
+22's database its first pass stopped at every insert_buffer with EST-0104
+(inconsistent parasitics state), for a cause not yet found, and the route
+stage runs without it. The method is as follows. On run 19 the
 extraction differed from the placement estimates by 0.08 ns from sink to
 sink (one standard deviation) and from the router's estimates by 0.04 ns.
 The block is routed once, and each terminal's own arrival (its latest sink
@@ -1236,7 +1239,8 @@ func and capture and 2.99 to 3.66 ns in shift, with 0.67 ns of skew, and adc
 limits by 0.16 and 0.07 ns. On run 19's tree the second balance, at the
 route stage, took seq from 3.02 to 3.58 ns (0.56 ns) to 3.13 to 3.54 ns
 (0.41 ns) in func on the router's estimates, which read about 0.12 ns later
-than the extraction (trial g3). It has not yet been through a release run.
+than the extraction (trial g3). Run 21 ran it (102 and 13 cells added),
+but stopped before extraction.
 Run 20, the release of the second design with the K8 test leg and before
 the second balance, reads seq 2.70 to 3.32 ns in func and capture and 2.83
 to 3.44 ns in shift, with 0.613 ns of skew, on its final SPEF, and 3.51 ns
