@@ -519,6 +519,24 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 76 (first route)
      - 0 (153 nets unrouted)
      - 3,197,032 (920,724 of cells)
+   * - run 21, release run
+     - 294a519 (8 threads, 14 from global route)
+     - ECO stage, stopped by the kernel at 45 GB in its detailed route
+     - +0.008 after repair at global route; -0.028 extracted before the ECO
+     - 
+     - +0.101 at global route
+     - 102 (first route)
+     - 0 after the route stage
+     - 
+   * - run 22, release run of the update of held copies
+     - 1580f6e to the tree step, 9943015 from the route stage
+     - route stage (see runs/routing.rst)
+     - 0.000 after the tree step's repair (from -0.504, 267 endpoints); -1.144 at global route before repair
+     - 
+     - +0.100 after the tree step
+     - 225 (first route)
+     - 
+     - 2,842,219 at synthesis (565,911 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
