@@ -275,9 +275,10 @@ two refetches). The case with four needs a third entry, which the model does
 not explore, and the model at its size reaches three.
 
 Change: a write can be held for up to four cycles. The interface then gives
-vload_ready low for at most five cycles at a time while a write waits, and a
-read that starts at least six seq_clk cycles after the acceptance returns
-the new contents. Reads keep their priority, so throughput and the bank
+vload_ready low for at most five cycles at a time while a write waits, and
+in the model a read that starts at least six seq_clk cycles after the
+acceptance returns the new contents (the interface states the bound at the
+output port, Vector load port). Reads keep their priority, so throughput and the bank
 schedule are unchanged. ``make model`` checks hold 4 and read after 6, and
 the run with hold 3 and read after 5 shows that no smaller bound is needed
 at the model's size.
