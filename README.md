@@ -111,9 +111,13 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - No layout of the current RTL has been signed off. Run 22 is its release
   run; the layout rows of the table are run 20's, on the RTL before the
   update of held copies. The update adds about 4,700 logic cells (39,800
-  against the planned 34,000) after the outline was fixed, so the
-  utilization rises, and run 22's global route read -1.14 ns before repair
-  against -0.57 ns on run 21.
+  against the planned 34,000) after the outline was fixed (46.4% at global
+  placement in CI). Its update select is decoded once a slot and carried
+  along the west band to the slot's 128 bits: run 22's global route read
+  -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50) and
+  -0.011 ns on 2 after it. Decoding the select a cycle earlier into a
+  register copied for each slice is the fix that the path calls for
+  (runs/routing.rst, Run 22); it is an RTL change and has not been made.
 - 153 nets open in run 20 (routing, LVS and parasitics, and the views'
   readback of its SPEF), made by the ECO stage's first repair session and
   left without guides by its incremental global route. The widened box of
