@@ -42,7 +42,10 @@ verdict was SIGNOFF FAIL on 153 nets that the ECO stage left unrouted, with
 slack, clocks and electrical open. Run 21 (294a519, the same RTL) stopped
 in its ECO stage, whose detailed router the kernel killed at 45 GB on the
 guides it had given those nets; c64d02d replaces them with paths. Run 22
-is the release run of the current RTL (from 9943015). RUN22_STATUS
+is the release run of the current RTL (from 9943015). When this README was
+written it had passed the route stage's global route and repair (setup
+-0.011 ns on 2 endpoints at ss, hold +0.101 ns) and was in detailed
+routing, and no figure of its ECO stage or sign-off existed.
 
 Two checks of the layout were added and have not yet run on a final
 layout: the fall of scan_en before the first capture pulse, timed in
