@@ -3,16 +3,8 @@
 # with the kit's rules for the corner, or is placement or global_routing to
 # estimate them.
 
-proc cbu_stop {message} {
-  puts "ERROR: $message"
-  exit 1
-}
-
-foreach name {CLOCK_TREE_ODB CLOCK_TREE_PARASITICS CLOCK_TREE_CORNER SIGNOFF_MODE FLOW_SDC MACRO_VIEWS PDK_ROOT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    cbu_stop "$name is not set"
-  }
-}
+source [file join [file dirname [info script]] layout_inputs.tcl]
+cbu_need_env {CLOCK_TREE_ODB CLOCK_TREE_PARASITICS CLOCK_TREE_CORNER SIGNOFF_MODE FLOW_SDC MACRO_VIEWS PDK_ROOT}
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CLOCK_TREE_CORNER)
@@ -38,15 +30,10 @@ set inputs [concat $libraries [list $::env(CLOCK_TREE_ODB) $::env(FLOW_SDC)]]
 if {$parasitics ni {placement global_routing}} {
   lappend inputs $parasitics
 }
-foreach file $inputs {
-  if {![file readable $file]} {
-    cbu_stop "cannot read $file"
-  }
-}
+cbu_need_files $inputs
 
 # the maximum rules at the slow corner, the minimum rules at the fast one
 if {$parasitics ni {placement global_routing}} {
-  source [file join [file dirname [info script]] spef_rules.tcl]
   set rules [cbu_spef_rules $parasitics [dict get {slow max fast min} $corner]]
 }
 

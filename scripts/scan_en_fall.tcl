@@ -3,16 +3,8 @@
 # maximum rules, or is placement or global_routing to estimate them.
 # SCAN_EN_FALL_CLOCKS is ideal for a database without a clock tree.
 
-proc cbu_stop {message} {
-  puts "ERROR: $message"
-  exit 1
-}
-
-foreach name {SCAN_EN_FALL_ODB SCAN_EN_FALL_PARASITICS SCAN_EN_FALL_SDC FLOW_SDC FLOW_HOME MACRO_VIEWS PDK_ROOT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    cbu_stop "$name is not set"
-  }
-}
+source [file join [file dirname [info script]] layout_inputs.tcl]
+cbu_need_env {SCAN_EN_FALL_ODB SCAN_EN_FALL_PARASITICS SCAN_EN_FALL_SDC FLOW_SDC FLOW_HOME MACRO_VIEWS PDK_ROOT}
 
 set parasitics $::env(SCAN_EN_FALL_PARASITICS)
 set clocks propagated
@@ -31,15 +23,10 @@ set inputs [concat $libraries [list $::env(SCAN_EN_FALL_ODB) $::env(FLOW_SDC) $:
 if {$parasitics ni {placement global_routing}} {
   lappend inputs $parasitics
 }
-foreach file $inputs {
-  if {![file readable $file]} {
-    cbu_stop "cannot read $file"
-  }
-}
+cbu_need_files $inputs
 
 # the maximum rules at the slow corner
 if {$parasitics ni {placement global_routing}} {
-  source [file join [file dirname [info script]] spef_rules.tcl]
   set rules [cbu_spef_rules $parasitics max]
 }
 
