@@ -142,7 +142,9 @@ Open (each with a row in signoff/pending where sign-off judges it):
   on run 22's database its first insert_buffer stopped with EST-0104
   (inconsistent parasitics state) in every form tried, and the cause is not
   found (runs/routing.rst). On run 22's router estimates the latest seq
-  terminal lies at 3.55 ns. Five settings of the near tree did not shorten
+  terminal lies at 3.55 ns, and on its tree-step database the clock-tree
+  script reads seq 3.362 to 3.771 ns in shift at ss with placement
+  estimates. Five settings of the near tree did not shorten
   the gated registers' path (review K7). Skew is read as the spread of the
   derated late arrivals; with the early derate on the earliest sink's own
   path the tree-step figure of 0.42 ns would read about 0.61 ns (review
