@@ -530,12 +530,12 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
    * - run 22, release run of the update of held copies
      - 1580f6e to the tree step, 9943015 from the route stage
-     - route stage (see runs/routing.rst)
-     - 0.000 after the tree step's repair (from -0.504, 267 endpoints); -1.144 at global route before repair
+     - route stage, then the ECO stage (see runs/routing.rst)
+     - -0.011 after repair at global route (from -1.189, 597 endpoints)
      - 
-     - +0.100 after the tree step
-     - 225 (first route)
-     - 
+     - +0.101 at global route
+     - 225 (first route), 94 after repair
+     - 0 after the route stage
      - 2,842,219 at synthesis (565,911 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,

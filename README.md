@@ -43,9 +43,10 @@ slack, clocks and electrical open. Run 21 (294a519, the same RTL) stopped
 in its ECO stage, whose detailed router the kernel killed at 45 GB on the
 guides it had given those nets; c64d02d replaces them with paths. Run 22
 is the release run of the current RTL (from 9943015). When this README was
-written it had passed the route stage's global route and repair (setup
--0.011 ns on 2 endpoints at ss, hold +0.101 ns) and was in detailed
-routing, and no figure of its ECO stage or sign-off existed.
+written it had finished its route stage (after repair at global route,
+setup -0.011 ns on 2 endpoints at ss and hold +0.101 ns; detailed route
+with 0 violations in 32 minutes at 6.6 GB) and was in its ECO stage, and no
+figure of its ECO stage or sign-off existed.
 
 Two checks of the layout were added and have not yet run on a final
 layout: the fall of scan_en before the first capture pulse, timed in
