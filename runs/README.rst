@@ -530,7 +530,7 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
    * - run 22, release run of the update of held copies
      - 1580f6e to the tree step, 9943015 from the route stage
-     - route stage, then the ECO stage (see runs/routing.rst)
+     - ECO stage, stopped by the kernel at 49 GB in its detailed route
      - -0.011 after repair at global route (from -1.189, 597 endpoints)
      - 
      - +0.101 at global route

@@ -150,8 +150,10 @@ proc cbu_widen_detoured_guides {block} {
   # Run 20's incremental global route gave 153 new nets of the first
   # repair session no guides at all, even when they were marked again, and
   # the detailed router left them unrouted. Such a net gets a path of
-  # guides from its driver to each sink instead. The widened box over their
-  # pins, up to 800 um across, took run 21's detailed router past 45 GB.
+  # guides from its driver to each sink, which is less area than the
+  # widened box over its pins (up to 800 um across). The ECO stage's
+  # detailed router went past 45 GB in run 21 with the boxes and in run 22
+  # with the paths, so that memory has another cause.
   set widened 0
   set unguided 0
   set pathed 0

@@ -39,14 +39,17 @@ unchanged.
 Run 20 (67179a6, the RTL before the change) is the last run through
 sign-off, and the layout rows of the table below are its figures. Its
 verdict was SIGNOFF FAIL on 153 nets that the ECO stage left unrouted, with
-slack, clocks and electrical open. Run 21 (294a519, the same RTL) stopped
-in its ECO stage, whose detailed router the kernel killed at 45 GB on the
-guides it had given those nets; c64d02d replaces them with paths. Run 22
+slack, clocks and electrical open. Run 21 (294a519, the same RTL) and run 22
+both stopped in their ECO stage, where the kernel killed the detailed
+router at 45 and 49 GB while it read the guides, with widened boxes (run
+21) and with paths of guides (run 22, c64d02d) for the nets left without a
+global route. The cause of that memory is not found. Run 22
 is the release run of the current RTL (from 9943015). When this README was
-written it had finished its route stage (after repair at global route,
-setup -0.011 ns on 2 endpoints at ss and hold +0.101 ns; detailed route
-with 0 violations in 32 minutes at 6.6 GB) and was in its ECO stage, and no
-figure of its ECO stage or sign-off existed.
+finished its route stage (after repair at global route, setup -0.011 ns
+on 2 endpoints at ss and hold +0.101 ns; detailed route with 0 violations
+in 32 minutes at 6.6 GB), and its ECO stage's sessions of repair ran, but
+its routing session was killed as above, so it has no ECO or sign-off
+figure.
 
 Two checks of the layout were added and have not yet run on a final
 layout: the fall of scan_en before the first capture pulse, timed in
@@ -124,10 +127,13 @@ Open (each with a row in signoff/pending where sign-off judges it):
   (runs/routing.rst, Run 22); it is an RTL change and has not been made.
 - 153 nets open in run 20 (routing, LVS and parasitics, and the views'
   readback of its SPEF), made by the ECO stage's first repair session and
-  left without guides by its incremental global route. The widened box of
-  guides first given to them took run 21's router past 45 GB. The paths of
-  guides that replace it (c64d02d) have not run in an ECO stage yet, and
-  why the router leaves those nets unguided is not found.
+  left without guides by its incremental global route (160 in run 21, 180
+  in run 22). With widened boxes of guides for them (run 21) and with
+  paths of guides (run 22, c64d02d) alike, the ECO stage's detailed router
+  was killed past 45 GB while it read the guides; run 20's, which left them
+  unguided, peaked at about 8 GB. Neither that memory nor why the router
+  leaves those nets unguided is explained yet, and no layout since run 20
+  has finished its ECO stage.
 - Setup at ss, -0.212 ns on 14 endpoints in func and capture in run 20,
   from a stream buffer's fill count to its slots. The current RTL keeps the
   fill count one-hot, so that path loses its decode; its routed timing is
