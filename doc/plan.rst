@@ -1300,12 +1300,15 @@ router lost the access to flop reset pins on reset nets that the repair had
 not touched (DRT-1231), so every net with a RESET_B pin is routed again with
 the touched nets, and the route is repeated if a pin still has no access
 point. A net that the incremental global route leaves without any guides
-(153 nets of the first repair session in run 20, never routed) gets the
-same widened box over its pins as a detoured net. The result is extracted
-again and reported in all six views, which is the stage's last report.
-Route, ECO and final stages run at 14 threads. The stage first ran end to
-end in run 20, in 102 minutes (runs/routing.rst); the guide rule for nets
-without guides came after it and has not run yet.
+(153 nets of the first repair session in run 20, never routed) gets strips
+of guides three gcells wide from its driver to each sink, along an L shape
+that stays off the macros, or the widened box where both shapes cross one.
+The result is extracted again and reported in all six views, which is the
+stage's last report. Route, ECO and final stages run at 14 threads. The
+stage first ran end to end in run 20, in 102 minutes (runs/routing.rst).
+In runs 21 and 22, with guides for the unguided nets, the kernel killed its
+detailed router past 45 GB while it read the guides, for a cause not yet
+found.
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin

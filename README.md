@@ -44,8 +44,8 @@ both stopped in their ECO stage, where the kernel killed the detailed
 router at 45 and 49 GB while it read the guides, with widened boxes (run
 21) and with paths of guides (run 22, c64d02d) for the nets left without a
 global route. The cause of that memory is not found. Run 22
-is the release run of the current RTL (from 9943015). When this README was
-finished its route stage (after repair at global route, setup -0.011 ns
+is the release run of the current RTL (from 9943015). It finished its
+route stage (after repair at global route, setup -0.011 ns
 on 2 endpoints at ss and hold +0.101 ns; detailed route with 0 violations
 in 32 minutes at 6.6 GB), and its ECO stage's sessions of repair ran, but
 its routing session was killed as above, so it has no ECO or sign-off
