@@ -203,7 +203,7 @@ model` only), and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros
 | `make signoff` | the flow to GDS, `signoff run signoff/cbu.toml` with every check, then the project's scripts (`make signoff-scripts`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, results in build/flow; a stage reruns when the content of its inputs changes; `eco` repairs the routed database and routes the touched nets again |
 | `make views` | hand-off views in build/views from the final database, each read back: GDS, abstract LEF, netlists with and without supply pins, SPEF, SDC and Liberty for each mode and corner (one corner a session), the clock insertion table and the pin table; `views-only` builds them from a database already in build/, `views-check` only reads them back |
-| `make scan-flush`, `occ-sim`, `xcheck`, `clock-tree` | the project's own checks on the final netlist and database; `sim-cases` and `clock-tree-case` run their failing cases |
+| `make scan-flush`, `occ-sim`, `xcheck`, `clock-tree`, `scan-en-fall` | the project's own checks on the final netlist and database; `sim-cases`, `clock-tree-case` and `scan-en-fall-case` run their failing cases |
 | `make bench`, `make sim` | the testbench under `signoff`, or in Verilator alone |
 | `make model` | the Murphi model of the stream pipeline (outside CI) |
 
