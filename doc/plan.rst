@@ -1299,16 +1299,14 @@ detailed wiring in up to five rounds with the route stage's 30% margin. The
 router lost the access to flop reset pins on reset nets that the repair had
 not touched (DRT-1231), so every net with a RESET_B pin is routed again with
 the touched nets, and the route is repeated if a pin still has no access
-point. A net that the incremental global route leaves without any guides
-(153 nets of the first repair session in run 20, never routed) gets strips
-of guides three gcells wide from its driver to each sink, along an L shape
-that stays off the macros, or the widened box where both shapes cross one.
-The result is extracted again and reported in all six views, which is the
-stage's last report. Route, ECO and final stages run at 14 threads. The
-stage first ran end to end in run 20, in 102 minutes (runs/routing.rst).
-In runs 21 and 22, with guides for the unguided nets, the kernel killed its
-detailed router past 45 GB while it read the guides, for a cause not yet
-found.
+point. The nets without wiring then get a global route of their own, in
+which the wiring of every other net is blockage. The capacity that this
+route sees is already net of the routed wires, so its derating is zero.
+With the route stage's 0.2, 34 nets of run 22 took detours of up to 2.6 mm
+for pins 0.4 mm apart. The stage stops if a net is left with neither
+wiring nor guides. The result is extracted again and reported in all six
+views, which is the stage's last report. Route, ECO and final stages run at
+14 threads.
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin
@@ -1317,7 +1315,7 @@ detoured round the crowded pin edge kept the detour in its detailed wire
 and took diodes on the loop (run 17: dout1[24] at 101.3 fF against
 27.56 fF), so the ECO stage's first session takes the wiring off every read
 net whose guides span more than twice its pins' extent plus 100 um, and the
-routing session routes it inside the pins' box.
+routing session routes it again.
 
 Power grid and IR drop
 ----------------------
