@@ -537,6 +537,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 225 (first route), 94 after repair
      - 0 after the route stage
      - 2,842,219 at synthesis (565,911 of cells)
+   * - run 22 from the ECO stage
+     - a7c5e8f (14 threads)
+     - sign-off, SIGNOFF FAIL (stale pending rows and record; slack and electrical open)
+     - -0.233 at ss in func and capture (33 endpoints)
+     - -2.949
+     - +0.053 at ff
+     - 40 (ECO global route)
+     - 0
+     - 3,246,310 (970,002 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
