@@ -10,9 +10,9 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![final layout of run 20, cells coloured by unit](runs/layout.png)
+![final layout of run 22, cells coloured by unit](runs/layout.png)
 
-The picture is run 20's routed layout (scripts/layout_picture.py, cells only):
+The picture is run 22's routed layout (scripts/layout_picture.py, cells only):
 SRAMs hatched in the north-east, the condition tree in green, the sequencer
 control in red, the stream buffers in blue in the west band and south of the
 array, the capture registers in the read channels, the loader in orange, the
@@ -20,10 +20,27 @@ analog front in cyan and clock cells in black.
 
 ## Status
 
-The block is **not signed off**, and no layout of its current RTL has been
-through sign-off. RTL freeze was declared at commit 51121ce (outline and
-areas in the plan, Floorplan), with later changes that the plan lists with
-their reasons.
+The block is **not signed off**. Run 22 is the sign-off run of the current
+RTL, and the layout rows of the table below are its figures. Its stages ran
+at 1580f6e to the clock tree and at 9943015 for the route stage, and it went
+on from its routed database at a7c5e8f through the ECO stage, the final
+stage and sign-off (runs/routing.rst, Run 22 from the ECO stage). RTL
+freeze was declared at commit 51121ce (outline and areas in the plan,
+Floorplan), with later changes that the plan lists with their reasons.
+
+Sign-off of run 22 gave SIGNOFF FAIL. Routing, LVS, parasitics and clocks
+failed only on pending rows for run 20's open nets and clock slew, which
+run 22 no longer shows, and record on figures that moved with the new RTL.
+Those rows were removed at 21b1097, and a second sign-off run of those
+checks and of size, placement, power and exceptions on the same build
+(`signoff run --only ... --record`) passed all eight and recorded the new
+figures in runs/signoff.csv. Setup at ss
+(-0.233 ns on 33 endpoints) and slew at ss and tt remain open, and the
+project's clock-tree script misses seq insertion and skew. Every other
+check passed, among them DRC, LVS, antennas, hold in every mode at every
+corner, port-register skew, clock slew at tt and IR drop, and so did the
+scan flush, OCC and four-state simulations, the final floorplan check and
+the scan_en fall (+5.114 ns).
 
 The current RTL (d341975) updates the stream buffers' held copies of a
 vector one edge after its memory write. Before it, a vector rewritten
@@ -36,29 +53,6 @@ stream model's version-order check fail on the RTL before the change and
 pass on it, at NUM_CONDITIONS 24 and 12, with the workload's figures
 unchanged.
 
-Run 20 (67179a6, the RTL before the change) is the last run through
-sign-off, and the layout rows of the table below are its figures. Its
-verdict was SIGNOFF FAIL on 153 nets that the ECO stage left unrouted, with
-slack, clocks and electrical open. Run 21 (294a519, the same RTL) and run 22
-both stopped in their ECO stage, where the kernel killed the detailed
-router at 45 and 49 GB while it read the guides, with widened boxes (run
-21) and with paths of guides (run 22, c64d02d) for the nets left without a
-global route. The cause of that memory is not found. Run 22
-is the release run of the current RTL (from 9943015). It finished its
-route stage (after repair at global route, setup -0.011 ns
-on 2 endpoints at ss and hold +0.101 ns; detailed route with 0 violations
-in 32 minutes at 6.6 GB), and its ECO stage's sessions of repair ran, but
-its routing session was killed as above, so it has no ECO or sign-off
-figure.
-
-Two checks of the layout were added and have not yet run on a final
-layout: the fall of scan_en before the first capture pulse, timed in
-capture at ss with the maximum-rule SPEF (scripts/scan_en_fall.tcl), with
-the same bound given to the ECO stage's repair and to the hand-off views;
-and the clock insertion and skew check, which now reads the maximum-rule
-SPEF at ss and the minimum-rule SPEF at ff. Read that way, run 20's tree
-misses shift insertion (3.51 ns) and seq skew (0.624 ns).
-
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Vector throughput with branches 8 or more apart | 0 idle cycles | 0 idle cycles in 11,233 vectors | bench +test=workload under `make bench`, 85b9e94 (current RTL) |
@@ -69,25 +63,25 @@ misses shift insertion (3.51 ns) and seq skew (0.624 ns).
 | Output of a rewritten vector (interface, Vector load port) | contents of the transfer from the 13th edge after its acceptance, never back to older contents | rewrite test cases A, B and C pass (16 errors on the RTL before the update); stream model: no error in 11,217,980 states, and the version-order check fails in 7 s on the model before the update | bench on 85b9e94; `make model` on 991e9e0 |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | `make bench`, 85b9e94 |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 85% (17 of 20); the four survivors change values only where the specification leaves them undefined | same |
-| Bench on the netlists | all runs pass | synthesized and final netlists, 24 of 24 items | run 20 (67179a6), the RTL before the update |
-| Logic cells | planned 34,000, bar 68,000 | 39,800 (buffers and ties aside; 43,165 synthesized in all, 13,358 flops and latches) at 24 conditions with the update of held copies; 35,058 before it (run 20) | run 22's synthesis (9943015) |
-| Equivalence, synthesized to final netlist | equal | equal | run 20 (67179a6) |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 12,797 flops (96 to 514 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 20 (67179a6) |
+| Bench on the netlists | all runs pass | synthesized and final netlists, 24 of 24 items | run 22 (ECO onward at a7c5e8f), the sign-off command |
+| Logic cells | planned 34,000, bar 68,000 | 39,790 (buffers and ties aside; 43,157 synthesized in all) at 24 conditions with the update of held copies; 35,058 before it (run 20) | run 22 (ECO onward at a7c5e8f), the sign-off command's size check |
+| Equivalence, synthesized to final netlist | equal | equal | run 22 (ECO onward at a7c5e8f) |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 13,100 flops (96 to 522 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 22 (ECO onward at a7c5e8f) |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
-| Starting utilization | 46% | 46.0% at global placement (609,850 um2 of cells, 2,276,308 um2 of macros); 920,724 um2 of cells on run 20's routed layout | run 9 global placement (CI check), run 20 (67179a6) |
-| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 20 (67179a6) |
-| Setup and hold after repair at global route | 0 | setup +0.003 ns (from -0.657 ns on 50 endpoints), hold +0.101 ns | run 20 route stage |
-| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | func and capture -0.212 ns (14 of 32,149 endpoints, 2.025 ns in all; a stream buffer's fill pointer to its slots); tt +3.82 ns, ff +4.25 ns; shift met (+3.00 ns) | run 20 (67179a6), the sign-off command's layout checks |
-| Hold at sign-off, all corners | 0 | met in every mode: +0.048 ns at ff in func and capture, +0.061 ns in shift | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1,260 pins over 0.5 ns at ss (90 at tt, 50 at ff), the worst SRAM din0[31] at 1.74 ns; SRAM wmask0 pins over the view's 0.04 ns at tt and ff (0.79 ns the worst); capacitance and fanout met; clock pins 155.2 ps at tt on 8 of 12,809 pins against 150 ps | same |
-| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | met: seq_clk 0.302 ns, adc_clk 0.170 ns at ss; test_clk 0.708 ns in shift | same |
-| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | missed: with the ECO stage's maximum-rule SPEF, seq 2.78 to 3.41 ns in func and capture and 2.89 to 3.51 ns in shift (skew 0.624). On the final SPEF at nominal RC, which the check then read: seq 2.70 to 3.32 ns (0.613) and 2.83 to 3.44 ns in shift, adc 1.96 to 2.28 ns, apb 1.12 to 1.22 ns in func; adc 2.62 to 2.94 ns, apb 2.42 to 2.51 ns in shift | scripts/clock_tree.tcl on run 20 (67179a6) |
-| Fall of scan_en to every scan enable pin in capture, ss | 25 ns from the port, 10 ns of it outside | not yet measured on a final layout; on the tree-step database with placement estimates, 18.009 ns at the latest of 15,240 SCE pins, slack +6.317 ns | scripts/scan_en_fall.tcl (2e7518f) on run 22's 4_cts |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at every sink checked, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 20 (67179a6) |
-| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 20 (67179a6); Icarus does not elaborate the RTL |
-| Static IR drop per rail | 3% | 0.30% (4.7 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 20 (67179a6), the sign-off command's layout checks |
-| Power | estimate | 166.9 mW at ss in func (SRAMs at 6 mW each; clock 27.7 mW) | same |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and antennas clean; routing and LVS find 153 open nets | same |
+| Starting utilization | 46% | 46.4% at global placement in CI; 970,002 um2 of cells (51.7%) on run 22's routed layout | CI check, run 22 (ECO onward at a7c5e8f) |
+| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 22 (ECO onward at a7c5e8f) |
+| Setup and hold after repair at global route | 0 | setup -0.011 ns on 2 endpoints (from -1.189 ns on 597), hold +0.101 ns | run 22 route stage (9943015) |
+| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | **missed**: func and capture -0.233 ns (33 of 31,787 endpoints, 2.949 ns in all; the branch table's select to a stream buffer's issue address); tt +3.725 ns, ff +4.214 ns; shift met (+2.994 ns) | run 22 (ECO onward at a7c5e8f), the sign-off command |
+| Hold at sign-off, all corners | 0 | met in every mode: +0.053 ns at ff in capture, +0.084 ns in func and shift | same |
+| Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 594 pins over 0.5 ns at ss and 9 at tt, the worst a condition tree gate input at 1.047 ns; none at ff; capacitance and fanout met; clock pins at most 149.89 ps at tt against 150 ps | same |
+| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | met: seq_clk 0.297 ns, adc_clk 0.157 ns at ss; test_clk 0.746 ns in shift | same |
+| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | **missed** on seq: with the maximum-rule SPEF, seq 3.267 to 3.916 ns in func and capture and 3.356 to 4.005 ns in shift (skew 0.649 ns); adc 1.958 to 2.309 ns in func (2.835 to 3.186 ns in shift) and apb 2.770 to 2.948 ns in shift met | scripts/clock_tree.tcl on run 22 (ECO onward at a7c5e8f) |
+| Fall of scan_en to every scan enable pin in capture, ss | 25 ns from the port, 10 ns of it outside | met: 19.284 ns at the latest of 15,240 SCE pins, slack +5.114 ns, with the maximum-rule SPEF | scripts/scan_en_fall.tcl on run 22 (ECO onward at a7c5e8f) |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at every sink checked, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 22 (ECO onward at a7c5e8f) |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 22; Icarus does not elaborate the RTL |
+| Static IR drop per rail | 3% | 0.31% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 22 (ECO onward at a7c5e8f), the sign-off command |
+| Power | estimate | 173.7 mW at ss in func (SRAMs at 6 mW each; clock 30.0 mW) | same |
+| Routing, DRC, LVS, antennas | clean | clean: 0 router violations and 0 open nets, DRC clean (236 rules), LVS equal (504,999 instances), 0 antenna nets | same |
 
 ## Closed and open
 
@@ -102,9 +96,10 @@ through detailed routing with the flow's repair and antenna repair after
 global routing, an ECO stage on the routed database that repairs in
 sign-off's view, one mode at one corner a session, and repairs antennas on
 the detailed wiring, a filled GDS and the hand-off views, SRAM read nets
-kept direct to their capture flops, the bench on both netlists, DRC and
-antennas clean, hold in every mode at every corner, port-register skew in
-every mode, SRAM read pin capacitance, the floorplan and scan check in CI,
+kept direct to their capture flops, the bench on both netlists, routing,
+LVS, parasitics, DRC and antennas clean, hold in every mode at every
+corner, port-register skew in every mode, clock slew at tt, SRAM read pin
+capacitance, the fall of scan_en in capture, the floorplan and scan check in CI,
 and the project's scan flush, OCC and four-state simulation scripts and
 clock insertion and skew script, each seen failing on its case under
 tests/cases. The scan_en fall script was seen failing on its case
@@ -115,51 +110,44 @@ holds to the specified west-edge order and south-edge groups.
 
 Open (each with a row in signoff/pending where sign-off judges it):
 
-- No layout of the current RTL has been signed off. Run 22 is its release
-  run; the layout rows of the table are run 20's, on the RTL before the
-  update of held copies. The update adds about 4,700 logic cells (39,800
-  against the planned 34,000) after the outline was fixed (46.4% at global
+- Setup at ss, -0.233 ns on 33 endpoints in func and capture in run 22,
+  from the branch table's select in the sequencer control through four
+  wire buffers to a stream buffer's issue address. The ECO stage's repair
+  sessions had estimated +0.022 ns before its routing session re-routed
+  6,745 nets, so a single round of repair does not hold its margin through
+  the routing. A second round of the stage's sessions on run 22's ECO
+  result, tried outside the flow, read -0.343 ns and 638 slew pins after
+  its own routing, with new misses on the APB bridge's paths into the
+  condition tree's clock gates (runs/routing.rst), so the stage stays at
+  one round. Why the routed nets come out slower than the repair's
+  estimates of them is not yet found.
+- The update of held copies adds about 4,700 logic cells (39,790 against
+  the planned 34,000) after the outline was fixed (46.4% at global
   placement in CI). Its update select is decoded once a slot and carried
   along the west band to the slot's 128 bits: run 22's global route read
-  -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50) and
-  -0.011 ns on 2 after it. Decoding the select a cycle earlier into a
-  register copied for each slice is the fix that the path calls for
-  (runs/routing.rst, Run 22); it is an RTL change and has not been made.
-- 153 nets open in run 20 (routing, LVS and parasitics, and the views'
-  readback of its SPEF), made by the ECO stage's first repair session and
-  left without guides by its incremental global route (160 in run 21, 180
-  in run 22). With widened boxes of guides for them (run 21) and with
-  paths of guides (run 22, c64d02d) alike, the ECO stage's detailed router
-  was killed past 45 GB while it read the guides; run 20's, which left them
-  unguided, peaked at about 8 GB. Neither that memory nor why the router
-  leaves those nets unguided is explained yet, and no layout since run 20
-  has finished its ECO stage.
-- Setup at ss, -0.212 ns on 14 endpoints in func and capture in run 20,
-  from a stream buffer's fill count to its slots. The current RTL keeps the
-  fill count one-hot, so that path loses its decode; its routed timing is
-  not yet known.
-- 1,260 slew pins at ss in run 20 (the worst an SRAM write data pin at 1.74
-  ns), of which about 380 lie on the scan enable tree that the ECO stage
-  now repairs, and SRAM write mask pins held to the view's 0.04 ns at tt and
-  ff.
-- 8 register clock pins at 155.2 ps at tt against 150 ps, in the condition
-  tree's gated words.
-- Shift insertion 3.51 ns and seq skew 0.624 ns on run 20 with the
-  maximum-rule SPEF. The route stage's second balance (9f9094b) is not run:
-  on run 22's database its first insert_buffer stopped with EST-0104
-  (inconsistent parasitics state) in every form tried, and the cause is not
-  found (runs/routing.rst). On run 22's router estimates the latest seq
-  terminal lies at 3.55 ns, and on its tree-step database the clock-tree
-  script reads seq 3.362 to 3.771 ns in shift at ss with placement
-  estimates. Five settings of the near tree did not shorten
-  the gated registers' path (review K7). Skew is read as the spread of the
-  derated late arrivals; with the early derate on the earliest sink's own
-  path the tree-step figure of 0.42 ns would read about 0.61 ns (review
-  K9).
-- The fall of scan_en in capture and the clock-tree check on rule-based
-  extraction have not run on a final layout.
-- A release run took 4 h 34 min (run 20), of which the ECO stage took 102
-  minutes and the route stage's repair_design 28.
+  -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50).
+  Decoding the select a cycle earlier into a register copied for each
+  slice is the fix that the path calls for (runs/routing.rst, Run 22); it
+  is an RTL change and has not been made.
+- 594 slew pins at ss and 9 at tt in run 22, the worst in the condition
+  tree (1.047 ns at ss).
+- Seq insertion and skew at ss with the maximum-rule SPEF: 3.916 ns in
+  func and capture, 4.005 ns in shift, skew 0.649 ns, against 3.5 and
+  0.6 ns. The latest sink is a pin capture register. The route stage's
+  second balance (9f9094b) is not run: on run 22's database its first
+  insert_buffer stopped with EST-0104 (inconsistent parasitics state) in
+  every form tried, and the cause is not found (runs/routing.rst). Five
+  settings of the near tree did not shorten the gated registers' path
+  (review K7). Skew is read as the spread of the derated late arrivals;
+  with the early derate on the earliest sink's own path, the tree-step
+  figure of 0.42 ns would read about 0.61 ns (review K9).
+- A release run took 4 h 34 min (run 20). Run 22's ECO stage took 85
+  minutes from the routed database and its sign-off run about 50.
+- Run 22 is a continuation: its stages before the ECO stage ran at
+  9943015 and earlier, and their content keys were rewritten by hand for
+  a7c5e8f, whose constraints differ only by the scan_en bound moved into a
+  file of its own. No release has yet run the current flow from a clean
+  checkout.
 - Four mutants survive, and no directed test can catch them: the read
   copy's enable in rtl/cbu_sequencer.sv, two conditions on the APB
   bridge's read data and the bank 1 read tag's enable in the prefetch unit.
