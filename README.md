@@ -161,6 +161,9 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - The Liberty timing models of `make views` leave out the constraints'
   derates and clock uncertainty (about 0.7 ns optimistic on an input's
   setup at ss on run 17), so they are not fit for sign-off timing yet.
+- The clock insertion table of run 22's views gives seq_clk's latest
+  rising arrival at ss as 10.412 ns, where the clock-tree script reads
+  3.916 ns; the cause has not been looked into (runs/routing.rst).
 - The integration notes (doc/integration.rst) still give run 17's figures,
   with the clock pins and tree that have changed since marked there.
 - The bench never shifts. test_clk gives no pulses in the capture test and
