@@ -1187,9 +1187,11 @@ The NAND legs make the timer infer clock gating checks against the select,
 which changes only while test_clk is low and the functional clock is gated
 off, so the constraints cut those checks at the select pins. The check between
 the gate latch and the clock at each OCC's functional leg is kept. In capture
-each OCC opens its gate two functional periods (20 ns at adc_clk) after its
-synchronizer sees scan_en fall, so the implementation constraints bound
-scan_en to about 10 ns inside the block.
+each OCC passes its first pulse at the fourth functional edge after its
+synchronizer first samples scan_en low, about three periods (30 ns at
+adc_clk) after the fall, so the implementation constraints bound scan_en to
+about 10 ns inside the block. scripts/scan_en_fall.tcl times that bound in
+capture on the final layout.
 
 Clock pins
 ~~~~~~~~~~
@@ -1241,11 +1243,11 @@ route stage, took seq from 3.02 to 3.58 ns (0.56 ns) to 3.13 to 3.54 ns
 (0.41 ns) in func on the router's estimates, which read about 0.12 ns later
 than the extraction (trial g3). Run 21 ran it (102 and 13 cells added),
 but stopped before extraction.
-Run 20, the release of the second design with the K8 test leg and before
-the second balance, reads seq 2.70 to 3.32 ns in func and capture and 2.83
-to 3.44 ns in shift, with 0.613 ns of skew, on its final SPEF, and 3.51 ns
-in shift and 0.624 ns with the ECO stage's maximum-rule SPEF. The trials
-and their figures are in runs/clock_tree.rst.
+Run 22, with the update of held copies and without the second balance,
+reads seq 3.267 to 3.916 ns in func and capture and 3.356 to 4.005 ns in
+shift, with 0.649 ns of skew, on the maximum-rule SPEF at ss, so the seq
+tree misses both targets. Its latest sink is a pin capture register. The
+trials and their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------
