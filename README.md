@@ -125,7 +125,8 @@ Open (each with a row in signoff/pending where sign-off judges it):
   the planned 34,000) after the outline was fixed (46.4% at global
   placement in CI). Its update select is decoded once a slot and carried
   along the west band to the slot's 128 bits: run 22's global route read
-  -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50).
+  -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50), and
+  slot data and address registers are among run 22's 33 sign-off misses.
   Decoding the select a cycle earlier into a register copied for each
   slice is the fix that the path calls for (runs/routing.rst, Run 22); it
   is an RTL change and has not been made.
