@@ -176,7 +176,7 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	  stem=5_4_eco_$${view/:/_}; \
 	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
 	    ECO_INPUT_ODB=$$input ECO_ORIGINAL_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
-	    ECO_REPAIR_DESIGN=$$first ECO_RELEASE_READ_NETS=$$first ECO_OUTPUT_ODB=$$stem.odb || exit 1; \
+	    ECO_REPAIR_DESIGN=$$first ECO_RELEASE_DETOURS=$$first ECO_OUTPUT_ODB=$$stem.odb || exit 1; \
 	  input=$$stem.odb; first=0; \
 	done
 	$(ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_4_eco_$(subst :,_,$(lastword $(ECO_VIEWS))).odb \

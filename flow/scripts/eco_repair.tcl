@@ -34,43 +34,61 @@ source $::env(LAYER_PARASITICS_FILE)
 
 remove_fillers
 
-# SRAM read nets
-# Where the first global route sent a read net round the crowded pin edge
-# of its macro, the detailed wire followed, and antenna repair then loaded
-# the loop with diodes (run 17: dout1[24] of g_bank[0].g_field[2] went
-# 240 um east and back, for 101 fF and 7 diodes). The first session takes
-# the wiring off such a net, and the routing session routes it inside its
-# pins' box. The diodes stay, about 1 fF each: the repair names a new diode
-# after the count of those in the block, so removing any made it reuse a
-# name and stopped it (a segmentation fault in setDiodeLoc).
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set released {}
-if {[env_var_equals ECO_RELEASE_READ_NETS 1]} {
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_sequencer/u_prefetch/capture_data\\?\[\d+\\?\]} [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm D] getNet]
-    set pins [$net getTermBBox]
-    set pin_span [expr {[$pins xMax] - [$pins xMin] + [$pins yMax] - [$pins yMin]}]
-    set x_values [list [$pins xMin] [$pins xMax]]
-    set y_values [list [$pins yMin] [$pins yMax]]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend x_values [$box xMin] [$box xMax]
-      lappend y_values [$box yMin] [$box yMax]
-    }
-    set guide_span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values] \
-      + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
-    if {$guide_span <= 2 * $pin_span + 100 * $dbu || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend released [$net getName]
-  }
+
+# placement estimates
+# They lie under the extraction, so that nets made by repair have a wire
+# (without them, run 9's repair drove 643 fF from a clkbuf_1 that it had
+# sized for none). Against the maximum-rule extraction of run 22's routed
+# database, the slow corner's estimates gave 1.29 times less wire capacitance
+# on the nets that the router had not detoured (1.19 under 20 um, 1.32 from
+# 400 um), and seq_clk endpoints within 0.3 ns of failing read 0.69 ns more
+# slack on them than extracted. With the signal wire's resistance and
+# capacitance scaled by 1.3 that fell to 0.03 ns, so repair now sizes new and
+# changed nets for the wire that routing gives them.
+if {$::env(ECO_CORNER) eq "slow"} {
+  set scene [sta::find_scene slow]
+  set per_um [sta::unit_scale distance]
+  set_wire_rc -corner slow -signal \
+    -resistance [expr {1.3 * [est::wire_signal_resistance $scene] * $per_um / [sta::unit_scale resistance]}] \
+    -capacitance [expr {1.3 * [est::wire_signal_capacitance $scene] * $per_um / [sta::unit_scale capacitance]}]
 }
-puts "eco read nets released: [llength $released]"
+estimate_parasitics -placement
+
+# detoured nets
+# The route stage's global router sent some nets far round crowded gcells
+# (run 22: 1,623 um of wire, 724 um of it on met1, for a two-pin net of the
+# condition tree with pins 350 um apart, and 0.31 pF in place of 0.11 on a
+# seven-pin net of the worst setup path). The first session takes the wiring
+# off every net whose extracted wire capacitance is over 1.5 times its
+# estimate and over 30 fF, and the routing session routes it again. Without
+# the route stage's derating, a global route of run 22's 252 such nets was a
+# third shorter. The SRAM read nets are among them where the router went
+# round their macro's pin edge. Diodes that antenna repair put on a net stay,
+# about 1 fF each, because the repair names a new diode after the count of
+# diodes in the block, and removing any made it reuse a name and stop.
+if {[env_var_equals ECO_RELEASE_DETOURS 1]} {
+  set scene [sta::cmd_scene]
+  set estimates [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    dict set estimates [$net getName] [list $net $sta_net [$sta_net wire_capacitance $scene max]]
+  }
+  read_spef $spef
+  set released 0
+  dict for {name entry} $estimates {
+    lassign $entry net sta_net estimate
+    set extracted [$sta_net wire_capacitance $scene max]
+    if {$extracted > 1.5 * $estimate && $extracted > 30e-15} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  puts "eco detoured nets released: $released"
+}
 
 # nets changed by earlier sessions
 # The SPEF is of the stage's input, so a net that an earlier session split
@@ -111,8 +129,14 @@ if {[env_var_exists_and_non_empty ECO_ORIGINAL_ODB] && $::env(ECO_INPUT_ODB) ne 
     }
   }
 }
-foreach name $released {
-  lappend rewired [sta::find_net $name]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL"} {
+      error "eco_repair.tcl: net [$net getName] not found by the timer"
+    }
+    lappend rewired $sta_net
+  }
 }
 set rewired [lsort -unique $rewired]
 puts "eco nets rewired by earlier sessions: [llength $rewired]"
@@ -125,12 +149,8 @@ proc cbu_read_spef {file} {
 }
 
 # parasitics and constraints
-# Placement estimates lie under the extraction, so that nets made by repair
-# have a wire (without them, run 9's repair drove 643 fF from a clkbuf_1
-# that it had sized for none). The SPEF is read again after the constraints,
-# as sign-off does, because the timer keeps the reduced models that the
-# arrival search made.
-estimate_parasitics -placement
+# The SPEF is read again after the constraints, as sign-off does, because
+# the timer keeps the reduced models that the arrival search made.
 cbu_read_spef $spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
