@@ -107,6 +107,12 @@ write_timing_model -library_name $name -cell_name cbu $views/$name.lib.raw
 # this mode. The OCC control registers run on the free clock ahead of the OCC
 # and are left out. Latest arrivals are read first with the SDC's derates,
 # then earliest and latest without them.
+# The OCC gate latch opens on the clock's falling edge, and the timer carries
+# that edge through the latch and the functional leg's enable input into
+# the whole tree, so run 22's views gave seq_clk a latest rising arrival of
+# 10.412 ns (the falling edge at 6 ns plus 4.4 ns). The enable input's arc
+# is cut here, as in the clock-tree script.
+set_disable_timing -from C -to Y [get_cells {u_seq_occ/u_mux/u_leg0 u_adc_occ/u_mux/u_leg0}]
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set pin_name [get_full_name $pin]
