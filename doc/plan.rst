@@ -1293,8 +1293,15 @@ repairs slew and capacitance. Without that, the scan enable tree of the
 clock gate copies kept 408 pins over the slew limit after run 19's first
 session, and 688 pins were left in all; with it, a repeat of that session
 left 114. Nets
-that an earlier session changed are estimated from placement, so that a
-net made by the repair has a wire. The routing session (flow/scripts/eco.tcl)
+that an earlier session changed, and nets without wiring, are estimated
+from placement, so that a net made by the repair has a wire. At ss the
+estimate's wire resistance and capacitance are 1.3 times the route stage's.
+On run 22's routed database the unscaled estimate gave 1.29 times less wire
+capacitance than the maximum-rule extraction on the nets that the router
+had not detoured, and near-critical seq_clk endpoints read 0.69 ns more
+slack on estimates than extracted (0.03 ns at 1.3). That gap was why run
+22's repair ended at +0.022 ns estimated and routed to -0.233 ns. The
+routing session (flow/scripts/eco.tcl)
 legalizes only new and resized cells, removes the wiring of every net whose
 pins changed or moved, routes those nets again and repairs antennas on the
 detailed wiring in up to five rounds with the route stage's 30% margin. The
@@ -1312,12 +1319,19 @@ views, which is the stage's last report. Route, ECO and final stages run at
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin
-edge, and repair put buffers between pin and flop (7 in run 9). A read net whose global route
-detoured round the crowded pin edge kept the detour in its detailed wire
-and took diodes on the loop (run 17: dout1[24] at 101.3 fF against
-27.56 fF), so the ECO stage's first session takes the wiring off every read
-net whose guides span more than twice its pins' extent plus 100 um, and the
-routing session routes it again.
+edge, and repair put buffers between pin and flop (7 in run 9).
+
+The route stage's global router also sends some nets far round crowded
+gcells, and the detailed wire follows. On run 22 a two-pin net of the
+condition tree with pins 350 um apart had 1,623 um of wire, 724 um of it on
+met1, and a seven-pin net on the worst setup path had 0.31 pF of wire
+against an estimate of 0.11 pF. The ECO stage's first session therefore
+takes the wiring off every signal net whose extracted wire capacitance is
+more than 1.5 times its scaled estimate and more than 30 fF (285 nets on
+run 22's routed database, SRAM read nets among them), and the routing
+session routes them again. In a trial on run 22's routed database, a global
+route at zero derating of the 252 nets over twice their unscaled estimate
+was about a third shorter than their old wires.
 
 Power grid and IR drop
 ----------------------

@@ -183,9 +183,6 @@ cbu_report "before repair"
 if {![env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
   report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 3
 } else {
-  # Buffers stay in place. In the stage's earlier single session, removing
-  # one that repair had just inserted stopped the incremental route
-  # (GRT-0703), and removal across sessions has not been tried.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
     # test_mode and scan_en are constant in every mode, and repair passes
@@ -225,7 +222,13 @@ if {![env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
     report_checks -path_delay max -fall_from [get_ports scan_en] -format full -fields {slew cap fanout} -digits 3
     set_case_analysis $scan_en_value [get_ports scan_en]
   }
-  repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+
+  # Setup repair may remove buffers. Run 22's worst paths crossed the south
+  # band on chains of a dozen buf_2 wire buffers about 100 um apart (the slot
+  # select of a stream buffer, 5.8 ns from x = 330 to 1,490 um), which sizing
+  # alone left at -0.250 ns after the first session on run 22's routed
+  # database, and with removal allowed at -0.032 ns (13 buffers removed).
+  repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 -skip_last_gasp
   repair_timing -hold -verbose -hold_margin 0.05 -max_buffer_percent 5
   cbu_report "after repair, estimated parasitics on the changed nets"
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT_ODB)
