@@ -150,43 +150,56 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 	touch $@
 
 # ECO stage
-# The routed database is extracted and repaired in each of sign-off's modes
-# at each corner, one view a session, each from the last one's database. A
-# routing session then routes the changed nets and repairs antennas, and the
-# result is extracted and timed again in every view for the stage's report.
+# Each round extracts its input database and repairs it in each of
+# sign-off's modes at each corner, one view a session, each from the last
+# one's database. A routing session then routes the changed nets and repairs
+# antennas. The first round starts from the route stage's database and
+# estimates the wire of every net that it changes. The second repairs what
+# the extraction of the first round's wiring still shows (run 23: -0.189 ns
+# of setup slack and 358 slew pins at ss, where the first round had
+# estimated -0.032 ns and 10 pins). The result is extracted and timed again
+# in every view for the stage's report.
 ECO_EXTRACT = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
 ECO_REPAIR = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	CBU_SCAN_EN_SDC_FILE=$(abspath $(FLOW_SCAN_EN_SDC))
 ECO = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_VIEWS = func:slow capture:slow shift:slow func:fast capture:fast shift:fast
+ECO_ROUNDS = 1 2
 # Each diode_2 raises a met4 side-area limit by about 174, and one repair adds
 # at most 11 diodes a pin. Run 10's last three SRAM data nets, with long met4
 # runs up the macro channel, were short by 11 to 19 diodes after three rounds.
 ECO_ARGS = ECO_ANTENNA_ROUNDS=5
 
 $(FLOW_KEYS)/eco.key: $(FLOW_KEYS)/route.done flow-keys-force
-	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS) $(FLOW_SCAN_EN_SDC); echo '$(FLOW_ARGS) $(ROUTE_THREADS) $(ECO_ARGS) $(ECO_VIEWS)'; } | sha256sum >$@.new
+	@{ cat $(FLOW_KEYS)/route.key $(ECO_INPUTS) $(FLOW_SCAN_EN_SDC); echo '$(FLOW_ARGS) $(ROUTE_THREADS) $(ECO_ARGS) $(ECO_VIEWS) $(ECO_ROUNDS)'; } | sha256sum >$@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
-	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_INPUT_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco
-	input=5_3_fillcell.odb; first=1; \
-	for view in $(ECO_VIEWS); do \
-	  stem=5_4_eco_$${view/:/_}; \
-	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
-	    ECO_INPUT_ODB=$$input ECO_ORIGINAL_ODB=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco \
-	    ECO_REPAIR_DESIGN=$$first ECO_RELEASE_DETOURS=$$first ECO_OUTPUT_ODB=$$stem.odb || exit 1; \
-	  input=$$stem.odb; first=0; \
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_9_* $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_*
+	original=5_3_fillcell.odb; \
+	for round in $(ECO_ROUNDS); do \
+	  prefix=5_$$((round + 3))_eco; \
+	  output=$${prefix}_routed.odb; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then output=5_route.odb; fi; \
+	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=$${prefix}_extract ECO_INPUT_ODB=$$original ECO_SPEF_STEM=$$prefix || exit 1; \
+	  input=$$original; first=1; \
+	  for view in $(ECO_VIEWS); do \
+	    stem=$${prefix}_$${view/:/_}; \
+	    $(ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
+	      ECO_INPUT_ODB=$$input ECO_ORIGINAL_ODB=$$original ECO_SPEF_STEM=$$prefix \
+	      ECO_REPAIR_DESIGN=$$first ECO_RELEASE_DETOURS=$$first ECO_OUTPUT_ODB=$$stem.odb || exit 1; \
+	    input=$$stem.odb; first=0; \
+	  done; \
+	  $(ECO) RUN_LOG_NAME_STEM=$$prefix ECO_INPUT_ODB=$$input ECO_ORIGINAL_ODB=$$original \
+	    $(ECO_ARGS) ECO_OUTPUT_ODB=$$output || exit 1; \
+	  test -f $(FLOW_RESULTS)/$$output || exit 1; \
+	  original=$$output; \
 	done
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT_ODB=5_4_eco_$(subst :,_,$(lastword $(ECO_VIEWS))).odb \
-		ECO_ORIGINAL_ODB=5_3_fillcell.odb $(ECO_ARGS) ECO_OUTPUT_ODB=5_route.odb
-	test -f $(FLOW_RESULTS)/5_route.odb
-	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_5_eco
+	$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_9_eco_extract ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_9_eco
 	pids=; \
 	for view in $(ECO_VIEWS); do \
-	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=5_5_eco_$${view/:/_} ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
-	    ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_5_eco NUM_CORES=1 >/dev/null & pids="$$pids $$!"; \
+	  $(ECO_REPAIR) RUN_LOG_NAME_STEM=5_9_eco_$${view/:/_} ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \
+	    ECO_INPUT_ODB=5_route.odb ECO_SPEF_STEM=5_9_eco NUM_CORES=1 >/dev/null & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
 	touch $@

@@ -36,6 +36,28 @@ remove_fillers
 
 set block [ord::get_db_block]
 
+# sedfxtp_4
+# At ss its output falls 0.29 to 0.33 ns later than the sedfxtp_2's up to
+# 0.1 pF, and its slower edge is slower than the sedfxtp_2's up to about
+# 0.25 pF. Thirty of run 23's 41 failing endpoints at ss were reached from
+# one of them (update_address[7] of the prefetch, 1.60 ns clock to Q for
+# 36 fF), and with the 215 sedfxtp_4 cells swapped to sedfxtp_2 on its
+# extracted database the worst setup slack went from -0.189 to -0.100 ns.
+# The first session swaps them, and no session uses the cell. The swap is
+# made in the database before any parasitics are read, since the estimator
+# stops on a cell replaced by the timer once it holds the SPEF (EST-0104).
+if {[env_var_equals ECO_REPAIR_DESIGN 1] && [env_var_exists_and_non_empty ECO_OUTPUT_ODB]} {
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__sedfxtp_2]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sedfxtp_4"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "eco sedfxtp_4 cells swapped to sedfxtp_2: $swapped"
+}
+
 # placement estimates
 # They lie under the extraction, so that nets made by repair have a wire
 # (without them, run 9's repair drove 643 fF from a clkbuf_1 that it had
@@ -166,6 +188,8 @@ cbu_read_spef $spef
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+set_dont_use sky130_fd_sc_hd__sedfxtp_4
 
 proc cbu_report {label} {
   puts "eco $::env(ECO_MODE) $::env(ECO_CORNER) $label"
