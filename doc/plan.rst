@@ -1286,7 +1286,13 @@ loaded, as before, run 17's final database timed scan_in from a register
 0.33 ns later than sign-off's and read hold +0.190 ns where sign-off found
 -0.138 ns; in one session a mode, the stage's report agrees with sign-off
 within 0.5 ps on every endpoint compared. Each session repairs setup and
-hold with margins of 50 ps, and the first also slew and capacitance. The
+hold with margins of 50 ps, and the first also slew and capacitance.
+Setup repair may remove buffers, because chains of wire buffers about 100
+um apart crossed the south band on run 22's worst paths, and sizing alone
+left its first session at -0.250 ns where removal reached -0.032 ns. No
+session uses the sedfxtp_4, whose output at ss falls about 0.3 ns later
+than the sedfxtp_2's at the loads that it drives, and the first session
+swaps every sedfxtp_4 to the sedfxtp_2 before it repairs. The
 repair passes over the nets of a constant, and test_mode and scan_en are
 constant in every mode, so the first session lifts their constants while it
 repairs slew and capacitance. Without that, the scan enable tree of the
@@ -1313,8 +1319,11 @@ which the wiring of every other net is blockage. The capacity that this
 route sees is already net of the routed wires, so its derating is zero.
 With the route stage's 0.2, 34 nets of run 22 took detours of up to 2.6 mm
 for pins 0.4 mm apart. The stage stops if a net is left with neither
-wiring nor guides. The result is extracted again and reported in all six
-views, which is the stage's last report. Route, ECO and final stages run at
+wiring nor guides. The stage makes two such rounds of extraction, repair
+sessions and routing. The second starts from the first round's routed
+database and its extraction, so that only the nets that the second round
+changes rest on estimates. The result is extracted again and reported in
+all six views, which is the stage's last report. Route, ECO and final stages run at
 14 threads.
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route

@@ -546,6 +546,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 40 (ECO global route)
      - 0
      - 3,246,310 (970,002 of cells)
+   * - run 23 from the ECO stage, estimates scaled and detours routed again
+     - aefe349 (14 threads), stages before it from run 22
+     - sign-off, SIGNOFF FAIL (record on one moved figure; slack and electrical open)
+     - -0.189 at ss in func and capture (41 endpoints)
+     - -3.380
+     - +0.053 at ff
+     - 
+     - 0
+     - 3,250,173 (973,865 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
