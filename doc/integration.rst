@@ -9,13 +9,22 @@ and full scan. What the block does at its ports and registers is defined in
 the interface specification. These notes give what the chip needs to place,
 supply, clock, time and test it.
 
-The block is not signed off. The figures below come from run 17, the release
-run of commit 73ade2f (``make signoff`` from a clean checkout), whose
-sign-off verdict is SIGNOFF OPEN with the misses listed under Known
-limitations and open items. Each figure names its source. Figures that rest
-on the typical-only SRAM view are marked as estimates, as are the plan's own
-figures, and a figure that no report of run 17 gives is stated as not
-measured.
+The block is not signed off. The figures below come from run 23, the release
+run of commit aefe349 (``make signoff``). Its stages up to the clock tree
+ran at 1580f6e and its route stage at 9943015, and they were kept because
+their content keys were unchanged at aefe349. The ECO stage, the final
+stage, sign-off and the project's scripts ran at aefe349. Each figure names
+its source. Figures that rest on the typical-only SRAM view are marked as
+estimates, as are the plan's own figures, and a figure that no report of
+run 23 gives is stated as not measured on run 23.
+
+Sign-off of run 23 gave SIGNOFF FAIL. Slack and electrical are open, with
+the misses listed under Known limitations and open items. The record check
+failed on one figure that moved, the count of excepted endpoints (83,412
+against 83,444 recorded). Every other sign-off check passed. Of the
+project's scripts, the clock-tree check failed on seq insertion and skew at
+ss, and the scan flush, the OCC simulation, the four-state check, the
+scan_en fall and the final floorplan check passed.
 
 Outline
 -------
@@ -24,7 +33,7 @@ The block is a rectangle of 1.6:1 with its long edge to the west. The macros
 form a two-by-four array in the north-east of the core, and the logic fills
 a band along the west edge and the region south of the array.
 
-.. list-table:: Outline of run 17 (73ade2f), from the final database
+.. list-table:: Outline, run 23 (aefe349), final database
    :header-rows: 1
 
    * - Item
@@ -42,7 +51,7 @@ a band along the west edge and the region south of the array.
 
 No chip wiring may cross the block, because its signals use met1 to met4
 and its grid covers the core with met4 and met5 straps. The sign-off routing
-check of run 17 found no signal net above met4, and the final floorplan
+check of run 23 found no signal net above met4, and its final floorplan
 check found no signal shape on met5.
 
 Pins
@@ -50,11 +59,12 @@ Pins
 
 Signal pins lie on the west and south edges only. The west edge holds the
 wide data interfaces in the order of the interface specification (Ports),
-and the floorplan check of run 17 found its 446 pins in that order. The
-south edge holds the clocks, resets, test controls, events, APB and scan
-pins, with the seq_clk and adc_clk pins each beside their OCC.
+and the final floorplan check of run 23 found its 446 pins in that order.
+The south edge holds the clocks, resets, test controls, events, APB and scan
+pins in seven groups. The seq_clk and adc_clk pins are placed from the sinks
+of their domains (the plan, Clock pins), and test_clk lies beside seq_clk.
 
-.. list-table:: Pin edges and layers, run 17 (73ade2f)
+.. list-table:: Pin edges and layers, run 23 (aefe349)
    :header-rows: 1
 
    * - Edge
@@ -81,7 +91,7 @@ pins, with the seq_clk and adc_clk pins each beside their OCC.
 The groups lie as follows. Positions are pin centres, y from the south edge
 for the west pins and x from the west edge for the south pins.
 
-.. list-table:: Pin groups, run 17 (73ade2f)
+.. list-table:: Pin groups, run 23 (aefe349), positions from run 22's pin table
    :header-rows: 1
 
    * - Group
@@ -104,49 +114,51 @@ for the west pins and x from the west edge for the south pins.
      - y 1,044.82 to 30.94
    * - adc_rst_n, adc_clk
      - south
-     - x 143.75, 150.65
+     - x 140.99, 147.89
    * - test_mode, test_clk, scan_en
      - south
-     - x 426.19, 433.09, 439.99
+     - x 898.61, 905.51, 912.41
    * - seq_clk, seq_rst_n
      - south
-     - x 715.99, 722.89
+     - x 933.11, 940.01
    * - evt_valid, evt_taken, evt_entry[0] to [3]
      - south
-     - x 762.45 to 796.95
+     - x 960.71 to 995.21
    * - apb_clk, apb_rst_n
      - south
-     - x 972.67, 979.57
+     - x 1,015.91, 1,022.81
    * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata,
        apb_pready, apb_pslverr
      - south
-     - x 1,000.27 to 1,552.27
+     - x 1,043.51 to 1,595.51
    * - scan_in[i] and scan_out[i], alternating from i = 0
      - south
      - x 1,616.21 to 1,968.11
 
-The position of each port as built is in the pin table, build/views/pins.*,
+No hand-off views were built from run 23. Run 23 kept the floorplan and pins
+of run 22, so the positions above are those of run 22's pin table. The
+final floorplan check of run 23 passed the west-edge order and the
+south-edge groups, and the 594 signal pins of run 23's final database, as
+the sign-off command exported it, lie at exactly the positions of run 22's
+table. The same check placed seq_clk at x = 933 um against 968 um for the
+point nearest the farthest seq sink, adc_clk at 148 um against 149 um, and
+apb_clk at 1,016 um against 1,128 um for the centroid of the apb domain.
+
+The position of each port as built is in the pin table, build/views/pins.txt,
 which scripts/pin_table.tcl writes from the final database with the other
 hand-off views. The pin table and the abstract LEF are the references for
 the chip's pin assignment. The groups above are only a guide.
 
-The south groups move with the clock pins. From commit 209d2ed the seq_clk
-pin sits where the farthest seq sink is nearest (about x = 930 um), and
-from 7a2e466 the test group lies 40 um west of it, beside seq_clk, so run
-17's positions above no longer hold for the current design. Its pin table
-comes from the next release run.
-
 Supply
 ------
 
-The supply nets are VPWR and VGND. As built in
-run 17, the grid has met1 rails on the cell rows, 1.6 um met4 straps every
-27.14 um and 1.6 um met5 straps that run east-west over the full width of
-the die. Each net has a met5 strap every 27.2 um, and the two nets
-alternate 13.6 um apart. The met5 straps cross the macros and join each
-SRAM ring through via4.
+The supply nets are VPWR and VGND. As built in run 23, the grid has met1
+rails on the cell rows, 1.6 um met4 straps every 27.14 um and 1.6 um met5
+straps that run east-west over the full width of the die. Each net has a
+met5 strap every 27.2 um, and the two nets alternate 13.6 um apart. The met5
+straps cross the macros and join each SRAM ring through via4.
 
-.. list-table:: met5 straps and supply pins, run 17 (73ade2f)
+.. list-table:: met5 straps and supply pins, run 23 (aefe349), final database
    :header-rows: 1
 
    * - Net
@@ -164,14 +176,16 @@ SRAM ring through via4.
 
 The block has no supply pin on the north or south edge and none inside the
 outline. The chip must feed every met5 strap at both its west and its east
-end. The IR-drop figure below assumes an ideal supply at each of those
-points, 0.80 um inside the die edge (x = 0.80 and 1,997.60 um) at each strap
-centre. The points are listed in signoff/cbu.toml under [power], where
-scripts/power_sources.tcl prints them from the floorplanned database. A chip
-that feeds fewer points is not covered by the figure, and the drop with one
-end fed was not measured.
+end. Each supply pin holds a 1.6 um square at the die edge, centred 0.80 um
+inside the die (x = 0.80 and 1,997.60 um) at the strap centre, and the
+IR-drop figure below assumes an ideal supply at each of those points. The
+pin table lists the pin and its square as two rows, so it has 468 VGND and
+464 VPWR rows. The points are listed in signoff/cbu.toml under [power],
+where scripts/power_sources.tcl prints them from the floorplanned database.
+A chip that feeds fewer points is not covered by the figure, and the drop
+with one end fed was not measured on run 23.
 
-.. list-table:: Static IR drop, run 17 (73ade2f), ss_100C_1v60, func
+.. list-table:: Static IR drop, run 23 (aefe349), ss_100C_1v60, func (estimate)
    :header-rows: 1
 
    * - Net
@@ -179,21 +193,21 @@ end fed was not measured.
      - Limit (the specification's 3%)
      - Worst at
    * - VPWR
-     - 4.86 mV (0.304%)
+     - 4.90 mV (0.306%)
      - 48 mV
      - SRAM g_bank[1].g_field[2] at (752.79, 1,393.33) um
    * - VGND
-     - 4.80 mV (0.300%)
+     - 4.84 mV (0.303%)
      - 48 mV
      - same
 
-The limit is the block's share, counted from its supply pins. The
-chip's drop up to those pins adds to it. The power behind the drop is
-164.4 mW at ss in func with the activity of the bench's workload run, of
-which 85.1 mW is in the macros and 26.7 mW in the clock tree (run 17,
-sign-off power check). Both figures are estimates, because the macro power
-comes only from its typical Liberty view and the specification's 6 mW a
-macro, and glitch power is left out.
+The limit is the block's share, counted from its supply pins. The chip's
+drop up to those pins adds to it. The power behind the drop is 173.7 mW at
+ss in func with the activity of the bench's workload run, of which 85.0 mW
+is in the macros and 30.0 mW in the clock tree (run 23, sign-off power
+check). Both figures are estimates, because the macro power comes only from
+its typical Liberty view and the specification's 6 mW a macro, and glitch
+power is left out.
 
 Clocks
 ------
@@ -204,16 +218,18 @@ cycle, because the SRAM read data follows its falling edge and the
 constraints place that edge at 6.0 ns.
 
 seq_clk and adc_clk each drive the OCC beside their pin, apb_clk drives the
-apb clock multiplexer, and test_clk reaches all three multiplexers. A buffer
-trunk runs from each OCC multiplexer to its domain's tree. The table gives
-the late arrival of the active edge from the clock pin to each flop and SRAM
-clock pin, as scripts/clock_tree.tcl measured it on the final database of
-run 17 with its SPEF.
-The seq domain holds 10,103 sinks (16 of them SRAM clock pins), adc 2,566
-and apb 96. The specification's limits are 3.5 ns of insertion delay and
-0.6 ns of skew at ss.
+apb clock multiplexer, and test_clk reaches the test leg of all three
+multiplexers. Each multiplexer drives the tree of its domain. The table
+gives the late arrival of the active edge from the clock pin to each flop
+and SRAM clock pin, derated as the constraints set, as scripts/clock_tree.tcl
+measured it on the final database of run 23. The script reads a SPEF
+extracted with the kit's maximum rules at ss and one extracted with its
+minimum rules at ff, as the hand-off views are, and refuses a SPEF that
+names no rules. The seq domain holds 10,454 sinks (16 of them SRAM clock
+pins), adc 2,566 and apb 96. The specification's limits are 3.5 ns of
+insertion delay and 0.6 ns of skew at ss.
 
-.. list-table:: Clock insertion delay, run 17 (73ade2f), ns, skew in brackets
+.. list-table:: Clock insertion delay, run 23 (aefe349), clock-tree script, ns, skew in brackets
    :header-rows: 1
 
    * - Mode
@@ -224,66 +240,63 @@ and apb 96. The specification's limits are 3.5 ns of insertion delay and
    * - func
      - seq
      - seq_clk
-     - 5.557 to 6.592 (1.035)
-     - 2.139 to 2.573 (0.434)
+     - 3.272 to 3.914 (0.641)
+     - 1.224 to 1.463 (0.239)
    * - func
      - adc
      - adc_clk
-     - 3.572 to 3.763 (0.191)
-     - 1.326 to 1.453 (0.127)
+     - 1.956 to 2.307 (0.351)
+     - 0.711 to 0.892 (0.182)
    * - func
      - apb
      - apb_clk
-     - 1.098 to 1.113 (0.015)
-     - 0.411 to 0.420 (0.009)
+     - 1.078 to 1.259 (0.182)
+     - 0.405 to 0.485 (0.081)
    * - shift
      - seq
      - test_clk
-     - 5.572 to 6.607 (1.035)
-     - 2.177 to 2.611 (0.434)
+     - 3.375 to 4.016 (0.641)
+     - 1.267 to 1.506 (0.239)
    * - shift
      - adc
      - test_clk
-     - 3.734 to 3.925 (0.191)
-     - 1.421 to 1.548 (0.127)
+     - 2.832 to 3.184 (0.351)
+     - 1.048 to 1.230 (0.182)
    * - shift
      - apb
      - test_clk
-     - 5.797 to 5.813 (0.015)
-     - 2.121 to 2.130 (0.009)
+     - 2.767 to 2.949 (0.182)
+     - 1.031 to 1.112 (0.081)
    * - capture
      - seq
      - seq_clk
-     - 5.557 to 6.592 (1.035)
-     - 2.139 to 2.573 (0.434)
+     - 3.272 to 3.914 (0.641)
+     - 1.224 to 1.463 (0.239)
    * - capture
      - adc
      - adc_clk
-     - 3.572 to 3.763 (0.191)
-     - 1.326 to 1.453 (0.127)
+     - 1.956 to 2.307 (0.351)
+     - 0.711 to 0.892 (0.182)
    * - capture
      - apb
      - test_clk, idle
-     - 5.797 to 5.813 (0.015)
-     - 2.121 to 2.130 (0.009)
+     - 2.767 to 2.949 (0.182)
+     - 1.031 to 1.112 (0.081)
 
-The OCC multiplexer output is at 1.240 ns (seq) and 1.096 ns (adc) at ss in
-func, and the ten OCC control registers, which belong to no domain, are
-clocked at 0.460 to 0.603 ns. At ss the seq domain misses both limits in
-all three modes, the adc domain misses the insertion limit, and the apb
-domain misses it in shift and capture. The script runs the slow and fast
-corners only, and the insertion range at tt_025C_1v80 was not measured.
-Run 17's figures were read from the one SPEF that the final stage writes,
-extracted at nominal RC, at both corners. The script now reads a SPEF
-extracted with the kit's maximum rules at ss and one extracted with its
-minimum rules at ff, as the hand-off views are, and refuses a SPEF that
-names no rules.
+At ss in func the multiplexer outputs are at 0.818 ns (seq), 0.583 ns (adc)
+and 0.415 ns (apb). The twelve clock pins of the two OCCs ahead of their
+gates (ten control registers and two gate latches), which belong to no
+domain, are clocked at 0.502 to 0.600 ns. At ss the seq domain misses both
+limits in all three modes, and the adc and apb domains meet them. The
+latest seq sink is u_pin_match capture[7] in every mode. The script runs the
+slow and fast corners only, and the insertion range at tt_025C_1v80 was not
+measured on run 23.
 
 Port timing counts from the mean clock arrival at the port registers of a
 domain, which the sign-off clocks check gives at every corner. The spread is
 the largest offset of a port register from that mean.
 
-.. list-table:: Port registers, run 17 (73ade2f), sign-off clocks check, ns
+.. list-table:: Port registers, run 23 (aefe349), sign-off clocks check, ns
    :header-rows: 1
 
    * - Mode
@@ -295,32 +308,32 @@ the largest offset of a port register from that mean.
    * - func and capture
      - seq_clk
      - 447
-     - 6.033 / 3.309 / 2.157
-     - 0.526 / 0.266 / 0.160
+     - 3.435 / 1.917 / 1.288
+     - 0.293 / 0.171 / 0.106
      - 0.5
    * - func and capture
      - adc_clk
      - 145
-     - 3.604 / 1.975 / 1.311
-     - 0.088 / 0.059 / 0.040
+     - 2.041 / 1.142 / 0.775
+     - 0.159 / 0.099 / 0.073
      - 0.5
    * - func
      - apb_clk
      - 86
-     - 1.072 / 0.581 / 0.389
-     - 0.009 / 0.006 / 0.005
+     - 1.151 / 0.649 / 0.441
+     - 0.124 / 0.079 / 0.057
      - 1.2
    * - shift
      - test_clk
      - 726
-     - 5.572 / 3.085 / 2.010
-     - 1.914 / 1.069 / 0.687
+     - 3.396 / 1.906 / 1.279
+     - 0.762 / 0.437 / 0.301
      - 1.2
    * - capture
      - test_clk (apb)
      - 86
-     - 5.522 / 2.913 / 1.946
-     - 0.009 / 0.006 / 0.005
+     - 2.757 / 1.547 / 1.035
+     - 0.124 / 0.079 / 0.057
      - 1.2
 
 Port budgets
@@ -330,11 +343,11 @@ The outside share of each interface is the interface specification's
 (Ports), with its driver, load and 0 ns input hold. The block keeps the rest
 of the period less a setup uncertainty of 3%, as derived in the plan
 (Timing budgets, Port budgets), and both sides count from the mean arrival
-in the table above. The slack columns are run 17's sign-off figures at the
-ports, the setup slack at ss over all modes and the hold slack at the worst
-mode and corner.
+in the table above. The slack columns are run 23's sign-off figures at the
+ports, the worst setup slack at ss over all modes and the worst hold slack
+over all modes and corners. Every port meets its share on run 23.
 
-.. list-table:: Port budgets and run 17 (73ade2f) slack, ns
+.. list-table:: Port budgets and slack, run 23 (aefe349), ns
    :header-rows: 1
 
    * - Interface
@@ -345,73 +358,69 @@ mode and corner.
    * - vload_valid, vload_addr, vload_data
      - seq_clk
      - 6.24
-     - -0.063 (vload_data[62], func and capture)
-     - +0.006 (shift, ff)
+     - +1.218 (vload_valid, func and capture)
+     - +0.128 (vload_data[127], shift, ff)
    * - vload_ready
      - seq_clk
      - 6.24
-     - +2.742
-     - +1.130 (func, ff)
+     - +4.071 (func and capture)
+     - +0.632 (func and capture, ff)
    * - vout_valid, vout_data
      - seq_clk
      - 6.84
-     - +3.681
-     - +0.216 (func, ff)
+     - +2.499 (vout_data[50], func and capture)
+     - +0.415 (func and capture, ff)
    * - pcap_data
      - seq_clk
      - 5.64
-     - +2.093
-     - +0.151 (shift, ff)
+     - +2.405 (func and capture)
+     - +0.091 (pcap_data[5], shift, ff)
    * - evt_valid, evt_taken, evt_entry
      - seq_clk
      - 5.64
-     - +3.897
-     - +0.359 (func, ff)
+     - +2.322 (func and capture)
+     - +0.619 (func and capture, ff)
    * - adc_valid, adc_data
      - adc_clk
      - 5.70
-     - +2.428
-     - +0.041 (func, ff)
+     - +2.938 (func and capture)
+     - +0.094 (adc_data[11], func and capture, ff)
    * - APB inputs
      - apb_clk, test_clk in shift and capture
      - 18.8
-     - +14.007 (shift)
-     - -0.023 (apb_paddr[2], capture, ff)
+     - +13.485 (apb_penable, shift)
+     - +0.053 (apb_pwdata[3], capture, ff)
    * - APB outputs
      - apb_clk, test_clk in shift and capture
      - 18.8
-     - +16.064
-     - +0.295 (shift, ff)
+     - +16.824 (func and capture)
+     - +0.139 (shift, ff)
    * - scan_in
      - test_clk
      - 28.8
-     - +22.405 (shift)
-     - -0.138 (scan_in[11], shift, ss)
+     - +22.881 (shift)
+     - +0.145 (scan_in[10], shift, ff)
    * - scan_out
      - test_clk
      - 28.8
-     - +24.168 (shift)
-     - +0.391 (shift, ff)
+     - +23.496 (shift)
+     - +0.224 (shift, ff)
    * - scan_en, shift
      - test_clk
      - 28.8
-     - not measured
-     - not measured
+     - not measured on run 23
+     - not measured on run 23
    * - scan_en, fall in capture
      - test_clk
      - bound of 25.0, of which 10.0 outside
-     - +5.114 (run 22, 19.284 at the latest of 15,240 pins)
+     - +5.002 (19.407 at the latest of 15,240 pins)
      - none, bound only
 
-The vload inputs miss their share by 63 ps at ss. scan_in[11] and
-scan_in[14] miss hold in shift at every corner (-0.138 ns at ss, -0.074 ns
-at tt, -0.078 ns at ff), and apb_paddr[2] misses hold by 23 ps at ff in
-capture. The constraints time the APB ports to test_clk in capture, though
-test_clk stays low there and the APB slave takes no access in test mode, so
-the capture miss has no effect. Until the block is repaired, the chip can
-cover the scan_in misses by holding those inputs for at least the missing
-time after the clock edge at the mean arrival. Run 17 gives no slack for scan_en, because sign-off holds
-scan_en constant in each mode. The resets and test_mode have no budget.
+In func and capture the constraints only bound the scan pins with a 10 ns
+maximum delay, which run 23 meets by 1.350 ns at the least (scan_in[25],
+capture, ss). Run 23 gives no slack for scan_en in shift, because sign-off
+holds scan_en constant in each mode. The resets and test_mode have no
+budget.
 
 In capture the fall of scan_en must reach every scan enable pin (SCE of
 the scan flops and of the sdlclkp clock gates) before the first capture
@@ -419,11 +428,13 @@ pulse, which each OCC passes about three functional periods after its
 synchronizer first samples scan_en low. The constraints bound the fall
 from scan_en as the table above gives it. The bound counts the outside
 delay and the test_clk arrival at the reference register, which leaves the
-block about 10 ns. scripts/scan_en_fall.tcl (``make scan-en-fall``) times the fall on
-the final database at ss with the maximum-rule SPEF, in capture with
-scan_en free, and fails where a pin is over the bound or cannot be timed.
-The chip can check the same fall with the scan_en fall constraints of the
-hand-off views (see Hand-off views).
+block about 10 ns. scripts/scan_en_fall.tcl (``make scan-en-fall``) times
+the fall on the final database at ss with the maximum-rule SPEF, in capture
+with scan_en free, and fails where a pin is over the bound or cannot be
+timed. On run 23 it timed all 15,240 pins (13,100 scan flops and 2,140
+sdlclkp gates), with the latest at u_prefetch capture_data[191]. The chip
+can check the same fall with the scan_en fall constraints of the hand-off
+views (see Hand-off views).
 
 Resets
 ------
@@ -433,12 +444,13 @@ interface specification's (Clocks and resets). The minimum length assumes
 that seq_clk, adc_clk and apb_clk run at their nominal periods while the
 reset is low, as the plan derives it (Resets). The bench holds each reset
 low for that minimum length, and its reset runs pass on the RTL and on the
-synthesized and final netlists of run 17. After 400 ns of reset the
-four-state check (scripts/xcheck.py) found no unknown value in 989 samples of
-the control outputs on the synthesized netlist of run 17. Recovery and
-removal are met in all modes and corners of run 17. The worst recovery slack is
-+4.406 ns in shift and capture at ss, and the worst removal slack +0.178 ns
-in func at ff.
+synthesized and final netlists of run 23. After 400 ns of reset the
+four-state check (scripts/xcheck.py) found no unknown value in 989 samples
+of the control outputs on the synthesized netlist of run 23. Recovery and
+removal are met in all modes and corners of run 23. The worst recovery
+slack is +5.642 ns in shift and capture at ss, and the worst removal slack
++0.239 ns in func at ff. Removal is timed in func only, because the
+constraints cut hold from the reset pins.
 
 In shift and capture each reset bypasses its synchronizer and reaches the
 registers straight from its pin. The chip's test controller must therefore
@@ -458,10 +470,10 @@ Scan chains
 
 The block has 26 chains. Chain i runs from scan_in[i] to scan_out[i], and no
 chain leaves its clock domain. All registers are on chains except the ten
-control registers of the two OCCs, 12,749 flops in all. The SRAM macros are
+control registers of the two OCCs, 13,100 flops in all. The SRAM macros are
 outside the scan test, and their read data is unknown in capture.
 
-.. list-table:: Scan chains, run 17 (73ade2f)
+.. list-table:: Scan chains, run 23 (aefe349)
    :header-rows: 1
 
    * - Chains and ports
@@ -478,12 +490,12 @@ outside the scan test, and their read data is unknown in capture.
      - 96
    * - 6 to 25
      - seq
-     - 505 on chains 8, 11, 14, 17, 20, 23 and 25, 504 on the others
+     - 521 on chains 6 and 16, 522 on the others
 
 The scan flush (scripts/scan_flush.py) shifted all 26 chains of the final
-netlist of run 17 bit for bit in 653 shift cycles at 40 ns, with seq_clk,
-adc_clk and apb_clk stopped and the resets high. The floorplan check found
-the same chains in the final database.
+netlist of run 23 bit for bit in 661 shift cycles at 40 ns, with seq_clk,
+adc_clk and apb_clk stopped and the resets high. The final floorplan check
+found the same chains in the final database.
 
 Shift
 ~~~~~
@@ -491,8 +503,8 @@ Shift
 Shift needs test_mode and scan_en high, the three resets high and test_clk
 at a period of 40 ns or more. scan_in should change, and scan_out be
 sampled, while test_clk is low, as in the scan flush. The functional clocks
-may be stopped. A full load takes 514 test_clk cycles on the longest chain
-of run 17 (20.56 us at 40 ns).
+may be stopped. A full load takes 522 test_clk cycles on the longest chain
+of run 23 (20.88 us at 40 ns).
 
 Capture
 ~~~~~~~
@@ -508,19 +520,21 @@ A capture is driven as follows.
 4. Each OCC passes two pulses of its functional clock. The first rising edge
    at the OCC output comes 3.06 to 3.97 seq_clk cycles (36.7 to 47.6 ns)
    and 3.28 to 3.99 adc_clk cycles (32.8 to 39.9 ns) after scan_en falls
-   (run 17, OCC simulation).
+   (run 23, OCC simulation).
 5. Hold scan_en low for the time that the interface specification (Test
    modes) requires, with test_clk low throughout.
 6. Raise scan_en while test_clk is low, then shift the response out.
 
-The OCC simulation (scripts/occ_sim.py) ran the final netlist of run 17
-through six captures. Between captures it shifted 12 cycles at 40 ns, lowered
-scan_en 5.0 to 16.6 ns after the last falling edge of test_clk, and raised it
-240 ns later, with both functional clocks running throughout. It probes each
-clock multiplexer and flops near both ends of every chain that are clocked
-from the multiplexer through buffers only. All 55 sinks passed.
+The OCC simulation (scripts/occ_sim.py) ran the final netlist of run 23
+through six captures. Between captures it shifted 12 cycles at 40 ns,
+lowered scan_en 5.0 to 16.6 ns after the last falling edge of test_clk, and
+raised it 240 ns later, with both functional clocks running throughout. It
+probes each clock multiplexer and, at both ends of every chain, the nearest
+flop that is clocked from the multiplexer through buffers and inverters
+only. Chains 6 and 7 have no such flop and are not probed. All 51 sinks
+passed.
 
-.. list-table:: OCC simulation on run 17 (73ade2f), six captures
+.. list-table:: OCC simulation, run 23 (aefe349), six captures
    :header-rows: 1
 
    * - Sink group
@@ -534,7 +548,7 @@ from the multiplexer through buffers only. All 55 sinks passed.
      - 12.000 ns
      - 6.000 ns
    * - seq flops
-     - 40
+     - 36
      - 2
      - 12.000 ns
      - 6.000 ns
@@ -598,10 +612,11 @@ from $PDK_ROOT, through run-time copies that are not kept in the repository.
 
 Since the macro has a typical view only, the constraints derate its cell
 delays by 10% (against 5% for the standard cells), and sign-off marks each
-path through it as an estimate. The following run 17 figures rest on that
-view.
+path through it as an estimate. Sign-off holds the 144 address pins to the
+constraints' 0.5 ns slew limit in place of the view's 0.04 ns. The following
+figures of run 23 rest on that view.
 
-.. list-table:: Run 17 (73ade2f) figures that are estimates
+.. list-table:: Estimates on the SRAM view, run 23 (aefe349)
    :header-rows: 1
 
    * - Figure
@@ -609,38 +624,42 @@ view.
      - ff_n40C_1v95
    * - Read path, dout1 to the capture registers (half a cycle), worst setup
        slack
-     - +4.217 ns (g_bank[0].g_field[2] dout1[24])
-     - +4.483 ns
+     - +4.526 ns (g_bank[0].g_field[2] dout1[14])
+     - +5.005 ns
    * - Address, select and write data pins of both ports, worst setup
        slack
-     - +6.310 ns
-     - +9.641 ns
+     - +5.831 ns
+     - +9.449 ns
    * - The same pins, worst hold slack
-     - +0.472 ns
-     - +0.176 ns
+     - +0.898 ns
+     - +0.325 ns
+   * - Slew at the 144 address pins, all over the view's 0.04 ns
+     - 0.170 to 0.455 ns
+     - 0.081 to 0.185 ns
    * - Read pins over the view's 27.56 fF limit
-     - 3, worst 101.3 fF
-     - 3, worst 87.7 fF
+     - none, worst 20.19 fF (g_bank[1].g_field[2] dout1[20])
+     - none, worst 16.78 fF
    * - Power in the macros and in total, func
-     - 85.1 mW, 164.4 mW
-     - not measured
+     - 85.0 mW, 173.7 mW
+     - not measured on run 23
    * - Static IR drop, worst net
-     - 0.304%
-     - not measured
+     - 0.306%
+     - not measured on run 23
 
 The plan's half-cycle read budget (SRAM read) leaves 4.86 ns for wire and
-skew (estimate). Run 17 measured +4.217 ns of slack on that path with its
+skew (estimate). Run 23 measured +4.526 ns of slack on that path with its
 wire and skew included. Both figures rest on the typical view.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final database into
-build/views and reads each one back; ``make views-only`` does the same from
+build/views and reads each one back. ``make views-only`` does the same from
 a final database already in build/ without running the flow, and ``make
 views-check`` runs only the readback. None of the views is committed. Every
 text view begins with the run and commit that made it (VIEWS_RUN and
-VIEWS_COMMIT, or "run local" and the checkout's commit).
+VIEWS_COMMIT, or "run local" and the checkout's commit). No views were built
+from run 23's final database.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +700,9 @@ VIEWS_COMMIT, or "run local" and the checkout's commit).
    * - Clock insertion
      - cbu_clock_insertion.txt
      - earliest and latest clock arrival at the register and SRAM clock
-       pins behind each clock pin, in each mode and corner
+       pins behind each clock pin, for a rising and a falling edge at the
+       pin without derates, and the latest rising arrival with the late
+       derate, in each mode and corner
    * - Pin table
      - pins.txt
      - each port with its direction, edge, layer and position in um, written
@@ -699,101 +720,48 @@ are not read back.
 
 The Liberty models are optimistic and must not be used for sign-off timing
 yet. OpenSTA's model writer leaves out the constraints' derates and clock
-uncertainty: on run 17, func at ss, the model gives -3.380 ns of setup on
-vload_data[0] where flat timing gives -2.680 ns, and a clock-to-output on
-vout_data[38] of 7.23 ns where flat timing gives 7.70 ns without derates.
-The clock insertion figures take an ideal edge at the clock pin.
+uncertainty. This was not measured on run 23. On run 17, func at ss, the
+model gave -3.380 ns of setup on vload_data[0] where flat timing gave
+-2.680 ns, and a clock-to-output on vout_data[38] of 7.23 ns where flat
+timing gave 7.70 ns without derates. The clock insertion figures take an
+ideal edge at the clock pin.
 
-Built from run 17's final database (VIEWS_RUN=17, VIEWS_COMMIT=73ade2f),
-the clock insertion table gives at ss, without derates:
-
-.. list-table:: Clock insertion at ss, run 17 (73ade2f)
-   :header-rows: 1
-
-   * - Mode
-     - Clock
-     - Earliest (ns)
-     - Latest (ns)
-   * - func
-     - seq_clk
-     - 5.137
-     - 6.170
-   * - func
-     - adc_clk
-     - 3.223
-     - 3.439
-   * - func
-     - apb_clk
-     - 0.934
-     - 0.952
-   * - shift
-     - test_clk
-     - 3.113
-     - 6.049
-   * - capture
-     - test_clk (apb registers)
-     - 5.022
-     - 5.041
-
-Since run 17 the flow has changed (the README, Status): the clock tree is
-now built by the project's own script, the OCC multiplexer is two NAND
-stages, the loader registers are placed in a grid, the branch decision and
-the loader hold were rebuilt, and the output port buffers sit beside their
-pins. Run 20, the release run of 67179a6 with these changes, reached
-sign-off with 153 nets that its ECO stage left unrouted, so its figures are
-not carried into these notes. Its clocks, read by scripts/clock_tree.tcl on
-the final SPEF at ss, arrive much earlier than run 17's: seq at 2.70 to 3.32
-ns in func and capture and 2.83 to 3.44 ns in shift, adc at 1.96 to 2.28 ns
-and apb at 1.12 to 1.22 ns in func. Hold and port-register skew are met
-there in every mode at every corner (the README gives its other figures).
-The views and figures of these notes will be taken again from the next
-release whose routing is complete.
+The clock insertion table comes with each views build and gives no figure
+for run 23. The views script cuts the enable arc of each OCC gate latch, as
+the clock-tree script does. Tables built before commit 5e0138a carry the
+latch's falling edge into the tree (run 22's views give seq_clk a latest
+rising arrival of 10.412 ns at ss) and must not be used.
 
 Known limitations and open items
 --------------------------------
 
 The items that sign-off judges stand in signoff/pending, each with its
-figures. On run 17 they are as follows.
+figures. On run 23 they are as follows.
 
-.. list-table:: Open items, run 17 (73ade2f)
+.. list-table:: Open items, run 23 (aefe349)
    :header-rows: 1
 
    * - Item
      - Figures
      - Effect at the chip
    * - Setup at ss, func and capture
-     - -0.121 ns on 4 of 30,021 endpoints (0.346 ns in all), worst from a
-       stream buffer's head tag to u_vout select[0], met at tt (+2.89 ns)
-       and ff (+4.08 ns)
-     - vload inputs short of their share by 63 ps at ss
-   * - Hold in shift
-     - -0.138 ns at ss, -0.074 ns at tt, -0.078 ns at ff, from scan_in[11]
-       and scan_in[14] (2 endpoints)
-     - the chip can hold these two inputs longer to cover the miss (see
-       Port budgets)
-   * - Hold in capture
-     - -0.023 ns at ff from apb_paddr[2] (7 endpoints)
-     - none, since the APB slave takes no access in test mode
+     - -0.189 ns on 41 of 31,779 endpoints (3.380 ns in all), all of them
+       slot or head registers of a stream buffer, 30 from the prefetch's
+       update_address[7] and 11 from its capture_valid[0], met at tt
+       (+3.732 ns), at ff (+4.249 ns in func, +4.214 ns in capture) and in
+       shift at ss (+2.994 ns)
+     - none at the ports, which meet their shares (see Port budgets), but
+       the block is not timed clean at 12 ns at ss
    * - Slew
-     - 862 pins over 0.5 ns at ss (113 at tt, 28 at ff), the worst on
-       vout_data[38] at 1.650 ns at ss
-     - slow edges at the vout_data pins
-   * - SRAM read pin capacitance
-     - 3 dout1 pins over 27.56 fF, 101.3 fF on g_bank[0].g_field[2]
-       dout1[24] and 76.5 fF on g_bank[0].g_field[3] dout1[30] at ss
-     - inside the block
-   * - Port-register spread
-     - seq_clk 0.526 ns at ss against 0.5 ns (41 of 447), test_clk in shift
-       1.914 ns at ss against 1.2 ns (155 of 726), both met at tt and ff
-     - the port budgets count from the mean arrival, and these registers
-       lie further from it than the limit
-   * - Register clock slew
-     - 152.2 ps at tt against 150 ps on 1 of 12,759 pins
-     - inside the block
-   * - Clock insertion and skew
-     - at ss in func, seq 5.56 to 6.59 ns (skew 1.04 ns) and adc 3.57 to
-       3.76 ns, and in shift, seq 5.57 to 6.61 ns, adc 3.73 to 3.93 ns and
-       apb 5.80 to 5.81 ns, against the specification's 3.5 ns and 0.6 ns
+     - 358 pins over 0.5 ns at ss, 22 at tt and 12 at ff in every mode, the
+       worst twelve at 1.281 ns at ss (0.831 ns at tt, 0.569 ns at ff) on
+       one scan net of the condition tree (eleven antenna diodes and the
+       scan input of u_cond_tree g_condition[4].g_word[4].word_bits[7])
+     - inside the block, no port pin among them
+   * - Clock insertion and skew (clock-tree script)
+     - at ss, seq 3.272 to 3.914 ns in func and capture and 3.375 to
+       4.016 ns in shift (skew 0.641 ns), against the specification's
+       3.5 ns and 0.6 ns, with adc and apb met
      - the chip must balance against the measured insertion, not 3.5 ns
 
 Further limitations, which sign-off does not judge:
@@ -802,13 +770,13 @@ Further limitations, which sign-off does not judge:
   test (see Test).
 - All figures through the SRAM macros, the macro power and the IR drop are
   estimates on the typical view (see SRAM views).
-- The clock insertion range at tt and the scan_en budget were not measured
-  on run 17.
-- The sign-off DRC of run 17 did not check metal density, and DRC and LVS
+- The clock insertion range at tt, the scan_en budget in shift and the
+  Liberty models' optimism were not measured on run 23, and no hand-off
+  views were built from it.
+- The sign-off DRC of run 23 did not check metal density, and DRC and LVS
   treat the SRAM macros as black boxes. The routing check notes that the
-  router's checker skips some LEF58_ENCLOSURE rules and held nets with a
-  non-default rule to the LEF's spacing.
+  router's checker skips some LEF58_ENCLOSURE rules.
 - The equivalence checks compare the netlists with scan_en low only. The
   scan paths are covered by the scan flush instead.
 - The bench does not shift. Shift is covered by the scan flush and the
-  capture pulses by the OCC simulation, both on the final netlist of run 17.
+  capture pulses by the OCC simulation, both on the final netlist of run 23.
