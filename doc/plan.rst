@@ -1199,8 +1199,9 @@ Clock pins
 The clock pins stay on the south edge. The seq_clk and adc_clk pins are
 placed at the x that makes the farthest sink of the domain (flop or SRAM
 clock pin) nearest in wire, x = (max(x + y) - max(y - x)) / 2, about x = 970
-um for seq_clk and 135 um for adc_clk. test_clk lies 40 um from seq_clk on
-the adc side, between the two, and apb_clk beside the bridge.
+um for seq_clk and 135 um for adc_clk. The test group is placed 40 um from
+seq_clk on the adc side, between the two, which puts test_clk 27.6 um from
+seq_clk as built (run 23), and apb_clk lies beside the bridge.
 
 Measured
 ~~~~~~~~
