@@ -165,15 +165,25 @@ cbu_detailed_route $block $drc_report
 
 # antenna repair on the detailed wiring
 # A diode on a do-not-touch net stops the repair (ODB-0373), so the SRAM read
-# nets are released here, once timing repair is over. Each round routes the
-# whole block again, so the repair takes the route stage's margin of 30%
-# (run 17, at 10%: 178, 18, 6, 1 and 1 nets in five rounds).
+# nets are released while it runs and held again after it, for the next
+# round's repair sessions. Run 24 released them for good in its first round,
+# and its second round put a buffer between capture_data[88] and its SRAM
+# pin. Each round routes the whole block again, so the repair takes the
+# route stage's margin of 30% (run 17, at 10%: 178, 18, 6, 1 and 1 nets in
+# five rounds).
+set held {}
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
 }
 for {set round 1} {[check_antennas] > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   repair_antennas -ratio_margin 30 -allow_congestion
   cbu_detailed_route $block $drc_report
+}
+foreach net $held {
+  $net setDoNotTouch 1
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
