@@ -555,6 +555,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
      - 0
      - 3,250,173 (973,865 of cells)
+   * - run 24 from the ECO stage, two rounds, no sedfxtp_4
+     - 69c642e (14 threads), stages before it from run 22
+     - sign-off, SIGNOFF FAIL (record on one moved figure; slack and electrical open); final floorplan check missed one capture flop
+     - -0.071 at ss in func and capture (17 endpoints)
+     - -0.622
+     - +0.052 at ff
+     - 
+     - 0
+     - 3,254,678 (978,370 of cells)
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)
