@@ -9,22 +9,24 @@ and full scan. What the block does at its ports and registers is defined in
 the interface specification. These notes give what the chip needs to place,
 supply, clock, time and test it.
 
-The block is not signed off. The figures below come from run 23, the release
-run of commit aefe349 (``make signoff``). Its stages up to the clock tree
-ran at 1580f6e and its route stage at 9943015, and they were kept because
-their content keys were unchanged at aefe349. The ECO stage, the final
-stage, sign-off and the project's scripts ran at aefe349. Each figure names
-its source. Figures that rest on the typical-only SRAM view are marked as
-estimates, as are the plan's own figures, and a figure that no report of
-run 23 gives is stated as not measured on run 23.
+The block is not signed off. The figures below come from run 24, the release
+run of commit 69c642e (``make signoff``). Its stages up to the clock tree
+are those of run 22, run at 1580f6e, and its route stage is run 22's, run at
+9943015. They were kept because their content keys were unchanged at
+69c642e. The ECO stage, in two rounds, the final stage, sign-off and the
+project's scripts ran at 69c642e. Each figure names its source. Figures
+that rest on the typical-only SRAM view are marked as estimates, as are the
+plan's own figures, and a figure that no report of run 24 gives is stated
+as not measured on run 24.
 
-Sign-off of run 23 gave SIGNOFF FAIL. Slack and electrical are open, with
+Sign-off of run 24 gave SIGNOFF FAIL. Slack and electrical are open, with
 the misses listed under Known limitations and open items. The record check
-failed on one figure that moved, the count of excepted endpoints (83,412
+failed on one figure that moved, the count of excepted endpoints (83,500
 against 83,444 recorded). Every other sign-off check passed. Of the
 project's scripts, the clock-tree check failed on seq insertion and skew at
-ss, and the scan flush, the OCC simulation, the four-state check, the
-scan_en fall and the final floorplan check passed.
+ss, and the final floorplan check failed on one capture flop (see Known
+limitations and open items). The scan flush, the OCC simulation, the
+four-state check and the scan_en fall passed.
 
 Outline
 -------
@@ -33,7 +35,7 @@ The block is a rectangle of 1.6:1 with its long edge to the west. The macros
 form a two-by-four array in the north-east of the core, and the logic fills
 a band along the west edge and the region south of the array.
 
-.. list-table:: Outline, run 23 (aefe349), final database
+.. list-table:: Outline, run 24 (69c642e), final database
    :header-rows: 1
 
    * - Item
@@ -51,7 +53,7 @@ a band along the west edge and the region south of the array.
 
 No chip wiring may cross the block, because its signals use met1 to met4
 and its grid covers the core with met4 and met5 straps. The sign-off routing
-check of run 23 found no signal net above met4, and its final floorplan
+check of run 24 found no signal net above met4, and its final floorplan
 check found no signal shape on met5.
 
 Pins
@@ -59,12 +61,12 @@ Pins
 
 Signal pins lie on the west and south edges only. The west edge holds the
 wide data interfaces in the order of the interface specification (Ports),
-and the final floorplan check of run 23 found its 446 pins in that order.
+and the final floorplan check of run 24 found its 446 pins in that order.
 The south edge holds the clocks, resets, test controls, events, APB and scan
 pins in seven groups. The seq_clk and adc_clk pins are placed from the sinks
 of their domains (the plan, Clock pins), and test_clk lies beside seq_clk.
 
-.. list-table:: Pin edges and layers, run 23 (aefe349)
+.. list-table:: Pin edges and layers, run 24 (69c642e)
    :header-rows: 1
 
    * - Edge
@@ -91,7 +93,7 @@ of their domains (the plan, Clock pins), and test_clk lies beside seq_clk.
 The groups lie as follows. Positions are pin centres, y from the south edge
 for the west pins and x from the west edge for the south pins.
 
-.. list-table:: Pin groups, run 23 (aefe349), positions from run 22's pin table
+.. list-table:: Pin groups, run 24 (69c642e), positions from the pin table
    :header-rows: 1
 
    * - Group
@@ -135,14 +137,15 @@ for the west pins and x from the west edge for the south pins.
      - south
      - x 1,616.21 to 1,968.11
 
-No hand-off views were built from run 23. Run 23 kept the floorplan and pins
-of run 22, so the positions above are those of run 22's pin table. The
-final floorplan check of run 23 passed the west-edge order and the
-south-edge groups, and the 594 signal pins of run 23's final database, as
-the sign-off command exported it, lie at exactly the positions of run 22's
-table. The same check placed seq_clk at x = 933 um against 968 um for the
-point nearest the farthest seq sink, adc_clk at 148 um against 149 um, and
-apb_clk at 1,016 um against 1,128 um for the centroid of the apb domain.
+The positions above are those of the pin table of run 24's hand-off views.
+Run 24 kept the floorplan and pins of run 22, and its pin table gives every
+port at the position of run 22's. The final floorplan check of run 24 passed
+the west-edge order and the south-edge groups, and the 594 signal pins of
+run 24's final database, as the sign-off command exported it, lie at exactly
+the positions of its pin table. The same check placed seq_clk at x = 933 um
+against 968 um for the point nearest the farthest seq sink, adc_clk at
+148 um against 149 um, and apb_clk at 1,016 um against 1,128 um for the centroid
+of the apb domain.
 
 The position of each port as built is in the pin table, build/views/pins.txt,
 which scripts/pin_table.tcl writes from the final database with the other
@@ -152,13 +155,13 @@ the chip's pin assignment. The groups above are only a guide.
 Supply
 ------
 
-The supply nets are VPWR and VGND. As built in run 23, the grid has met1
+The supply nets are VPWR and VGND. As built in run 24, the grid has met1
 rails on the cell rows, 1.6 um met4 straps every 27.14 um and 1.6 um met5
 straps that run east-west over the full width of the die. Each net has a
 met5 strap every 27.2 um, and the two nets alternate 13.6 um apart. The met5
 straps cross the macros and join each SRAM ring through via4.
 
-.. list-table:: met5 straps and supply pins, run 23 (aefe349), final database
+.. list-table:: met5 straps and supply pins, run 24 (69c642e), final database
    :header-rows: 1
 
    * - Net
@@ -183,9 +186,9 @@ pin table lists the pin and its square as two rows, so it has 468 VGND and
 464 VPWR rows. The points are listed in signoff/cbu.toml under [power],
 where scripts/power_sources.tcl prints them from the floorplanned database.
 A chip that feeds fewer points is not covered by the figure, and the drop
-with one end fed was not measured on run 23.
+with one end fed was not measured on run 24.
 
-.. list-table:: Static IR drop, run 23 (aefe349), ss_100C_1v60, func (estimate)
+.. list-table:: Static IR drop, run 24 (69c642e), ss_100C_1v60, func (estimate)
    :header-rows: 1
 
    * - Net
@@ -193,18 +196,18 @@ with one end fed was not measured on run 23.
      - Limit (the specification's 3%)
      - Worst at
    * - VPWR
-     - 4.90 mV (0.306%)
+     - 4.90 mV (0.307%)
      - 48 mV
      - SRAM g_bank[1].g_field[2] at (752.79, 1,393.33) um
    * - VGND
-     - 4.84 mV (0.303%)
+     - 4.85 mV (0.303%)
      - 48 mV
      - same
 
 The limit is the block's share, counted from its supply pins. The chip's
-drop up to those pins adds to it. The power behind the drop is 173.7 mW at
+drop up to those pins adds to it. The power behind the drop is 174.0 mW at
 ss in func with the activity of the bench's workload run, of which 85.0 mW
-is in the macros and 30.0 mW in the clock tree (run 23, sign-off power
+is in the macros and 30.0 mW in the clock tree (run 24, sign-off power
 check). Both figures are estimates, because the macro power comes only from
 its typical Liberty view and the specification's 6 mW a macro, and glitch
 power is left out.
@@ -222,14 +225,14 @@ apb clock multiplexer, and test_clk reaches the test leg of all three
 multiplexers. Each multiplexer drives the tree of its domain. The table
 gives the late arrival of the active edge from the clock pin to each flop
 and SRAM clock pin, derated as the constraints set, as scripts/clock_tree.tcl
-measured it on the final database of run 23. The script reads a SPEF
+measured it on the final database of run 24. The script reads a SPEF
 extracted with the kit's maximum rules at ss and one extracted with its
 minimum rules at ff, as the hand-off views are, and refuses a SPEF that
 names no rules. The seq domain holds 10,454 sinks (16 of them SRAM clock
 pins), adc 2,566 and apb 96. The specification's limits are 3.5 ns of
 insertion delay and 0.6 ns of skew at ss.
 
-.. list-table:: Clock insertion delay, run 23 (aefe349), clock-tree script, ns, skew in brackets
+.. list-table:: Clock insertion delay, run 24 (69c642e), clock-tree script, ns, skew in brackets
    :header-rows: 1
 
    * - Mode
@@ -240,63 +243,64 @@ insertion delay and 0.6 ns of skew at ss.
    * - func
      - seq
      - seq_clk
-     - 3.272 to 3.914 (0.641)
-     - 1.224 to 1.463 (0.239)
+     - 3.272 to 3.913 (0.641)
+     - 1.219 to 1.463 (0.244)
    * - func
      - adc
      - adc_clk
-     - 1.956 to 2.307 (0.351)
-     - 0.711 to 0.892 (0.182)
+     - 1.952 to 2.308 (0.356)
+     - 0.709 to 0.893 (0.183)
    * - func
      - apb
      - apb_clk
-     - 1.078 to 1.259 (0.182)
-     - 0.405 to 0.485 (0.081)
+     - 1.071 to 1.246 (0.176)
+     - 0.402 to 0.480 (0.078)
    * - shift
      - seq
      - test_clk
-     - 3.375 to 4.016 (0.641)
-     - 1.267 to 1.506 (0.239)
+     - 3.391 to 4.032 (0.641)
+     - 1.266 to 1.510 (0.244)
    * - shift
      - adc
      - test_clk
-     - 2.832 to 3.184 (0.351)
-     - 1.048 to 1.230 (0.182)
+     - 2.822 to 3.178 (0.356)
+     - 1.042 to 1.225 (0.183)
    * - shift
      - apb
      - test_clk
-     - 2.767 to 2.949 (0.182)
-     - 1.031 to 1.112 (0.081)
+     - 2.782 to 2.958 (0.176)
+     - 1.037 to 1.115 (0.078)
    * - capture
      - seq
      - seq_clk
-     - 3.272 to 3.914 (0.641)
-     - 1.224 to 1.463 (0.239)
+     - 3.272 to 3.913 (0.641)
+     - 1.219 to 1.463 (0.244)
    * - capture
      - adc
      - adc_clk
-     - 1.956 to 2.307 (0.351)
-     - 0.711 to 0.892 (0.182)
+     - 1.952 to 2.308 (0.356)
+     - 0.709 to 0.893 (0.183)
    * - capture
      - apb
      - test_clk, idle
-     - 2.767 to 2.949 (0.182)
-     - 1.031 to 1.112 (0.081)
+     - 2.782 to 2.958 (0.176)
+     - 1.037 to 1.115 (0.078)
 
-At ss in func the multiplexer outputs are at 0.818 ns (seq), 0.583 ns (adc)
+At ss in func the multiplexer outputs are at 0.816 ns (seq), 0.584 ns (adc)
 and 0.415 ns (apb). The twelve clock pins of the two OCCs ahead of their
 gates (ten control registers and two gate latches), which belong to no
-domain, are clocked at 0.502 to 0.600 ns. At ss the seq domain misses both
+domain, are clocked at 0.498 to 0.590 ns. At ss the seq domain misses both
 limits in all three modes, and the adc and apb domains meet them. The
 latest seq sink is u_pin_match capture[7] in every mode. The script runs the
-slow and fast corners only, and the insertion range at tt_025C_1v80 was not
-measured on run 23.
+slow and fast corners only, and it did not measure the insertion range at
+tt_025C_1v80 on run 24. The clock insertion table of the hand-off views
+gives tt figures from an ideal edge at the pin (see Hand-off views).
 
 Port timing counts from the mean clock arrival at the port registers of a
 domain, which the sign-off clocks check gives at every corner. The spread is
 the largest offset of a port register from that mean.
 
-.. list-table:: Port registers, run 23 (aefe349), sign-off clocks check, ns
+.. list-table:: Port registers, run 24 (69c642e), sign-off clocks check, ns
    :header-rows: 1
 
    * - Mode
@@ -308,32 +312,32 @@ the largest offset of a port register from that mean.
    * - func and capture
      - seq_clk
      - 447
-     - 3.435 / 1.917 / 1.288
-     - 0.293 / 0.171 / 0.106
+     - 3.434 / 1.916 / 1.287
+     - 0.292 / 0.171 / 0.106
      - 0.5
    * - func and capture
      - adc_clk
      - 145
      - 2.041 / 1.142 / 0.775
-     - 0.159 / 0.099 / 0.073
+     - 0.158 / 0.100 / 0.073
      - 0.5
    * - func
      - apb_clk
      - 86
-     - 1.151 / 0.649 / 0.441
-     - 0.124 / 0.079 / 0.057
+     - 1.144 / 0.643 / 0.437
+     - 0.122 / 0.077 / 0.056
      - 1.2
    * - shift
      - test_clk
      - 726
-     - 3.396 / 1.906 / 1.279
-     - 0.762 / 0.437 / 0.301
+     - 3.407 / 1.910 / 1.281
+     - 0.758 / 0.433 / 0.297
      - 1.2
    * - capture
      - test_clk (apb)
      - 86
-     - 2.757 / 1.547 / 1.035
-     - 0.124 / 0.079 / 0.057
+     - 2.770 / 1.555 / 1.040
+     - 0.122 / 0.077 / 0.056
      - 1.2
 
 Port budgets
@@ -343,11 +347,11 @@ The outside share of each interface is the interface specification's
 (Ports), with its driver, load and 0 ns input hold. The block keeps the rest
 of the period less a setup uncertainty of 3%, as derived in the plan
 (Timing budgets, Port budgets), and both sides count from the mean arrival
-in the table above. The slack columns are run 23's sign-off figures at the
+in the table above. The slack columns are run 24's sign-off figures at the
 ports, the worst setup slack at ss over all modes and the worst hold slack
-over all modes and corners. Every port meets its share on run 23.
+over all modes and corners. Every port meets its share on run 24.
 
-.. list-table:: Port budgets and slack, run 23 (aefe349), ns
+.. list-table:: Port budgets and slack, run 24 (69c642e), ns
    :header-rows: 1
 
    * - Interface
@@ -358,67 +362,67 @@ over all modes and corners. Every port meets its share on run 23.
    * - vload_valid, vload_addr, vload_data
      - seq_clk
      - 6.24
-     - +1.218 (vload_valid, func and capture)
-     - +0.128 (vload_data[127], shift, ff)
+     - +1.236 (vload_valid, func and capture)
+     - +0.123 (vload_data[127], shift, ff)
    * - vload_ready
      - seq_clk
      - 6.24
-     - +4.071 (func and capture)
-     - +0.632 (func and capture, ff)
+     - +4.065 (func and capture)
+     - +0.636 (func and capture, ff)
    * - vout_valid, vout_data
      - seq_clk
      - 6.84
-     - +2.499 (vout_data[50], func and capture)
-     - +0.415 (func and capture, ff)
+     - +2.513 (vout_data[50], func and capture)
+     - +0.419 (func and capture, ff)
    * - pcap_data
      - seq_clk
      - 5.64
-     - +2.405 (func and capture)
-     - +0.091 (pcap_data[5], shift, ff)
+     - +2.384 (func and capture)
+     - +0.093 (pcap_data[5], shift, ff)
    * - evt_valid, evt_taken, evt_entry
      - seq_clk
      - 5.64
-     - +2.322 (func and capture)
+     - +2.375 (func and capture)
      - +0.619 (func and capture, ff)
    * - adc_valid, adc_data
      - adc_clk
      - 5.70
-     - +2.938 (func and capture)
-     - +0.094 (adc_data[11], func and capture, ff)
+     - +2.943 (func and capture)
+     - +0.094 (adc_data[3], func and capture, ff)
    * - APB inputs
      - apb_clk, test_clk in shift and capture
      - 18.8
-     - +13.485 (apb_penable, shift)
-     - +0.053 (apb_pwdata[3], capture, ff)
+     - +13.489 (apb_penable, shift)
+     - +0.052 (apb_pwdata[6], capture, ff)
    * - APB outputs
      - apb_clk, test_clk in shift and capture
      - 18.8
      - +16.824 (func and capture)
-     - +0.139 (shift, ff)
+     - +0.143 (shift, ff)
    * - scan_in
      - test_clk
      - 28.8
-     - +22.881 (shift)
-     - +0.145 (scan_in[10], shift, ff)
+     - +22.898 (shift)
+     - +0.138 (scan_in[9], shift, ff)
    * - scan_out
      - test_clk
      - 28.8
      - +23.496 (shift)
-     - +0.224 (shift, ff)
+     - +0.274 (shift, ff)
    * - scan_en, shift
      - test_clk
      - 28.8
-     - not measured on run 23
-     - not measured on run 23
+     - not measured on run 24
+     - not measured on run 24
    * - scan_en, fall in capture
      - test_clk
      - bound of 25.0, of which 10.0 outside
-     - +5.002 (19.407 at the latest of 15,240 pins)
+     - +4.940 (19.461 at the latest of 15,240 pins)
      - none, bound only
 
 In func and capture the constraints only bound the scan pins with a 10 ns
-maximum delay, which run 23 meets by 1.350 ns at the least (scan_in[25],
-capture, ss). Run 23 gives no slack for scan_en in shift, because sign-off
+maximum delay, which run 24 meets by 1.348 ns at the least (scan_in[25],
+capture, ss). Run 24 gives no slack for scan_en in shift, because sign-off
 holds scan_en constant in each mode. The resets and test_mode have no
 budget.
 
@@ -431,7 +435,7 @@ delay and the test_clk arrival at the reference register, which leaves the
 block about 10 ns. scripts/scan_en_fall.tcl (``make scan-en-fall``) times
 the fall on the final database at ss with the maximum-rule SPEF, in capture
 with scan_en free, and fails where a pin is over the bound or cannot be
-timed. On run 23 it timed all 15,240 pins (13,100 scan flops and 2,140
+timed. On run 24 it timed all 15,240 pins (13,100 scan flops and 2,140
 sdlclkp gates), with the latest at u_prefetch capture_data[191]. The chip
 can check the same fall with the scan_en fall constraints of the hand-off
 views (see Hand-off views).
@@ -444,12 +448,12 @@ interface specification's (Clocks and resets). The minimum length assumes
 that seq_clk, adc_clk and apb_clk run at their nominal periods while the
 reset is low, as the plan derives it (Resets). The bench holds each reset
 low for that minimum length, and its reset runs pass on the RTL and on the
-synthesized and final netlists of run 23. After 400 ns of reset the
+synthesized and final netlists of run 24. After 400 ns of reset the
 four-state check (scripts/xcheck.py) found no unknown value in 989 samples
-of the control outputs on the synthesized netlist of run 23. Recovery and
-removal are met in all modes and corners of run 23. The worst recovery
-slack is +5.642 ns in shift and capture at ss, and the worst removal slack
-+0.239 ns in func at ff. Removal is timed in func only, because the
+of the control outputs on the synthesized netlist of run 24. Recovery and
+removal are met in all modes and corners of run 24. The worst recovery
+slack is +5.595 ns in shift and capture at ss, and the worst removal slack
++0.254 ns in func at ff. Removal is timed in func only, because the
 constraints cut hold from the reset pins.
 
 In shift and capture each reset bypasses its synchronizer and reaches the
@@ -473,7 +477,7 @@ chain leaves its clock domain. All registers are on chains except the ten
 control registers of the two OCCs, 13,100 flops in all. The SRAM macros are
 outside the scan test, and their read data is unknown in capture.
 
-.. list-table:: Scan chains, run 23 (aefe349)
+.. list-table:: Scan chains, run 24 (69c642e)
    :header-rows: 1
 
    * - Chains and ports
@@ -493,7 +497,7 @@ outside the scan test, and their read data is unknown in capture.
      - 521 on chains 6 and 16, 522 on the others
 
 The scan flush (scripts/scan_flush.py) shifted all 26 chains of the final
-netlist of run 23 bit for bit in 661 shift cycles at 40 ns, with seq_clk,
+netlist of run 24 bit for bit in 661 shift cycles at 40 ns, with seq_clk,
 adc_clk and apb_clk stopped and the resets high. The final floorplan check
 found the same chains in the final database.
 
@@ -504,7 +508,7 @@ Shift needs test_mode and scan_en high, the three resets high and test_clk
 at a period of 40 ns or more. scan_in should change, and scan_out be
 sampled, while test_clk is low, as in the scan flush. The functional clocks
 may be stopped. A full load takes 522 test_clk cycles on the longest chain
-of run 23 (20.88 us at 40 ns).
+of run 24 (20.88 us at 40 ns).
 
 Capture
 ~~~~~~~
@@ -520,12 +524,12 @@ A capture is driven as follows.
 4. Each OCC passes two pulses of its functional clock. The first rising edge
    at the OCC output comes 3.06 to 3.97 seq_clk cycles (36.7 to 47.6 ns)
    and 3.28 to 3.99 adc_clk cycles (32.8 to 39.9 ns) after scan_en falls
-   (run 23, OCC simulation).
+   (run 24, OCC simulation).
 5. Hold scan_en low for the time that the interface specification (Test
    modes) requires, with test_clk low throughout.
 6. Raise scan_en while test_clk is low, then shift the response out.
 
-The OCC simulation (scripts/occ_sim.py) ran the final netlist of run 23
+The OCC simulation (scripts/occ_sim.py) ran the final netlist of run 24
 through six captures. Between captures it shifted 12 cycles at 40 ns,
 lowered scan_en 5.0 to 16.6 ns after the last falling edge of test_clk, and
 raised it 240 ns later, with both functional clocks running throughout. It
@@ -534,7 +538,7 @@ flop that is clocked from the multiplexer through buffers and inverters
 only. Chains 6 and 7 have no such flop and are not probed. All 51 sinks
 passed.
 
-.. list-table:: OCC simulation, run 23 (aefe349), six captures
+.. list-table:: OCC simulation, run 24 (69c642e), six captures
    :header-rows: 1
 
    * - Sink group
@@ -614,9 +618,9 @@ Since the macro has a typical view only, the constraints derate its cell
 delays by 10% (against 5% for the standard cells), and sign-off marks each
 path through it as an estimate. Sign-off holds the 144 address pins to the
 constraints' 0.5 ns slew limit in place of the view's 0.04 ns. The following
-figures of run 23 rest on that view.
+figures of run 24 rest on that view.
 
-.. list-table:: Estimates on the SRAM view, run 23 (aefe349)
+.. list-table:: Estimates on the SRAM view, run 24 (69c642e)
    :header-rows: 1
 
    * - Figure
@@ -624,31 +628,33 @@ figures of run 23 rest on that view.
      - ff_n40C_1v95
    * - Read path, dout1 to the capture registers (half a cycle), worst setup
        slack
-     - +4.526 ns (g_bank[0].g_field[2] dout1[14])
-     - +5.005 ns
+     - +4.352 ns (g_bank[0].g_field[2] dout1[24])
+     - +4.930 ns
    * - Address, select and write data pins of both ports, worst setup
        slack
-     - +5.831 ns
-     - +9.449 ns
+     - +5.659 ns
+     - +9.401 ns
    * - The same pins, worst hold slack
-     - +0.898 ns
+     - +0.899 ns
      - +0.325 ns
    * - Slew at the 144 address pins, all over the view's 0.04 ns
-     - 0.170 to 0.455 ns
-     - 0.081 to 0.185 ns
+     - 0.170 to 0.441 ns
+     - 0.081 to 0.187 ns
    * - Read pins over the view's 27.56 fF limit
-     - none, worst 20.19 fF (g_bank[1].g_field[2] dout1[20])
-     - none, worst 16.78 fF
+     - none, worst 20.18 fF (g_bank[1].g_field[2] dout1[20])
+     - none, worst 16.77 fF
    * - Power in the macros and in total, func
-     - 85.0 mW, 173.7 mW
-     - not measured on run 23
+     - 85.0 mW, 174.0 mW
+     - not measured on run 24
    * - Static IR drop, worst net
-     - 0.306%
-     - not measured on run 23
+     - 0.307%
+     - not measured on run 24
 
 The plan's half-cycle read budget (SRAM read) leaves 4.86 ns for wire and
-skew (estimate). Run 23 measured +4.526 ns of slack on that path with its
-wire and skew included. Both figures rest on the typical view.
+skew (estimate). Run 24 measured +4.352 ns of slack on that path with its
+wire and skew included, to the capture register that the final floorplan
+check flags (see Known limitations and open items). Both figures rest on the
+typical view.
 
 Hand-off views
 --------------
@@ -658,8 +664,9 @@ build/views and reads each one back. ``make views-only`` does the same from
 a final database already in build/ without running the flow, and ``make
 views-check`` runs only the readback. None of the views is committed. Every
 text view begins with the run and commit that made it (VIEWS_RUN and
-VIEWS_COMMIT, or "run local" and the checkout's commit). No views were built
-from run 23's final database.
+VIEWS_COMMIT, or "run local" and the checkout's commit). The views of run 24
+were built from its final database with ``make views-only`` (VIEWS_RUN 24,
+VIEWS_COMMIT 69c642e), and their readback found no fault.
 
 .. list-table::
    :header-rows: 1
@@ -720,49 +727,62 @@ are not read back.
 
 The Liberty models are optimistic and must not be used for sign-off timing
 yet. OpenSTA's model writer leaves out the constraints' derates and clock
-uncertainty. This was not measured on run 23. On run 17, func at ss, the
+uncertainty. This was not measured on run 24. On run 17, func at ss, the
 model gave -3.380 ns of setup on vload_data[0] where flat timing gave
 -2.680 ns, and a clock-to-output on vout_data[38] of 7.23 ns where flat
 timing gave 7.70 ns without derates. The clock insertion figures take an
 ideal edge at the clock pin.
 
-The clock insertion table comes with each views build and gives no figure
-for run 23. The views script cuts the enable arc of each OCC gate latch, as
-the clock-tree script does. Tables built before commit 5e0138a carry the
-latch's falling edge into the tree (run 22's views give seq_clk a latest
-rising arrival of 10.412 ns at ss) and must not be used.
+The clock insertion table of run 24 gives seq_clk a latest rising arrival of
+3.485 ns at ss in func, and 3.659 ns with the late derate, where the
+clock-tree script measures 3.913 ns on the same final database. The table starts
+from an ideal edge at the clock pin, and the difference has not been worked
+out. The views script cuts the enable arc of each OCC gate latch, as the
+clock-tree script does. Tables built before commit 5e0138a carry the latch's
+falling edge into the tree (run 22's views give seq_clk a latest rising
+arrival of 10.412 ns at ss) and must not be used.
 
 Known limitations and open items
 --------------------------------
 
 The items that sign-off judges stand in signoff/pending, each with its
-figures. On run 23 they are as follows.
+figures. On run 24 they are as follows, together with the two misses of the
+project's scripts.
 
-.. list-table:: Open items, run 23 (aefe349)
+.. list-table:: Open items, run 24 (69c642e)
    :header-rows: 1
 
    * - Item
      - Figures
      - Effect at the chip
    * - Setup at ss, func and capture
-     - -0.189 ns on 41 of 31,779 endpoints (3.380 ns in all), all of them
-       slot or head registers of a stream buffer, 30 from the prefetch's
-       update_address[7] and 11 from its capture_valid[0], met at tt
-       (+3.732 ns), at ff (+4.249 ns in func, +4.214 ns in capture) and in
-       shift at ss (+2.994 ns)
+     - -0.071 ns on 17 of 31,802 endpoints (0.622 ns in all), all of them
+       registers of stream buffers 0 and 1. Twelve paths start at the
+       prefetch's capture_valid[0], three at its update_address[7] and two
+       at u_ctrl restart_entry[2], and the worst runs from capture_valid[0]
+       to stream buffer 0's slot_address registers. Setup is met at tt
+       (+3.741 ns), at ff (+4.591 ns in func, +4.215 ns in capture) and in
+       shift at ss (+2.998 ns).
      - none at the ports, which meet their shares (see Port budgets), but
        the block is not timed clean at 12 ns at ss
    * - Slew
-     - 358 pins over 0.5 ns at ss, 22 at tt and 12 at ff in every mode, the
-       worst twelve at 1.281 ns at ss (0.831 ns at tt, 0.569 ns at ff) on
-       one scan net of the condition tree (eleven antenna diodes and the
-       scan input of u_cond_tree g_condition[4].g_word[4].word_bits[7])
+     - 572 pins over 0.5 ns at ss, 57 at tt and 14 at ff in every mode, the
+       worst two at 2.344 ns at ss (1.540 ns at tt, 1.054 ns at ff), the B1
+       input of u_cond_tree _10521_ and the antenna diode ANTENNA_284
      - inside the block, no port pin among them
    * - Clock insertion and skew (clock-tree script)
-     - at ss, seq 3.272 to 3.914 ns in func and capture and 3.375 to
-       4.016 ns in shift (skew 0.641 ns), against the specification's
+     - at ss, seq 3.272 to 3.913 ns in func and capture and 3.391 to
+       4.032 ns in shift (skew 0.641 ns), against the specification's
        3.5 ns and 0.6 ns, with adc and apb met
      - the chip must balance against the measured insertion, not 3.5 ns
+   * - SRAM read net of one capture register (final floorplan check)
+     - the SRAM read data of u_prefetch capture_data[88] passes a
+       clkdlybuf4s15_1 that the second round of the ECO stage inserted,
+       because the first round released the do-not-touch on the SRAM read
+       nets. Commit 60845d1 fixes this and has not yet been run in a
+       release run.
+     - none at the ports, and sign-off times the read path to that register
+       with the buffer in place (see SRAM views)
 
 Further limitations, which sign-off does not judge:
 
@@ -770,13 +790,12 @@ Further limitations, which sign-off does not judge:
   test (see Test).
 - All figures through the SRAM macros, the macro power and the IR drop are
   estimates on the typical view (see SRAM views).
-- The clock insertion range at tt, the scan_en budget in shift and the
-  Liberty models' optimism were not measured on run 23, and no hand-off
-  views were built from it.
-- The sign-off DRC of run 23 did not check metal density, and DRC and LVS
+- The clock-tree script's insertion range at tt, the scan_en budget in
+  shift and the Liberty models' optimism were not measured on run 24.
+- The sign-off DRC of run 24 did not check metal density, and DRC and LVS
   treat the SRAM macros as black boxes. The routing check notes that the
   router's checker skips some LEF58_ENCLOSURE rules.
 - The equivalence checks compare the netlists with scan_en low only. The
   scan paths are covered by the scan flush instead.
 - The bench does not shift. Shift is covered by the scan flush and the
-  capture pulses by the OCC simulation, both on the final netlist of run 23.
+  capture pulses by the OCC simulation, both on the final netlist of run 24.

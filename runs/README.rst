@@ -14,7 +14,9 @@ as they were, are run 9's and equal run 12's), except the timed and
 excepted endpoints, exceptions, multicycles, maximum delays and wire
 length, which were recorded on run 20's build with the constrained,
 exceptions and routing checks after run 20 moved three of them (timed and
-excepted endpoints, wire length) beyond the check's 2%. Run 20's other
+excepted endpoints, wire length) beyond the check's 2%. The timed and
+excepted endpoints were recorded again on run 24's build with the
+constrained and exceptions checks. Run 20's other
 figures lay within 2% of run 14's. Records: trial_synthesis.rst, placement.rst,
 placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
 

@@ -10,9 +10,9 @@ apb_clk. The block is `cbu`, one flat block on sky130_fd_sc_hd, with full
 scan and an on-chip clock controller for at-speed capture on seq_clk and
 adc_clk.
 
-![final layout of run 22, cells coloured by unit](runs/layout.png)
+![final layout of run 24, cells coloured by unit](runs/layout.png)
 
-The picture is run 22's routed layout (scripts/layout_picture.py, cells only):
+The picture is run 24's routed layout (scripts/layout_picture.py, cells only):
 SRAMs hatched in the north-east, the condition tree in green, the sequencer
 control in red, the stream buffers in blue in the west band and south of the
 array, the capture registers in the read channels, the loader in orange, the
@@ -20,27 +20,31 @@ analog front in cyan and clock cells in black.
 
 ## Status
 
-The block is **not signed off**. Run 22 is the sign-off run of the current
-RTL, and the layout rows of the table below are its figures. Its stages ran
-at 1580f6e to the clock tree and at 9943015 for the route stage, and it went
-on from its routed database at a7c5e8f through the ECO stage, the final
-stage and sign-off (runs/routing.rst, Run 22 from the ECO stage). RTL
-freeze was declared at commit 51121ce (outline and areas in the plan,
-Floorplan), with later changes that the plan lists with their reasons.
+The block is **not signed off**. Run 24 is the sign-off run of the current
+RTL and flow, and the layout rows of the table below are its figures. Its
+stages ran at 1580f6e to the clock tree and at 9943015 for the route stage
+(run 22's), whose content keys are unchanged at 69c642e, and it ran the ECO
+stage, the final stage, sign-off and the project's scripts at 69c642e
+(runs/routing.rst, Run 24). RTL freeze was declared at commit 51121ce
+(outline and areas in the plan, Floorplan), with later changes that the
+plan lists with their reasons.
 
-Sign-off of run 22 gave SIGNOFF FAIL. Routing, LVS, parasitics and clocks
-failed only on pending rows for run 20's open nets and clock slew, which
-run 22 no longer shows, and record on figures that moved with the new RTL.
-Those rows were removed at 21b1097, and a second sign-off run of those
-checks and of size, placement, power and exceptions on the same build
-(`signoff run --only ... --record`) passed all eight and recorded the new
-figures in runs/signoff.csv. Setup at ss
-(-0.233 ns on 33 endpoints) and slew at ss and tt remain open, and the
-project's clock-tree script misses seq insertion and skew. Every other
-check passed, among them DRC, LVS, antennas, hold in every mode at every
-corner, port-register skew, clock slew at tt and IR drop, and so did the
-scan flush, OCC and four-state simulations, the final floorplan check and
-the scan_en fall (+5.114 ns).
+Sign-off of run 24 gave SIGNOFF FAIL. Slack and electrical are open on
+their pending rows (setup -0.071 ns at ss on 17 endpoints, and slew at
+every corner), and record failed on one figure that moved, the count of
+excepted endpoints (83,500 against 83,444 recorded). A second sign-off run of the constrained, exceptions and record checks on
+the same build (`signoff run --only constrained,exceptions,record
+--record`) passed both checks and recorded the timed and excepted
+endpoints of run 24 in runs/signoff.csv. Every
+other check passed, among them DRC, LVS, antennas, hold in every mode at
+every corner, port-register skew, clock slew at tt and IR drop, and so did
+the scan flush, OCC and four-state simulations and the scan_en fall
+(+4.940 ns). The project's clock-tree script misses seq insertion and
+skew, and the final floorplan check failed on one capture flop,
+capture_data[88], which the ECO stage's second round fed through a buffer
+from its SRAM pin because the first round had released the read nets'
+do-not-touch. That is fixed in the ECO stage at 60845d1, which has not yet
+run in a release.
 
 The current RTL (d341975) updates the stream buffers' held copies of a
 vector one edge after its memory write. Before it, a vector rewritten
@@ -63,25 +67,25 @@ unchanged.
 | Output of a rewritten vector (interface, Vector load port) | contents of the transfer from the 13th edge after its acceptance, never back to older contents | rewrite test cases A, B and C pass (16 errors on the RTL before the update); stream model: no error in 11,217,980 states, and the version-order check fails in 7 s on the model before the update | bench on 85b9e94; `make model` on 991e9e0 |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | `make bench`, 85b9e94 |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7% (29 of 30), 85% (17 of 20); the four survivors change values only where the specification leaves them undefined | same |
-| Bench on the netlists | all runs pass | synthesized and final netlists, 24 of 24 items | run 22 (ECO onward at a7c5e8f), the sign-off command |
-| Logic cells | planned 34,000, bar 68,000 | 39,790 (buffers and ties aside; 43,157 synthesized in all) at 24 conditions with the update of held copies; 35,058 before it (run 20) | run 22 (ECO onward at a7c5e8f), the sign-off command's size check |
-| Equivalence, synthesized to final netlist | equal | equal | run 22 (ECO onward at a7c5e8f) |
-| Scan chains | at most 550 flops, one domain each | 26 chains, 13,100 flops (96 to 522 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 22 (ECO onward at a7c5e8f) |
+| Bench on the netlists | all runs pass | synthesized and final netlists, 24 of 24 items | run 24 (ECO onward at 69c642e), the sign-off command |
+| Logic cells | planned 34,000, bar 68,000 | 39,790 (buffers and ties aside; 43,157 synthesized in all) at 24 conditions with the update of held copies; 35,058 before it (run 20) | run 24 (ECO onward at 69c642e), the sign-off command's size check |
+| Equivalence, synthesized to final netlist | equal | equal | run 24 (ECO onward at 69c642e) |
+| Scan chains | at most 550 flops, one domain each | 26 chains, 13,100 flops (96 to 522 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 24 (ECO onward at 69c642e) |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
-| Starting utilization | 46% | 46.4% at global placement in CI; 970,002 um2 of cells (51.7%) on run 22's routed layout | CI check, run 22 (ECO onward at a7c5e8f) |
-| Capture flops driven directly by their SRAM pin | all 256 | 256, each within 30 um across and 25 um out from its pin | final layout check on run 22 (ECO onward at a7c5e8f) |
+| Starting utilization | 46% | 46.4% at global placement in CI; 978,370 um2 of cells (51.8% with the macros) on run 24's routed layout | CI check, run 24 (ECO onward at 69c642e) |
+| Capture flops driven directly by their SRAM pin | all 256 | **missed**: 255; capture_data[88] is fed through a clkdlybuf4s15_1 that the ECO stage's second round inserted (fixed at 60845d1, not yet run) | final layout check on run 24 (ECO onward at 69c642e) |
 | Setup and hold after repair at global route | 0 | setup -0.011 ns on 2 endpoints (from -1.189 ns on 597), hold +0.101 ns | run 22 route stage (9943015) |
-| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | **missed**: func and capture -0.233 ns (33 of 31,787 endpoints, 2.949 ns in all; the branch table's select to a stream buffer's issue address); tt +3.725 ns, ff +4.214 ns; shift met (+2.994 ns) | run 22 (ECO onward at a7c5e8f), the sign-off command |
-| Hold at sign-off, all corners | 0 | met in every mode: +0.053 ns at ff in capture, +0.084 ns in func and shift | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 594 pins over 0.5 ns at ss and 9 at tt, the worst a condition tree gate input at 1.047 ns; none at ff; capacitance and fanout met; clock pins at most 149.89 ps at tt against 150 ps | same |
-| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | met: seq_clk 0.297 ns, adc_clk 0.157 ns at ss; test_clk 0.746 ns in shift | same |
-| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | **missed** on seq: with the maximum-rule SPEF, seq 3.267 to 3.916 ns in func and capture and 3.356 to 4.005 ns in shift (skew 0.649 ns); adc 1.958 to 2.309 ns in func (2.835 to 3.186 ns in shift) and apb 2.770 to 2.948 ns in shift met | scripts/clock_tree.tcl on run 22 (ECO onward at a7c5e8f) |
-| Fall of scan_en to every scan enable pin in capture, ss | 25 ns from the port, 10 ns of it outside | met: 19.284 ns at the latest of 15,240 SCE pins, slack +5.114 ns, with the maximum-rule SPEF | scripts/scan_en_fall.tcl on run 22 (ECO onward at a7c5e8f) |
-| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at every sink checked, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 22 (ECO onward at a7c5e8f) |
-| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 22; Icarus does not elaborate the RTL |
-| Static IR drop per rail | 3% | 0.31% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 22 (ECO onward at a7c5e8f), the sign-off command |
-| Power | estimate | 173.7 mW at ss in func (SRAMs at 6 mW each; clock 30.0 mW) | same |
-| Routing, DRC, LVS, antennas | clean | clean: 0 router violations and 0 open nets, DRC clean (236 rules), LVS equal (504,999 instances), 0 antenna nets | same |
+| Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | **missed**: func and capture -0.071 ns (17 of 31,802 endpoints, 0.622 ns in all; capture_valid[0] through the slot-write decode to stream buffer 0's address registers); tt +3.741 ns, ff +4.591 ns; shift met (+2.998 ns). Run 23: -0.189 ns | run 24 (ECO onward at 69c642e), the sign-off command |
+| Hold at sign-off, all corners | 0 | met in every mode: +0.052 ns at ff in capture, +0.094 ns in func and +0.093 ns in shift | same |
+| Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 572 pins over 0.5 ns at ss, 57 at tt and 14 at ff, the worst a condition tree gate input at 2.344 ns at ss on a net that the ECO stage's routing detoured (468 fF of wire against 57 fF estimated). Run 23: 358 at ss. Capacitance and fanout met; clock pins at most 147.59 ps at tt against 150 ps | same |
+| Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | met: seq_clk 0.292 ns, adc_clk 0.158 ns at ss; test_clk 0.758 ns in shift | same |
+| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | **missed** on seq: with the maximum-rule SPEF, seq 3.272 to 3.913 ns in func and capture and 3.391 to 4.032 ns in shift (skew 0.641 ns); adc 1.952 to 2.308 ns in func (2.822 to 3.178 ns in shift) and apb 2.782 to 2.958 ns in shift met | scripts/clock_tree.tcl on run 24 (ECO onward at 69c642e) |
+| Fall of scan_en to every scan enable pin in capture, ss | 25 ns from the port, 10 ns of it outside | met: 19.461 ns at the latest of 15,240 SCE pins, slack +4.940 ns, with the maximum-rule SPEF | scripts/scan_en_fall.tcl on run 24 (ECO onward at 69c642e) |
+| OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at every sink checked, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 24 (ECO onward at 69c642e) |
+| Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 24; Icarus does not elaborate the RTL |
+| Static IR drop per rail | 3% | 0.31% (4.9 mV; 6 mW a macro, fed at both ends of every met5 strap) | run 24 (ECO onward at 69c642e), the sign-off command |
+| Power | estimate | 174.0 mW at ss in func (SRAMs at 6 mW each) | same |
+| Routing, DRC, LVS, antennas | clean | clean: 0 router violations and 0 open nets of 60,009, DRC clean (236 rules), LVS equal (505,515 instances), 0 antenna nets | same |
 
 ## Closed and open
 
@@ -94,9 +98,9 @@ three modes, coverage and mutants, the floorplan (with the column gap and
 placed capture flops of run 8), the scripted clock distribution, the flow
 through detailed routing with the flow's repair and antenna repair after
 global routing, an ECO stage on the routed database that repairs in
-sign-off's view, one mode at one corner a session, and repairs antennas on
-the detailed wiring, a filled GDS and the hand-off views, SRAM read nets
-kept direct to their capture flops, the bench on both netlists, routing,
+sign-off's view, one mode at one corner a session, in two rounds, and
+repairs antennas on the detailed wiring, a filled GDS and the hand-off
+views (built and read back for run 24), the bench on both netlists, routing,
 LVS, parasitics, DRC and antennas clean, hold in every mode at every
 corner, port-register skew in every mode, clock slew at tt, SRAM read pin
 capacitance, the fall of scan_en in capture, the floorplan and scan check in CI,
@@ -110,31 +114,40 @@ holds to the specified west-edge order and south-edge groups.
 
 Open (each with a row in signoff/pending where sign-off judges it):
 
-- Setup at ss, -0.233 ns on 33 endpoints in func and capture in run 22,
-  from the branch table's select in the sequencer control through four
-  wire buffers to a stream buffer's issue address. The ECO stage's repair
-  sessions had estimated +0.022 ns before its routing session re-routed
-  6,745 nets, so a single round of repair does not hold its margin through
-  the routing. A second round of the stage's sessions on run 22's ECO
-  result, tried outside the flow, read -0.343 ns and 638 slew pins after
-  its own routing, with new misses on the APB bridge's paths into the
-  condition tree's clock gates (runs/routing.rst), so the stage stays at
-  one round. Why the routed nets come out slower than the repair's
-  estimates of them is not yet found.
+- Setup at ss, -0.071 ns on 17 of 31,802 endpoints in func and capture in run 24,
+  from capture_valid[0] of the prefetch through the slot-write decode of
+  stream buffer 0 and eleven buffers to its slot address registers. The
+  ECO stage's repair sessions left this path as it was in both rounds.
+  One of its nets (132 fF of wire against an estimate of 77 fF) is among
+  those that the first session of each round takes off as detoured and
+  estimates, so the sessions timed the path as met, and the routing
+  session then routed that net the long way again (runs/routing.rst, Run
+  24). Run 23, with one round, ended at -0.189 ns.
 - The update of held copies adds about 4,700 logic cells (39,790 against
   the planned 34,000) after the outline was fixed (46.4% at global
   placement in CI). Its update select is decoded once a slot and carried
   along the west band to the slot's 128 bits: run 22's global route read
   -1.189 ns on 597 endpoints before repair (run 20: -0.657 ns on 50), and
-  slot data and address registers are among run 22's 33 sign-off misses.
+  the address registers of stream buffer 0 are run 24's sign-off misses.
   Decoding the select a cycle earlier into a register copied for each
   slice is the fix that the path calls for (runs/routing.rst, Run 22); it
   is an RTL change and has not been made.
-- 594 slew pins at ss and 9 at tt in run 22, the worst in the condition
-  tree (1.047 ns at ss).
-- Seq insertion and skew at ss with the maximum-rule SPEF: 3.916 ns in
-  func and capture, 4.005 ns in shift, skew 0.649 ns, against 3.5 and
-  0.6 ns. The latest sink is a pin capture register. The route stage's
+- 572 slew pins at ss, 57 at tt and 14 at ff in run 24 (358, 22 and 12 in
+  run 23), the worst a condition tree gate input at 2.344 ns at ss. Most
+  are on nets that the ECO stage's repair made and its routing session
+  then routed far round the condition tree: the worst net carries 468 fF
+  of wire where the repair estimated 57 fF. The routing session's global
+  route runs at zero derating with congestion allowed, and the repair
+  sessions never see its detours. Timing and repairing the changed nets on
+  that global route before detailed routing is the change that this calls
+  for; it has not been made.
+- The capture flop capture_data[88] of run 24 is fed through a buffer from
+  its SRAM pin (final floorplan check). The fix (60845d1) holds the read
+  nets' do-not-touch again after each antenna repair; no release has run
+  it.
+- Seq insertion and skew at ss with the maximum-rule SPEF: 3.913 ns in
+  func and capture, 4.032 ns in shift, skew 0.641 ns (run 24), against 3.5
+  and 0.6 ns. The latest sink is a pin capture register. The route stage's
   second balance (9f9094b) is not run: on run 22's database its first
   insert_buffer stopped with EST-0104 (inconsistent parasitics state) in
   every form tried, and the cause is not found (runs/routing.rst). Five
@@ -142,13 +155,12 @@ Open (each with a row in signoff/pending where sign-off judges it):
   (review K7). Skew is read as the spread of the derated late arrivals;
   with the early derate on the earliest sink's own path, the tree-step
   figure of 0.42 ns would read about 0.61 ns (review K9).
-- A release run took 4 h 34 min (run 20). Run 22's ECO stage took 85
-  minutes from the routed database and its sign-off run about 50.
-- Run 22 is a continuation: its stages before the ECO stage ran at
-  9943015 and earlier, and their content keys were rewritten by hand for
-  a7c5e8f, whose constraints differ only by the scan_en bound moved into a
-  file of its own. No release has yet run the current flow from a clean
-  checkout.
+- A release run took 4 h 34 min (run 20). Run 24's ECO stage, with two
+  rounds, took 3 h 3 min from the routed database (with a trial beside it
+  on the same machine), and its sign-off run took 56 minutes.
+- Run 24 is a continuation: its stages before the ECO stage are run 22's
+  (9943015 and earlier), whose content keys are unchanged at 69c642e. No
+  release has yet run the current flow from a clean checkout.
 - Four mutants survive, and no directed test can catch them: the read
   copy's enable in rtl/cbu_sequencer.sv, two conditions on the APB
   bridge's read data and the bank 1 read tag's enable in the prefetch unit.
@@ -162,11 +174,16 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - The Liberty timing models of `make views` leave out the constraints'
   derates and clock uncertainty (about 0.7 ns optimistic on an input's
   setup at ss on run 17), so they are not fit for sign-off timing yet.
-- The clock insertion table of run 22's views gives seq_clk's latest
-  rising arrival at ss as 10.412 ns, where the clock-tree script reads
-  3.916 ns; the cause has not been looked into (runs/routing.rst).
-- The integration notes (doc/integration.rst) still give run 17's figures,
-  with the clock pins and tree that have changed since marked there.
+- The clock insertion table of run 24's views (`make views-only
+  VIEWS_RUN=24 VIEWS_COMMIT=69c642e`, read back without a fault) gives
+  seq_clk's latest rising arrival at ss as 3.485 ns, 3.659 ns derated,
+  where the clock-tree script reads 3.913 ns. The table takes an ideal
+  edge at the pin and the script the port's modelled driver, and how much
+  of the 0.25 ns that explains has not been worked out. Run 22's table
+  gave 10.412 ns, from the OCC latch's falling edge carried into the tree,
+  which the views leave out from 5e0138a on.
+- The integration notes (doc/integration.rst) give run 24's figures, with
+  its pin table and clock insertion table from run 24's views.
 - The bench never shifts. test_clk gives no pulses in the capture test and
   scan_en is raised with test_mode only to arm the OCCs, so the captured
   state is read at vout_data and over APB (the ADC sample count) after
