@@ -177,9 +177,8 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - The clock insertion table of run 24's views (`make views-only
   VIEWS_RUN=24 VIEWS_COMMIT=69c642e`, read back without a fault) gives
   seq_clk's latest rising arrival at ss as 3.485 ns, 3.659 ns derated,
-  where the clock-tree script reads 3.913 ns. The table takes an ideal
-  edge at the pin and the script the port's modelled driver, and how much
-  of the 0.25 ns that explains has not been worked out. Run 22's table
+  where the clock-tree script reads 3.913 ns. The cause of the 0.25 ns
+  between them has not been worked out. Run 22's table
   gave 10.412 ns, from the OCC latch's falling edge carried into the tree,
   which the views leave out from 5e0138a on.
 - The integration notes (doc/integration.rst) give run 24's figures, with
