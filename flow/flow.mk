@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLO
 	$(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM)_fast.lib
 CTS_INPUTS = $(addprefix flow/scripts/,cts.tcl clock_tree_build.tcl clock_tree_delays.tcl clock_tree_balance.tcl post_cts.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_setup.tcl route_antennas.tcl)
-ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco.tcl)
+ECO_INPUTS = $(addprefix flow/scripts/,eco_extract.tcl eco_clock.tcl eco_repair.tcl eco.tcl)
 PLACE_INPUTS = $(FLOW_KEYS)/floorplan.key $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_SCAN_EN_SDC) \
 	$(addprefix flow/scripts/,capture_flops.tcl loader_region.tcl scan_stitch.tcl clock_pins.tcl pins.tcl checks.tcl conb_padding.tcl supply_connect.tcl fanout_trees.tcl place_repair.tcl)
 
@@ -153,18 +153,21 @@ $(FLOW_KEYS)/route.done: $(FLOW_KEYS)/route.key
 # Each round extracts its input database and repairs it in each of
 # sign-off's modes at each corner, one view a session, each from the last
 # one's database. A routing session then routes the changed nets and repairs
-# antennas. The first round starts from the route stage's database and
-# estimates the wire of every net that it changes. The second repairs what
-# the extraction of the first round's wiring still shows (run 23: -0.189 ns
-# of setup slack and 358 slew pins at ss, where the first round had
-# estimated -0.032 ns and 10 pins). The result is extracted and timed again
-# in every view for the stage's report.
+# antennas. The first round starts from the route stage's database, first
+# sets the seq tree's delay cells again on its extraction, and estimates the
+# wire of every net that it changes. A second round repairs what the
+# extraction of the first round's wiring still shows. In run 24 it gave
+# -0.071 ns of setup slack at ss against run 23's -0.189 ns in one round,
+# but 572 slew pins against 358, and it took the stage from 90 minutes to
+# three hours, so ECO_ROUNDS holds one round. The result is extracted and
+# timed again in every view for the stage's report.
 ECO_EXTRACT = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
 ECO_REPAIR = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
 	CBU_SCAN_EN_SDC_FILE=$(abspath $(FLOW_SCAN_EN_SDC))
+ECO_CLOCK = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl
 ECO = $(ORFS) $(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 ECO_VIEWS = func:slow capture:slow shift:slow func:fast capture:fast shift:fast
-ECO_ROUNDS = 1 2
+ECO_ROUNDS = 1
 # Each diode_2 raises a met4 side-area limit by about 174, and one repair adds
 # at most 11 diodes a pin. Run 10's last three SRAM data nets, with long met4
 # runs up the macro channel, were short by 11 to 19 diodes after three rounds.
@@ -183,6 +186,11 @@ $(FLOW_KEYS)/eco.done: $(FLOW_KEYS)/eco.key
 	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then output=5_route.odb; fi; \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=$${prefix}_extract ECO_INPUT_ODB=$$original ECO_SPEF_STEM=$$prefix || exit 1; \
 	  input=$$original; first=1; \
+	  if [ $$round = $(firstword $(ECO_ROUNDS)) ]; then \
+	    $(ECO_CLOCK) RUN_LOG_NAME_STEM=$${prefix}_clock ECO_INPUT_ODB=$$original ECO_SPEF_STEM=$$prefix \
+	      ECO_OUTPUT_ODB=$${prefix}_clock.odb || exit 1; \
+	    input=$${prefix}_clock.odb; \
+	  fi; \
 	  for view in $(ECO_VIEWS); do \
 	    stem=$${prefix}_$${view/:/_}; \
 	    $(ECO_REPAIR) RUN_LOG_NAME_STEM=$$stem ECO_MODE=$${view%:*} ECO_CORNER=$${view#*:} \

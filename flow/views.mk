@@ -39,7 +39,7 @@ views views-only: $(MACRO_VIEWS)/$(SRAM).lef
 	  $(VIEWS_OPENROAD) $(CURDIR)/scripts/pin_table.tcl,pin_table)
 	$(call views_run,$(VIEWS_ENV) $(VIEWS_OPENROAD) $(CURDIR)/flow/scripts/views_extract.tcl,extract)
 	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
-	  for step in constraints model; do \
+	  for step in constraints insertion model; do \
 	    $(call views_run,VIEWS_STEP=$$step VIEWS_CORNER=$$corner VIEWS_MODE=$$mode $(VIEWS_ENV) \
 	      $(VIEWS_OPENROAD) $(CURDIR)/flow/scripts/views_timing.tcl,$${step}_$${mode}_$$corner); \
 	  done; done; done

@@ -1,6 +1,8 @@
 # openroad takes no script arguments. VIEWS_STEP is constraints, which writes
-# the mode's SDC as sign-off reads it, or model, which writes the Liberty view
-# from that SDC. One corner and one mode are loaded in each session.
+# the mode's SDC as sign-off reads it, insertion, which writes the clock
+# insertion rows under the same constraints, or model, which writes the
+# Liberty view from that SDC. One corner and one mode are loaded in each
+# session.
 foreach name {VIEWS_STEP VIEWS_ODB VIEWS_DIR VIEWS_CORNER VIEWS_MODE VIEWS_SDC VIEWS_SCAN_EN_SDC VIEWS_ROOT VIEWS_RUN VIEWS_COMMIT PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR: $name is not set"
@@ -14,7 +16,7 @@ set views $::env(VIEWS_DIR)
 set name cbu_${mode}_$corner
 set stamp "mode $mode, corner $corner, run $::env(VIEWS_RUN), commit $::env(VIEWS_COMMIT)"
 set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
-if {![dict exists $roles $corner] || $mode ni {func shift capture} || $step ni {constraints model}} {
+if {![dict exists $roles $corner] || $mode ni {func shift capture} || $step ni {constraints insertion model}} {
   puts "ERROR: no views for step $step, mode $mode, corner $corner"
   exit 1
 }
@@ -38,7 +40,7 @@ read_db $::env(VIEWS_ODB)
 read_spef $spef
 
 # constraints
-if {$step eq "constraints"} {
+if {$step in {constraints insertion}} {
   foreach {variable value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get $roles $corner]] {
     set ::$variable $value
     set ::env($variable) $value
@@ -51,6 +53,8 @@ if {$step eq "constraints"} {
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
+}
+if {$step eq "constraints"} {
   proc write_stamped_sdc {file title sources} {
     write_sdc -no_timestamp -digits 6 $file.raw
     set in [open $file.raw]
@@ -79,30 +83,37 @@ if {$step eq "constraints"} {
 
 # The timing model adds the driving cell of the clock port to every arc, so
 # the mode's SDC is read with its set_driving_cell lines skipped.
-if {![file readable $views/$name.sdc]} {
-  puts "ERROR: cannot read $views/$name.sdc"
-  exit 1
-}
-rename set_driving_cell real_set_driving_cell
-set skipped_drivers 0
-proc set_driving_cell {args} {
-  incr ::skipped_drivers
-}
-utl::redirectStringBegin
-set failed [catch {read_sdc $views/$name.sdc} message]
-set text [utl::redirectStringEnd]
-puts -nonewline $text
-if {$failed || [regexp -line {^\[(WARNING|ERROR)} $text]} {
-  puts "ERROR: $name.sdc does not read back cleanly: $message"
-  exit 1
-}
-rename set_driving_cell {}
-rename real_set_driving_cell set_driving_cell
-set_operating_conditions -analysis_type on_chip_variation
+if {$step eq "model"} {
+  if {![file readable $views/$name.sdc]} {
+    puts "ERROR: cannot read $views/$name.sdc"
+    exit 1
+  }
+  rename set_driving_cell real_set_driving_cell
+  set skipped_drivers 0
+  proc set_driving_cell {args} {
+    incr ::skipped_drivers
+  }
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $views/$name.sdc} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {$failed || [regexp -line {^\[(WARNING|ERROR)} $text]} {
+    puts "ERROR: $name.sdc does not read back cleanly: $message"
+    exit 1
+  }
+  rename set_driving_cell {}
+  rename real_set_driving_cell set_driving_cell
+  set_operating_conditions -analysis_type on_chip_variation
 
-write_timing_model -library_name $name -cell_name cbu $views/$name.lib.raw
+  write_timing_model -library_name $name -cell_name cbu $views/$name.lib.raw
+}
 
 # clock insertion
+# The rows of the insertion table are read with the SDC's driving cells, as
+# the clock-tree check reads the tree. Without them the clock pins see an
+# ideal edge, and run 24's seq_clk sinks came out 0.25 ns earlier at ss than
+# the check's figures. The Liberty's clock tree paths are read without
+# them, since a tool that reads the model adds its own driver.
 # Each clock's sinks are the register and SRAM clock pins that it reaches in
 # this mode. The OCC control registers run on the free clock ahead of the OCC
 # and are left out. Latest arrivals are read first with the SDC's derates,
@@ -178,13 +189,16 @@ dict for {clock pins} $sinks {
   dict set insertion $clock max [list [lindex $late_rise end] [lindex $late_fall end]]
 }
 
-set table [open $views/$name.insertion w]
-dict for {clock values} $insertion {
-  puts $table [format "%-8s %-13s %-9s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $mode $corner $clock \
-    [dict get $values sinks] [dict get $values memories] {*}[dict get $values min] {*}[dict get $values max] \
-    [dict get $values derated]]
+if {$step eq "insertion"} {
+  set table [open $views/$name.insertion w]
+  dict for {clock values} $insertion {
+    puts $table [format "%-8s %-13s %-9s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f" $mode $corner $clock \
+      [dict get $values sinks] [dict get $values memories] {*}[dict get $values min] {*}[dict get $values max] \
+      [dict get $values derated]]
+  }
+  close $table
+  exit 0
 }
-close $table
 
 # Liberty
 # write_timing_model takes its clock tree paths over every register, the OCC
