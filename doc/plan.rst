@@ -1171,6 +1171,23 @@ line more than a delay cell does. The flow's own global route follows. The
 tree step's balance stays, because the setup and hold repair of that stage
 needs a balanced tree.
 
+The delay cells are set again in the ECO stage, on the extraction of the
+routed database (flow/scripts/eco_clock.tcl). The tree step's balance gives
+every terminal cells up to the latest terminal as it stood before any cell
+was added, and since a delay cell loads the net above it far less than a
+clkinv_16 driver does (0.002 to 0.007 pF against 0.038 pF), the tree above
+then gets faster. On run 25's tree step every seq terminal's own arrival
+was 0.4 ns or more ahead of the target that its cells were chosen for. The
+ECO session takes the latest own arrival with a clkbuf_16 in front as the
+new target, allowing the eight latest terminals to be driven directly.
+Each terminal outside the target's 0.15 ns tolerance gets the chain of at
+most three cells whose expected delay, from the medians of the block's own
+chains, brings it nearest the target. The arrivals are read again with the
+changed nets estimated, in up to six passes. Cells are exchanged in place,
+removed, or added at the terminal, and the routing session of the stage
+routes the changed nets. The edits are made in the database rather than
+with the resizer, which stopped with EST-0104 in the route-stage balance.
+
 Test clock legs
 ~~~~~~~~~~~~~~~
 
@@ -1320,16 +1337,22 @@ which the wiring of every other net is blockage. The capacity that this
 route sees is already net of the routed wires, so its derating is zero.
 With the route stage's 0.2, 34 nets of run 22 took detours of up to 2.6 mm
 for pins 0.4 mm apart. The stage stops if a net is left with neither
-wiring nor guides. The stage makes two such rounds of extraction, repair
-sessions and routing. The second starts from the first round's routed
-database and its extraction, so that only the nets that the second round
-changes rest on estimates. The result is extracted again and reported in
-all six views, which is the stage's last report. Route, ECO and final stages run at
+wiring nor guides. The stage can make several such rounds of extraction,
+repair sessions and routing (ECO_ROUNDS in flow/flow.mk), each starting from
+the last round's routed database and its extraction. It makes one. A second
+round took run 24's setup slack at ss to -0.071 ns, against run 23's -0.189
+ns in one round, but left 572 slew pins against 358, on nets that its own
+routing detoured, and took the stage from 90 minutes to three hours. The
+result is extracted again and reported in all six views, which is the
+stage's last report. Route, ECO and final stages run at
 14 threads.
 
 The 256 SRAM read nets into the capture flops are do-not-touch from the route
 stage on. The global router detoured some of them around the crowded pin
-edge, and repair put buffers between pin and flop (7 in run 9).
+edge, and repair put buffers between pin and flop (7 in run 9). Antenna
+repair cannot put a diode on a do-not-touch net, so the route stage's and
+the ECO routing session's antenna repairs release the read nets while they
+run and hold them again after. No other step of the flow releases them.
 
 The route stage's global router also sends some nets far round crowded
 gcells, and the detailed wire follows. On run 22 a two-pin net of the
