@@ -3,6 +3,11 @@ load_design $::env(ECO_INPUT_ODB) 5_route.sdc
 set block [ord::get_db_block]
 
 # pins and places of every net
+# Each pin is one record. Sorted as one flat list, two delay cells on one net
+# that exchanged masters in place looked unchanged, and run 25's routing
+# session kept the old wiring of two clock nets (clock_delay_net_7213249 and
+# clock_delay_net_2413201), which left one without a connection in the
+# extraction (STA-1670).
 proc cbu_net_shapes {block} {
   set shapes [dict create]
   foreach net [$block getNets] {
@@ -12,8 +17,8 @@ proc cbu_net_shapes {block} {
     set pins {}
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      lappend pins [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]
+      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     foreach term [$net getBTerms] {
       lappend pins [$term getName]
