@@ -9,7 +9,10 @@ and full scan. What the block does at its ports and registers is defined in
 the interface specification. These notes give what the chip needs to place,
 supply, clock, time and test it.
 
-The block is not signed off. The figures below come from run 24, the release
+The block is not signed off. The figures below come from run 24, the last
+finished layout. Run 25, a release run of the current flow, stopped in its
+ECO stage (see the run records), and only the note on the SRAM read nets
+under Known limitations and open items comes from it. Run 24 is the release
 run of commit 69c642e (``make signoff``). Its stages up to the clock tree
 are those of run 22, run at 1580f6e, and its route stage is run 22's, run at
 9943015. They were kept because their content keys were unchanged at
@@ -730,14 +733,21 @@ yet. OpenSTA's model writer leaves out the constraints' derates and clock
 uncertainty. This was not measured on run 24. On run 17, func at ss, the
 model gave -3.380 ns of setup on vload_data[0] where flat timing gave
 -2.680 ns, and a clock-to-output on vout_data[38] of 7.23 ns where flat
-timing gave 7.70 ns without derates. The clock insertion figures take an
-ideal edge at the clock pin.
+timing gave 7.70 ns without derates. The Liberty's clock tree paths take an
+ideal edge at the clock pin, since the tool that reads the model adds its
+own driver.
 
 The clock insertion table of run 24 gives seq_clk a latest rising arrival of
 3.485 ns at ss in func, and 3.659 ns with the late derate, where the
-clock-tree script measures 3.913 ns on the same final database. The table starts
-from an ideal edge at the clock pin, and the difference has not been worked
-out. The views script cuts the enable arc of each OCC gate latch, as the
+clock-tree script measures 3.913 ns on the same final database. The table of
+run 24 was read without the constraints' driving cells, so the clock pin saw
+an ideal edge. The script reads the pin through the buf_2 that the
+constraints put on every input, which at ss adds 0.167 ns of the driver's
+own delay and a 0.217 ns transition at the pin, and puts the seq
+multiplexer output 0.24 ns later (run 25's tree step, placement
+estimates). From commit 4657dda the table is read in a session of its own
+with the driving cells, as the script reads the tree, and no views have
+been built with it yet. The views script cuts the enable arc of each OCC gate latch, as the
 clock-tree script does. Tables built before commit 5e0138a carry the latch's
 falling edge into the tree (run 22's views give seq_clk a latest rising
 arrival of 10.412 ns at ss) and must not be used.
@@ -779,8 +789,9 @@ project's scripts.
      - the SRAM read data of u_prefetch capture_data[88] passes a
        clkdlybuf4s15_1 that the second round of the ECO stage inserted,
        because the first round released the do-not-touch on the SRAM read
-       nets. Commit 60845d1 fixes this and has not yet been run in a
-       release run.
+       nets. Commit 60845d1 fixes this. Run 25, which ran it, did not
+       finish, but the floorplan check found all 256 capture registers
+       driven directly by their SRAM pin on its ECO stage's routing.
      - none at the ports, and sign-off times the read path to that register
        with the buffer in place (see SRAM views)
 

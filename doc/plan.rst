@@ -1264,8 +1264,12 @@ but stopped before extraction.
 Run 22, with the update of held copies and without the second balance,
 reads seq 3.267 to 3.916 ns in func and capture and 3.356 to 4.005 ns in
 shift, with 0.649 ns of skew, on the maximum-rule SPEF at ss, so the seq
-tree misses both targets. Its latest sink is a pin capture register. The
-trials and their figures are in runs/clock_tree.rst.
+tree misses both targets. Its latest sink is a pin capture register. Run
+25 set the delay cells again in its ECO stage and did not finish. On its
+ECO routing, read by hand in the same way, 9,098 of the 10,454 seq sinks
+lie between 3.36 and 3.65 ns in func, but the session gave a few terminals
+cells that it did not see in its own reading of its edits, and their sinks
+reach 4.46 ns. The trials and their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------

@@ -1112,3 +1112,83 @@ The latest gated register of e0 lies 700 um from the multiplexer and still
 takes three branch levels, a region driver (0.43 ns) and its gate (0.47
 ns). The division in four sets the depth by the number of terminals (179
 near terminals, three levels) rather than by distance.
+
+Delay cells set again on the routed tree (run 25)
+-------------------------------------------------
+
+Run 25's tree step (the flow of 355186a from a clean checkout) logged::
+
+   balance pass 0, latest sink by domain at ss: seq 3.593945 adc 2.335424 apb 1.274266
+   balance pass 1, latest sink by domain at ss: seq 3.614012 adc 2.335424 apb 1.274266
+   [INFO FLW-0987] clock delay cells: 508
+
+With placement estimates, seq read 3.274 to 3.682 ns in func. Every one of
+the 266 seq terminals had delay cells, and the latest sink, a condition
+register, sat behind a clkdlybuf4s50_2 of 1.18 ns. Each terminal's own
+arrival (its latest sink less the delay from its first cell's input to its
+driver's input) was at most 3.198 ns, at least 0.4 ns ahead of the target
+of 3.594 ns that the cells were chosen for. The cells load the tree above
+them with 0.002 to 0.007 pF where the clkinv_16 terminal drivers loaded it
+with 0.038 pF, so once they were in, the tree above them got faster, and the
+balance never takes cells back.
+
+The port's modelled driver accounts for the other gap of the issue. The
+SDC drives every input with a buf_2, and at ss its delay into the seq_clk
+pin's net is 0.167 ns, with a 0.217 ns transition at the pin. The
+multiplexer output rose at 0.815 ns with the driver and at 0.572 ns without
+it. The views' model step reads the SDC without driving cells, which is
+why run 24's insertion table gave seq_clk 0.25 ns less than the clock-tree
+check. From 4657dda the table is read in a session of its own with the
+driving cells, as the check reads the tree. The check's reading, with the
+modelled driver's delay inside the insertion, is kept.
+
+flow/scripts/eco_clock.tcl (4657dda) sets the cells again at the start of
+the ECO stage, on the extraction of the routed database. Tried first on
+run 25's tree-step database with placement estimates in place of the
+extraction (seq, ss, derated). The rows give the sinks' late arrivals read
+as the clock-tree check reads them, with the platform's wire values, except
+the third, which gives the session's own reading of the terminals' latest
+sinks with the ECO stage's wire values (3.720 ns latest before it):
+
+.. list-table:: Delay cells set again, run 25's tree step, placement estimates (ns)
+   :header-rows: 1
+
+   * - Trial
+     - func
+     - shift
+   * - as built
+     - 3.274 to 3.682
+     - 3.362 to 3.771
+   * - every late terminal's chain cut to the cell nearest its driver,
+       one pass
+     - 2.85 to 3.545
+     -
+   * - target from the latest clkbuf_16, no terminal direct, six passes
+     - terminals 3.287 to 3.572
+     -
+   * - as committed: eight terminals may be direct, six passes
+     - 2.984 to 3.418
+     - 3.072 to 3.506
+
+In the first trial the predicted delay of a cut chain missed by up to 0.2
+ns, since the cell left at the driver then sees a faster edge, and the
+moved terminals came out up to 0.5 ns early. The committed session
+predicts from the medians of the block's own chains for each kind of
+terminal driver and reads the arrivals again after each pass. Without
+direct terminals the target is the latest line terminal with a clkbuf_16
+(own 3.198 ns plus 0.315 ns). With up to eight the target fell to 3.348
+ns, although the session's passes then swing by about 0.03 ns around it.
+
+In run 25's ECO stage, on the maximum-rule extraction of the routed
+database, the session logged::
+
+   eco clock pass 0: seq terminals latest 3.904 ns, earliest 3.277 ns, target 3.543 ns
+   eco clock pass 0: 159 terminals given new chains
+   ...
+   eco clock: seq terminals latest 3.563 ns, earliest 3.194 ns, 102 cells added, 378 nets changed
+
+Run 25 did not reach its final stage. The readings taken by hand on its
+ECO stage's routing are in runs/routing.rst (Run 25). Most seq sinks came
+out between 3.36 and 3.65 ns in func, but a few terminals carry cells that
+the session added after misreading its own edits, and their sinks reach
+4.46 ns.
