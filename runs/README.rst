@@ -566,6 +566,15 @@ placement_repair.rst, clock_tree.rst, routing.rst and readback.rst.
      - 
      - 0
      - 3,254,678 (978,370 of cells)
+   * - run 25, release run, delay cells set again in the ECO stage, one round
+     - 355186a to the route stage, 852c361 from the ECO stage (14 threads)
+     - ECO stage, report sessions stopped on its extraction (STA-1670); final stage, sign-off and scripts not run
+     - -0.195 in func and +0.056 in capture at ss after the repair sessions (estimated, before routing)
+     - 
+     - +0.053 at ff (estimated, before routing)
+     - 
+     - 0 (ECO routing)
+     - 
 
 Run 7 by mode at detailed placement, each mode's constraints alone (ss,
 ideal clocks): func and capture +0.04 ns on seq_clk (a stream buffer slot)

@@ -20,8 +20,8 @@ analog front in cyan and clock cells in black.
 
 ## Status
 
-The block is **not signed off**. Run 24 is the sign-off run of the current
-RTL and flow, and the layout rows of the table below are its figures. Its
+The block is **not signed off**. Run 24 is the last finished layout of the
+current RTL, and the layout rows of the table below are its figures. Its
 stages ran at 1580f6e to the clock tree and at 9943015 for the route stage
 (run 22's), whose content keys are unchanged at 69c642e, and it ran the ECO
 stage, the final stage, sign-off and the project's scripts at 69c642e
@@ -32,19 +32,31 @@ plan lists with their reasons.
 Sign-off of run 24 gave SIGNOFF FAIL. Slack and electrical are open on
 their pending rows (setup -0.071 ns at ss on 17 endpoints, and slew at
 every corner), and record failed on one figure that moved, the count of
-excepted endpoints (83,500 against 83,444 recorded). A second sign-off run of the constrained, exceptions and record checks on
-the same build (`signoff run --only constrained,exceptions,record
---record`) passed both checks and recorded the timed and excepted
-endpoints of run 24 in runs/signoff.csv. Every
-other check passed, among them DRC, LVS, antennas, hold in every mode at
-every corner, port-register skew, clock slew at tt and IR drop, and so did
-the scan flush, OCC and four-state simulations and the scan_en fall
-(+4.940 ns). The project's clock-tree script misses seq insertion and
-skew, and the final floorplan check failed on one capture flop,
-capture_data[88], which the ECO stage's second round fed through a buffer
-from its SRAM pin because the first round had released the read nets'
-do-not-touch. That is fixed in the ECO stage at 60845d1, which has not yet
-run in a release.
+excepted endpoints (83,500 against 83,444 recorded). A second sign-off run
+of the constrained, exceptions and record checks on the same build
+(`signoff run --only constrained,exceptions,record --record`) passed both
+checks and recorded the timed and excepted endpoints of run 24 in
+runs/signoff.csv. Every other check passed, among them DRC, LVS, antennas,
+hold in every mode at every corner, port-register skew, clock slew at tt
+and IR drop, and so did the scan flush, OCC and four-state simulations and
+the scan_en fall (+4.940 ns). The project's clock-tree script misses seq
+insertion and skew, and the final floorplan check failed on one capture
+flop, capture_data[88], which the ECO stage's second round fed through a
+buffer from its SRAM pin because the first round had released the read
+nets' do-not-touch.
+
+The flow has changed since run 24, and no layout of the flow at HEAD has
+finished. Run 25, a release run from a clean checkout (355186a to the
+route stage, 852c361 from the ECO stage), ran the ECO stage with three
+changes: the read nets held again after its antenna repair (60845d1), the
+seq tree's delay cells set again on the route's extraction
+(flow/scripts/eco_clock.tcl), and one round in place of two. It stopped in
+the stage's report sessions on a SPEF syntax error, because the routing
+session had kept the old wiring of two clock nets whose delay cells
+exchanged masters in place (fixed at 9d0ffd7, not yet run). Read by hand
+on its ECO routing, and not as sign-off figures, all 256 capture flops are
+driven directly by their SRAM pin, and the seq tree reads 3.362 to 4.461 ns
+in func at ss (runs/routing.rst, Run 25).
 
 The current RTL (d341975) updates the stream buffers' held copies of a
 vector one edge after its memory write. Before it, a vector rewritten
@@ -73,13 +85,13 @@ unchanged.
 | Scan chains | at most 550 flops, one domain each | 26 chains, 13,100 flops (96 to 522 a chain), all flushed bit for bit | scripts/scan_flush.py and the final layout check on run 24 (ECO onward at 69c642e) |
 | Outline | rectangle 1.6:1, west edge long | 1,998.4 x 3,197.44 um die, 1.600:1 | same |
 | Starting utilization | 46% | 46.4% at global placement in CI; 978,370 um2 of cells (51.8% with the macros) on run 24's routed layout | CI check, run 24 (ECO onward at 69c642e) |
-| Capture flops driven directly by their SRAM pin | all 256 | **missed**: 255; capture_data[88] is fed through a clkdlybuf4s15_1 that the ECO stage's second round inserted (fixed at 60845d1, not yet run) | final layout check on run 24 (ECO onward at 69c642e) |
+| Capture flops driven directly by their SRAM pin | all 256 | **missed**: 255; capture_data[88] is fed through a clkdlybuf4s15_1 that the ECO stage's second round inserted (fixed at 60845d1). On run 25's ECO routing, which did not finish, the check finds 256 | final layout check on run 24 (ECO onward at 69c642e); the same check run by hand on run 25's 5_route.odb (852c361) |
 | Setup and hold after repair at global route | 0 | setup -0.011 ns on 2 endpoints (from -1.189 ns on 597), hold +0.101 ns | run 22 route stage (9943015) |
 | Setup at sign-off, extracted, ss 100 C 1.60 V, 5% OCV, 3% uncertainty | 0 | **missed**: func and capture -0.071 ns (17 of 31,802 endpoints, 0.622 ns in all; capture_valid[0] through the slot-write decode to stream buffer 0's address registers); tt +3.741 ns, ff +4.591 ns; shift met (+2.998 ns). Run 23: -0.189 ns | run 24 (ECO onward at 69c642e), the sign-off command |
 | Hold at sign-off, all corners | 0 | met in every mode: +0.052 ns at ff in capture, +0.094 ns in func and +0.093 ns in shift | same |
 | Slew, capacitance, fanout | Liberty and SDC limits | **missed**: 572 pins over 0.5 ns at ss, 57 at tt and 14 at ff, the worst a condition tree gate input at 2.344 ns at ss on a net that the ECO stage's routing detoured (468 fF of wire against 57 fF estimated). Run 23: 358 at ss. Capacitance and fanout met; clock pins at most 147.59 ps at tt against 150 ps | same |
 | Port-register skew | 0.5 ns at ports, 1.2 ns on test_clk | met: seq_clk 0.292 ns, adc_clk 0.158 ns at ss; test_clk 0.758 ns in shift | same |
-| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | **missed** on seq: with the maximum-rule SPEF, seq 3.272 to 3.913 ns in func and capture and 3.391 to 4.032 ns in shift (skew 0.641 ns); adc 1.952 to 2.308 ns in func (2.822 to 3.178 ns in shift) and apb 2.782 to 2.958 ns in shift met | scripts/clock_tree.tcl on run 24 (ECO onward at 69c642e) |
+| Insertion delay and skew, clock pin to flops and SRAM clock pins, ss | 3.5 ns, 0.6 ns | **missed** on seq: with the maximum-rule SPEF, seq 3.272 to 3.913 ns in func and capture and 3.391 to 4.032 ns in shift (skew 0.641 ns); adc 1.952 to 2.308 ns in func (2.822 to 3.178 ns in shift) and apb 2.782 to 2.958 ns in shift met. Run 25's ECO routing, read by hand in the same way: seq 3.362 to 4.461 ns in func, 3.464 to 4.563 ns in shift | scripts/clock_tree.tcl on run 24 (ECO onward at 69c642e); run 25 (852c361) by hand, not finished |
 | Fall of scan_en to every scan enable pin in capture, ss | 25 ns from the port, 10 ns of it outside | met: 19.461 ns at the latest of 15,240 SCE pins, slack +4.940 ns, with the maximum-rule SPEF | scripts/scan_en_fall.tcl on run 24 (ECO onward at 69c642e) |
 | OCC pulses per capture | exactly 2 at 12.0 and 10.0 ns | 2 and 2 at every sink checked, 12.000 and 10.000 ns apart, in 6 captures | scripts/occ_sim.py on the final netlist of run 24 (ECO onward at 69c642e) |
 | Control outputs after reset, four-state | none unknown | 0 X or Z in 989 samples | scripts/xcheck.py on the synthesized netlist of run 24; Icarus does not elaborate the RTL |
@@ -98,8 +110,8 @@ three modes, coverage and mutants, the floorplan (with the column gap and
 placed capture flops of run 8), the scripted clock distribution, the flow
 through detailed routing with the flow's repair and antenna repair after
 global routing, an ECO stage on the routed database that repairs in
-sign-off's view, one mode at one corner a session, in two rounds, and
-repairs antennas on the detailed wiring, a filled GDS and the hand-off
+sign-off's view, one mode at one corner a session, and repairs antennas
+on the detailed wiring, a filled GDS and the hand-off
 views (built and read back for run 24), the bench on both netlists, routing,
 LVS, parasitics, DRC and antennas clean, hold in every mode at every
 corner, port-register skew in every mode, clock slew at tt, SRAM read pin
@@ -122,7 +134,10 @@ Open (each with a row in signoff/pending where sign-off judges it):
   those that the first session of each round takes off as detoured and
   estimates, so the sessions timed the path as met, and the routing
   session then routed that net the long way again (runs/routing.rst, Run
-  24). Run 23, with one round, ended at -0.189 ns.
+  24). Run 23, with one round, ended at -0.189 ns. The ECO stage now runs
+  one round (its second doubled the stage's time and added slew pins), so
+  a layout of HEAD is expected nearer run 23's figure; run 25's repair
+  sessions ended at +0.056 ns in capture on their estimates.
 - The update of held copies adds about 4,700 logic cells (39,790 against
   the planned 34,000) after the outline was fixed (46.4% at global
   placement in CI). Its update select is decoded once a slot and carried
@@ -143,8 +158,10 @@ Open (each with a row in signoff/pending where sign-off judges it):
   for; it has not been made.
 - The capture flop capture_data[88] of run 24 is fed through a buffer from
   its SRAM pin (final floorplan check). The fix (60845d1) holds the read
-  nets' do-not-touch again after each antenna repair; no release has run
-  it.
+  nets' do-not-touch again after each antenna repair. Run 25 ran it, and
+  the check run by hand on its ECO routing finds all 256 driven directly,
+  but run 25 did not reach its final database. The route stage's antenna
+  repair already held the nets again, and no other step releases them.
 - Seq insertion and skew at ss with the maximum-rule SPEF: 3.913 ns in
   func and capture, 4.032 ns in shift, skew 0.641 ns (run 24), against 3.5
   and 0.6 ns. The latest sink is a pin capture register. The route stage's
@@ -155,12 +172,24 @@ Open (each with a row in signoff/pending where sign-off judges it):
   (review K7). Skew is read as the spread of the derated late arrivals;
   with the early derate on the earliest sink's own path, the tree-step
   figure of 0.42 ns would read about 0.61 ns (review K9).
-- A release run took 4 h 34 min (run 20). Run 24's ECO stage, with two
-  rounds, took 3 h 3 min from the routed database (with a trial beside it
-  on the same machine), and its sign-off run took 56 minutes.
+  The tree step leaves every seq terminal with delay cells chosen for a
+  target that the tree above them then beat by 0.4 ns or more, since the
+  cells load it less than the terminal drivers did. The ECO stage now sets
+  the cells again on the route's extraction (flow/scripts/eco_clock.tcl).
+  In run 25 most seq sinks came out between 3.36 and 3.65 ns in func, but
+  the session added cells in front of a few terminals that its own reading
+  of its edits did not show, and their sinks reach 4.46 ns (by hand, not a
+  sign-off figure). Reading the edited database afresh after each pass is
+  the next change; shift reads about 0.1 ns later than func, so meeting
+  3.5 ns in shift needs the bulk of the tree about 0.25 ns faster as well.
+- Run 25 took 2 h 36 min from a clean checkout to the end of the route
+  stage and 1 h 58 min for its one-round ECO stage, so a release of HEAD
+  takes about 5 h 40 min with the final stage and sign-off (56 minutes in
+  run 24). The ECO stage's routing and five antenna rounds took 99 minutes
+  of it.
 - Run 24 is a continuation: its stages before the ECO stage are run 22's
   (9943015 and earlier), whose content keys are unchanged at 69c642e. No
-  release has yet run the current flow from a clean checkout.
+  release of the current flow has finished from a clean checkout.
 - Four mutants survive, and no directed test can catch them: the read
   copy's enable in rtl/cbu_sequencer.sv, two conditions on the APB
   bridge's read data and the bank 1 read tag's enable in the prefetch unit.
@@ -177,8 +206,13 @@ Open (each with a row in signoff/pending where sign-off judges it):
 - The clock insertion table of run 24's views (`make views-only
   VIEWS_RUN=24 VIEWS_COMMIT=69c642e`, read back without a fault) gives
   seq_clk's latest rising arrival at ss as 3.485 ns, 3.659 ns derated,
-  where the clock-tree script reads 3.913 ns. The cause of the 0.25 ns
-  between them has not been worked out. Run 22's table
+  where the clock-tree script reads 3.913 ns. The table was read without
+  the constraints' driving cells, so the clock pin saw an ideal edge; the
+  buf_2 that the constraints put on every input adds 0.167 ns and a 0.217
+  ns transition at ss, and the multiplexer output came 0.24 ns later with
+  it (run 25's tree step). From 4657dda the table is read with the driving
+  cells, as the script reads the tree; no views have been built with it
+  yet, so the change is not yet seen to agree. Run 22's table
   gave 10.412 ns, from the OCC latch's falling edge carried into the tree,
   which the views leave out from 5e0138a on.
 - The integration notes (doc/integration.rst) give run 24's figures, with
