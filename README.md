@@ -182,7 +182,7 @@ Open (each with a row in signoff/pending where sign-off judges it):
   sign-off figure). Reading the edited database afresh after each pass is
   the next change; shift reads about 0.1 ns later than func, so meeting
   3.5 ns in shift needs the bulk of the tree about 0.25 ns faster as well.
-- Run 25 took 2 h 36 min from a clean checkout to the end of the route
+- Run 25 took 2 h 29 min from a clean checkout to the end of the route
   stage and 1 h 58 min for its one-round ECO stage, so a release of HEAD
   takes about 5 h 40 min with the final stage and sign-off (56 minutes in
   run 24). The ECO stage's routing and five antenna rounds took 99 minutes
