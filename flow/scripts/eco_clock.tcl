@@ -23,6 +23,11 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # func at ss on the extraction of the routed input, as the clock-tree check
 # reads the tree; the nets changed here get estimates
+# est::estimate_parasitic_net does nothing until the estimator has a source,
+# so placement estimates are made first and the SPEF read over them. Without
+# them run 25's session kept the extracted wire of every net that it changed
+# and read a terminal driven directly 0.7 ns earlier than its own arrival.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(CBU_SDC_FILE)
@@ -238,11 +243,16 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {$arrival <= $target + $margin && $arrival >= $target - $tolerance} {
       continue
     }
+    # From the third pass on, terminals only lose delay, since a few swung
+    # between early and late from pass to pass in run 25's session.
+    if {$pass >= 2 && $arrival < $target} {
+      continue
+    }
     set present [cbu_chain_delay $table $types $load $direct_delay]
     set best ""
     foreach new_types $choices {
       set expected [expr {$arrival + [cbu_chain_delay $table $new_types $load $direct_delay] - $present}]
-      if {$expected > $target + $margin} {
+      if {$expected > $target + $margin || ($pass >= 2 && $expected > $arrival)} {
         continue
       }
       set miss [expr {abs($expected - ($target - $margin))}]
