@@ -1183,7 +1183,8 @@ new target, allowing the eight latest terminals to be driven directly.
 Each terminal outside the target's 0.15 ns tolerance gets the chain of at
 most three cells whose expected delay, from the medians of the block's own
 chains, brings it nearest the target. The arrivals are read again with the
-changed nets estimated, in up to six passes. Cells are exchanged in place,
+changed nets estimated, in up to six passes, and from the third pass on
+only late terminals move. Cells are exchanged in place,
 removed, or added at the terminal, and the routing session of the stage
 routes the changed nets. The edits are made in the database rather than
 with the resizer, which stopped with EST-0104 in the route-stage balance.
@@ -1267,9 +1268,12 @@ shift, with 0.649 ns of skew, on the maximum-rule SPEF at ss, so the seq
 tree misses both targets. Its latest sink is a pin capture register. Run
 25 set the delay cells again in its ECO stage and did not finish. On its
 ECO routing, read by hand in the same way, 9,098 of the 10,454 seq sinks
-lie between 3.36 and 3.65 ns in func, but the session gave a few terminals
-cells that it did not see in its own reading of its edits, and their sinks
-reach 4.46 ns. The trials and their figures are in runs/clock_tree.rst.
+lie between 3.36 and 3.65 ns in func, but the session timed the nets that
+it changed on their old extraction, gave a few terminals cells that they
+did not need, and their sinks reach 4.46 ns. With that fixed (7c426f6) the
+session, run again on run 25's routed database, ends with the latest seq
+terminal at 3.563 ns in func on its own reading, from 3.904 ns. The trials
+and their figures are in runs/clock_tree.rst.
 
 Routing and repair
 ------------------

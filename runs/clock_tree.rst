@@ -1191,4 +1191,7 @@ Run 25 did not reach its final stage. The readings taken by hand on its
 ECO stage's routing are in runs/routing.rst (Run 25). Most seq sinks came
 out between 3.36 and 3.65 ns in func, but a few terminals carry cells that
 the session added after misreading its own edits, and their sinks reach
-4.46 ns.
+4.46 ns. The session had never given the estimator a source, so the nets
+that it changed kept their old extraction. 7c426f6 fixes that, and on run
+25's routed database the session then ends with the latest seq terminal at
+3.563 ns in func, from 3.904 ns (runs/routing.rst, Run 25).

@@ -177,11 +177,14 @@ Open (each with a row in signoff/pending where sign-off judges it):
   cells load it less than the terminal drivers did. The ECO stage now sets
   the cells again on the route's extraction (flow/scripts/eco_clock.tcl).
   In run 25 most seq sinks came out between 3.36 and 3.65 ns in func, but
-  the session added cells in front of a few terminals that its own reading
-  of its edits did not show, and their sinks reach 4.46 ns (by hand, not a
-  sign-off figure). Reading the edited database afresh after each pass is
-  the next change; shift reads about 0.1 ns later than func, so meeting
-  3.5 ns in shift needs the bulk of the tree about 0.25 ns faster as well.
+  the session timed the nets that it changed on their old extraction and
+  added cells in front of a few terminals that did not need them, and
+  their sinks reach 4.46 ns (by hand, not a sign-off figure). 7c426f6 fixes
+  the session (estimates made before the SPEF is read); run again on run
+  25's routed database it ends with the latest seq terminal at 3.563 ns in
+  func on its own reading, from 3.904 ns, and no layout has been routed
+  from it. Shift reads about 0.1 ns later than func, so meeting 3.5 ns in
+  shift needs the bulk of the tree about 0.15 ns faster as well.
 - Run 25 took 2 h 29 min from a clean checkout to the end of the route
   stage and 1 h 58 min for its one-round ECO stage, so a release of HEAD
   takes about 5 h 40 min with the final stage and sign-off (56 minutes in
