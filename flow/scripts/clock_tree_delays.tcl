@@ -87,3 +87,17 @@ proc cbu_region_sinks {block} {
   }
   return $sinks
 }
+
+# the delay cells in front of a terminal, nearest first
+proc cbu_chain {block name} {
+  set chain {}
+  set inst [$block findInst $name]
+  while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $chain
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+}

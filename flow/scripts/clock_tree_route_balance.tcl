@@ -24,20 +24,6 @@ foreach inst [$block getInsts] {
 }
 set region_sinks [cbu_region_sinks $block]
 
-# the delay cells in front of a terminal, nearest first
-proc cbu_chain {block name} {
-  set chain {}
-  set inst [$block findInst $name]
-  while {1} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
-      return $chain
-    }
-    set inst [$driver getInst]
-    lappend chain $inst
-  }
-}
-
 proc cbu_pin_delay {from to} {
   set rise [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
   set fall [expr {[get_property $to arrival_max_fall] - [get_property $from arrival_max_fall]}]

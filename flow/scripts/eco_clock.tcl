@@ -52,20 +52,6 @@ foreach inst [$block getInsts] {
 }
 set region_sinks [cbu_region_sinks $block]
 
-# delay cells in front of a terminal, nearest first
-proc cbu_chain {block name} {
-  set chain {}
-  set inst [$block findInst $name]
-  while {1} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
-      return $chain
-    }
-    set inst [$driver getInst]
-    lappend chain $inst
-  }
-}
-
 proc cbu_arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
 }
