@@ -214,8 +214,10 @@ Open (each with a row in signoff/pending where sign-off judges it):
   buf_2 that the constraints put on every input adds 0.167 ns and a 0.217
   ns transition at ss, and the multiplexer output came 0.24 ns later with
   it (run 25's tree step). From 4657dda the table is read with the driving
-  cells, as the script reads the tree; no views have been built with it
-  yet, so the change is not yet seen to agree. Run 22's table
+  cells, as the script reads the tree. No views have been built with it
+  yet. Run by hand on run 25's ECO routing with the same extraction, its
+  insertion step gives seq_clk 4.461 ns derated in func at ss, the figure
+  that the script's reading of the tree gives there. Run 22's table
   gave 10.412 ns, from the OCC latch's falling edge carried into the tree,
   which the views leave out from 5e0138a on.
 - The integration notes (doc/integration.rst) give run 24's figures, with
