@@ -748,8 +748,8 @@ multiplexer output 0.24 ns later (run 25's tree step, placement
 estimates). From commit 4657dda the table is read in a session of its own
 with the driving cells, as the script reads the tree, and no views have
 been built with it yet. Run by hand on run 25's ECO routing, its rows and
-the script's reading of the tree give seq_clk the same 4.461 ns derated in
-func at ss. The views script cuts the enable arc of each OCC gate latch, as the
+a reading of the sinks made as the script makes it give seq_clk the same
+4.461 ns derated in func at ss. The views script cuts the enable arc of each OCC gate latch, as the
 clock-tree script does. Tables built before commit 5e0138a carry the latch's
 falling edge into the tree (run 22's views give seq_clk a latest rising
 arrival of 10.412 ns at ss) and must not be used.

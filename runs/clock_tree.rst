@@ -1142,8 +1142,9 @@ check. From 4657dda the table is read in a session of its own with the
 driving cells, as the check reads the tree. The check's reading, with the
 modelled driver's delay inside the insertion, is kept. On run 25's ECO
 routing, with the stage's extraction, the new insertion step gave seq_clk
-4.461 ns derated in func at ss and adc_clk 2.307 ns, and the check's walk
-of the seq tree gave the same 4.461 ns.
+4.461 ns derated in func at ss and adc_clk 2.307 ns, and a reading of the
+seq sinks made as the check makes it gave the same 4.461 ns. The check
+itself stops on that extraction, which lacks one clock net.
 
 flow/scripts/eco_clock.tcl (4657dda) sets the cells again at the start of
 the ECO stage, on the extraction of the routed database. Tried first on

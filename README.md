@@ -217,7 +217,8 @@ Open (each with a row in signoff/pending where sign-off judges it):
   cells, as the script reads the tree. No views have been built with it
   yet. Run by hand on run 25's ECO routing with the same extraction, its
   insertion step gives seq_clk 4.461 ns derated in func at ss, the figure
-  that the script's reading of the tree gives there. Run 22's table
+  that a reading of the sinks made as the script makes it gives there (the
+  script itself stops on that extraction, which lacks one clock net). Run 22's table
   gave 10.412 ns, from the OCC latch's falling edge carried into the tree,
   which the views leave out from 5e0138a on.
 - The integration notes (doc/integration.rst) give run 24's figures, with
