@@ -56,7 +56,10 @@ session had kept the old wiring of two clock nets whose delay cells
 exchanged masters in place (fixed at 9d0ffd7, not yet run). Read by hand
 on its ECO routing, and not as sign-off figures, all 256 capture flops are
 driven directly by their SRAM pin, and the seq tree reads 3.362 to 4.461 ns
-in func at ss (runs/routing.rst, Run 25).
+in func at ss (runs/routing.rst, Run 25). The late end of that range comes
+from a fault of the delay-cell session, which timed the nets that it
+changed on their old extraction (fixed at 7c426f6). No layout has been
+routed since.
 
 The current RTL (d341975) updates the stream buffers' held copies of a
 vector one edge after its memory write. Before it, a vector rewritten
